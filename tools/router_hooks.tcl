@@ -10,9 +10,21 @@ proc aim_at_tables {} {
   set_signoff_aim -off
 }
 
+# By the libraries' tables on estimated or extracted wires with the derates, as the sign-off
+# command reads the block: no crosstalk, stacking or share on top. The default aim read the top's
+# worst path 130 ps later than the command did (run T07).
+proc aim_at_signoff_by_tables {} {
+  set_signoff_aim -placed
+}
+
 # Estimates of wires that foretell extraction with the kit's rules
 proc foretell_extraction {rules} {
   set_extraction_rules_file $rules
+}
+
+# Routing layers of the given nets; the ways into their pins may leave them
+proc keep_nets_on_layer {layers nets} {
+  set_net_routing -layers $layers $nets
 }
 
 # The skew bound includes what legalizing and routing may add to the tree.
