@@ -92,6 +92,9 @@ proc aim_at_signoff {} {
 proc aim_at_tables {} {
 }
 
+proc aim_at_signoff_by_tables {} {
+}
+
 proc foretell_extraction {rules} {
 }
 

@@ -3,14 +3,21 @@
 set corners {SS FF}
 source flow/top/setup.tcl
 source flow/top/report.tcl
-load_stage 3_place
-read_top_scenes
+open_stage 3_place before
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-aim_at_signoff
-set_opt_config -keep_port_buffers 1
-
+# Placement regions
+# The regions served placement and end here. The tree builder puts no buffer into a region of
+# which it is not a member, so with the hubs' regions standing it left leaf buffers on their edges,
+# up to 45 um from their registers, and a hub register took its clock 59 ps after the mean of the
+# port registers (run G07).
 set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 set die_width [microns [[$block getDieArea] dx]]
 set die_height [microns [[$block getDieArea] dy]]
 
@@ -162,7 +169,6 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net [concat $lane_nets [list $bank_root]] { $net getName }] {*}$tree_options
 unset_dont_use $other_buffers
 set_dont_use $dont_use_cells
-join_regions
 detailed_placement
 save_stage 4_1_tree
 
@@ -178,12 +184,14 @@ estimate_parasitics -placement
 # for hold at the south pins, where no hold buffer may stand in a stub, and one
 # that runs late takes the samples too late for hold at its inputs. So each
 # tile pin is taken off the builder's tree and fed straight from its lane's
-# tile tap. Then, at the fast corner, the tiles' registers are set level with
-# the mean of the top's registers: buffers in front of the lanes' register taps
-# while the latest tile is late, and in front of each tile pin that is still
-# early. On the routed block the samples' hold at the tiles and the results'
-# hold at the pins then keep about the same margin; with the tiles 15 ps
-# ahead the results missed by 11 ps and the samples kept 21 ps.
+# tile tap. Then, at the fast corner, the tiles' registers are set a lead
+# ahead of the mean of the top's registers: buffers in front of the lanes'
+# register taps while the latest tile is late, and in front of each tile pin
+# that is still early. A buffer moves a pin by about 17 ps, so the tolerance
+# is half of that, and a pin ends within 9 ps of its aim. With the tiles level
+# (run T09) the results kept 18 to 30 ps of hold at FF and the samples only
+# 1.9 to 12.6 ps; each ps of lead moves about 1 ps from the results to the
+# samples, so the lead is 7 ps.
 proc tile_insertion {corner} {
   set stream [open [tile_lib $corner]]
   set text [read $stream]
@@ -242,6 +250,75 @@ proc tile_pin_arrivals {scene} {
   return $arrivals
 }
 
+# A buffer in front of a lane's register tap, in the given row of the strip
+proc delay_lane_tap {lane name row} {
+  set tap [[ord::get_db_block] findInst clk_core_lane${lane}_tap]
+  set input [$tap findITerm A]
+  set feed [$input getNet]
+  set delayed [new_net ${name}_net]
+  unset_dont_touch [get_cells clk_core_lane${lane}_tap]
+  $input disconnect
+  set box [$tap getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  clock_buffer $name BUFx4_ASAP7_75t_L $feed $delayed $x $row
+  $input connect $delayed
+  set_dont_touch [get_cells [list clk_core_lane${lane}_tap $name]]
+}
+
+# Lane of a register: the register tap that its clock comes from
+proc register_lane {inst} {
+  set pin [$inst findITerm CLK]
+  while {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+    set driver NULL
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    if {[regexp {^clk_core_lane(\d)_tap$} [$driver getName] -> lane]} {
+      return $lane
+    }
+    set pin [$driver findITerm A]
+    if {$pin eq "NULL"} {
+      set pin [$driver findITerm CLK]
+    }
+  }
+  return {}
+}
+
+proc lane_register_means {scene} {
+  set times {}
+  dict for {pin time} [dict get [clock_sink_latencies clk_core] $scene] {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set lane [register_lane $inst]
+    if {$lane ne {}} {
+      dict lappend times $lane $time
+    }
+  }
+  return [dict map {lane list} $times { expr {[tcl::mathop::+ {*}$list] / [llength $list]} }]
+}
+
+# The builder balances each lane's registers on their own, and lane 3's tree came out a level
+# short, its registers 50 ps ahead of the other lanes' at SS (run T08). A lane that is early by
+# more than the tolerance, half a tap buffer's delay, gets one more buffer in front of its tap.
+proc balance_lane_taps {scene tolerance rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set means [lane_register_means $scene]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    puts "clock: lane register means at $scene [dict map {lane mean} $means { format %.1f $mean }] ps"
+    set added 0
+    dict for {lane mean} $means {
+      if {$mean >= $latest - $tolerance} continue
+      delay_lane_tap $lane clk_core_lane${lane}_balance$round [expr {$::trunk_row - 1 - $round}]
+      incr added
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+  }
+}
+
 # While the latest tile pin is late for the registers, one more buffer goes in front of every
 # lane's register tap, which moves all the top's registers later together.
 proc delay_register_taps {scene corner lead tolerance rounds} {
@@ -251,17 +328,7 @@ proc delay_register_taps {scene corner lead tolerance rounds} {
     puts [format "clock: latest tile pin %.1f ps at %s against %.1f" $latest $scene $target]
     if {$latest <= $target + $tolerance} break
     for {set lane 0} {$lane < 4} {incr lane} {
-      set tap [[ord::get_db_block] findInst clk_core_lane${lane}_tap]
-      set input [$tap findITerm A]
-      set feed [$input getNet]
-      set delayed [new_net clk_core_lane${lane}_delayed$round]
-      unset_dont_touch [get_cells clk_core_lane${lane}_tap]
-      $input disconnect
-      set box [$tap getBBox]
-      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      clock_buffer clk_core_lane${lane}_delay$round BUFx4_ASAP7_75t_L $feed $delayed $x [expr {$::trunk_row + 3 + $round}]
-      $input connect $delayed
-      set_dont_touch [get_cells [list clk_core_lane${lane}_tap clk_core_lane${lane}_delay$round]]
+      delay_lane_tap $lane clk_core_lane${lane}_delay$round [expr {$::trunk_row + 3 + $round}]
     }
     estimate_parasitics -placement
   }
@@ -292,11 +359,11 @@ proc level_tile_clocks {scene corner lead tolerance rounds} {
   }
 }
 
+balance_lane_taps func_ss 25.0 3
 feed_tile_clocks $tile_nets
 estimate_parasitics -placement
-delay_register_taps func_ff FF -2.0 3.0 6
-level_tile_clocks func_ff FF -2.0 3.0 8
-join_regions
+delay_register_taps func_ff FF 7.0 8.0 6
+level_tile_clocks func_ff FF 7.0 8.0 8
 detailed_placement
 estimate_parasitics -placement
 reread_constraints $modes
@@ -304,25 +371,12 @@ set balance_before [tree_balance clk_core]
 puts $balance_before
 puts [scene_slacks]
 
-# Setup, then hold with RVT buffers alone. The tiles' partial sums into the
-# hubs and the scan chains need a few thousand hold buffers at the fast
-# corner, which can pass the repair's default cap of a fifth of the cells. The
-# sign-off aim already prices what switching neighbours take from hold, so the
-# margin stays small.
-repair_timing -setup -setup_margin 10
-set fast_buffers {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
-set_dont_use $fast_buffers
-repair_timing -hold -hold_margin 5 -max_buffer_percent 50
-unset_dont_use $fast_buffers
-set_dont_use $dont_use_cells
-
-join_regions
-detailed_placement
-check_placement
+# Setup and hold repair
+repair_setup_and_hold 10 5
 estimate_parasitics -placement
 save_stage 4_cts
 
-write_tree_report $build_dir/cts.rpt "mpic_top after the clock trees and repair, placement wires, sign-off aim" clk_core 20
+write_tree_report $build_dir/cts.rpt "mpic_top after the clock trees and repair, placement wires, read by the tables" clk_core 20
 set out [open $build_dir/cts.rpt a]
 puts $out ""
 puts $out "Clock arrival before repair"

@@ -10,14 +10,7 @@
 set corners {SS FF}
 source flow/top/setup.tcl
 source flow/top/report.tcl
-load_stage 5_route
-set ::clock_tree_built 1
-read_top_scenes
-set_propagated_clock [all_clocks]
-foretell_extraction $rcx_rules
-set_routing_layers -signal M2-M7 -clock M4-M7
-aim_at_signoff
-set_opt_config -keep_port_buffers 1
+open_stage 5_route
 
 set block [ord::get_db_block]
 set tree_nets [buffer_tree_nets scan_en]
@@ -78,8 +71,7 @@ puts "eco: $added tile scan_en buffers"
 # Electrical repair of the whole tree, now that its slews count
 set tree_nets [buffer_tree_nets scan_en]
 # Only the tree's nets are open to the repair: run free over the routed block, it buffered 2,669
-# other nets and lost 219 ps of setup. The sign-off aim's electrical repair also buffers long nets
-# over the tiles against crosstalk, which no limit asks for (route.tcl), so it runs without it.
+# other nets and lost 219 ps of setup.
 set tree_names {}
 foreach net $tree_nets {
   dict set tree_names [$net getName] 1
@@ -90,10 +82,10 @@ foreach net [$block getNets] {
   $net setDoNotTouch 1
   lappend held $net
 }
+# With 10% of each limit in hand here, the sign-off command still read nine enable pins up to
+# 1.6% over their limit (run T08), so the repair keeps 20%.
 estimate_parasitics -global_routing
-aim_at_tables
-repair_design -slew_margin 10
-aim_at_signoff
+repair_design -slew_margin 20
 foreach net $held {
   $net setDoNotTouch 0
 }
@@ -102,7 +94,6 @@ foreach net $tree_nets {
   lappend changed [$net getName]
 }
 
-join_regions
 detailed_placement
 check_placement
 foreach net_name [lsort -unique $changed] {
@@ -127,9 +118,7 @@ reread_constraints $modes
 set timing_slacks [scene_slacks]
 free_scan_enable
 set faults [slew_faults]
-set drc [open $build_dir/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-close $drc
+set violations [router_violations $build_dir/eco_drc.rpt]
 set out [open $build_dir/eco.rpt w]
 puts $out "mpic_top after the scan_en ECO, extracted wires"
 puts $out ""

@@ -3,10 +3,7 @@
 set corners {SS FF}
 source flow/top/setup.tcl
 source flow/top/report.tcl
-load_stage 5_2_eco
-set ::clock_tree_built 1
-read_top_scenes
-set_propagated_clock [all_clocks]
+open_stage 5_2_eco
 
 # Fillers in every gap of the rows, of the flavour that each gap's neighbours need; decaps would
 # crowd the routed wires. Then the rows under the tiles, which take no cell.
@@ -49,7 +46,6 @@ write_verilog -remove_cells [lsort -unique $physical_cells] $build_dir/final.v
 write_sdc -map_hpins $build_dir/final.sdc
 
 # Extracted wires; ASAP7 has one set of rules for every corner.
-aim_at_signoff
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
@@ -57,7 +53,7 @@ read_spef $build_dir/final.spef
 # The port budgets' reference register is chosen again on the extracted wires.
 reread_constraints $modes
 
-write_tree_report $build_dir/final.rpt "mpic_top after filling, extracted wires, sign-off aim" clk_core 20
+write_tree_report $build_dir/final.rpt "mpic_top after filling, extracted wires, read by the tables" clk_core 20
 set out [open $build_dir/final.rpt a]
 puts $out ""
 puts $out [tree_balance clk_core]

@@ -159,10 +159,14 @@ scan_swap $scan_twins scan_en
 read_constraints $func_sdc
 
 # placement regions
-# Each hub stands in the strip above its lane's middle, between the lane's tiles 1 and 2. The
-# register bank, the crossings and the reset synchronizers sit at the north centre, by their pins,
-# in the gap between the regions of lanes 1 and 2. Synthesis keeps the names of registers and clock
-# gates only, so each region takes those by name and then the logic that feeds them alone.
+# The register bank, the crossings and the reset synchronizers sit at the north centre, by their
+# pins. Each hub stands in the strip over the middle of its four tiles' partial-sum and broadcast
+# pins, in a region sized from its cells' area at the fill below: at twice the tile pitch (46% full)
+# a lane's integrators had spread over 112 to 121 um of wire. Synthesis keeps the names of
+# registers and clock gates only, so each region takes those by name and then the logic that feeds
+# them alone.
+set hub_fill 0.60
+
 proc region_box {name x_centre width} {
   global block strip_height die_height die_width step
   set width [expr {ceil($width / $step) * $step}]
@@ -216,14 +220,30 @@ proc fanin_logic {cells} {
   return $found
 }
 
-set hub_width [expr {2 * $tile_pitch}]
-set bank_width [expr {1.5 * $tile_pitch}]
+# Mean x of the partial-sum and broadcast pins of a lane's tiles
+proc hub_pin_centre {lane} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string first "g_lane\[$lane\].g_tile" $name] != 0} continue
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^(ps_|bc_)} [[$iterm getMTerm] getName]]} continue
+      set total [expr {$total + [microns [[$iterm getBBox] xCenter]]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "floorplan: no partial-sum or broadcast pins on the tiles of lane $lane"
+  }
+  return [expr {$total / $count}]
+}
+
 set region_specs {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set middle [expr {$end_margin + ($lane * $tiles_per_lane + 2) * $tile_pitch - $channel / 2}]
-  lappend region_specs hub_l$lane $middle $hub_width [list "^g_lane\\\[$lane\\\]\\.u_hub\\."]
+  lappend region_specs hub_l$lane [hub_pin_centre $lane] {} [list "^g_lane\\\[$lane\\\]\\.u_hub\\."]
 }
-lappend region_specs bank [expr {$die_width / 2}] $bank_width \
+lappend region_specs bank [expr {$die_width / 2}] [expr {1.5 * $tile_pitch}] \
   {{^u_apb_regs\.} {^u_cfg_cdc\.} {^u_reset_sync\.u_} {^u_reset_sync\.stretch}}
 
 # Logic that feeds two regions stays free.
@@ -236,18 +256,24 @@ foreach {name x_centre width patterns} $region_specs {
   }
 }
 foreach {name x_centre width patterns} $region_specs {
-  lassign [region_box $name $x_centre $width] region x0 x1
-  set group [odb::dbGroup_create $region $name]
+  set members {}
   set area 0.0
-  set members 0
   foreach cell [concat $seeds($name) $logic($name)] {
     if {[dict exists $claims [$cell getName]] && [dict get $claims [$cell getName]] > 1} continue
-    $group addInst $cell
-    incr members
+    lappend members $cell
     set area [expr {$area + [microns [[$cell getMaster] getWidth]] * [microns [[$cell getMaster] getHeight]]}]
   }
+  if {$width eq {}} {
+    set width [expr {$area / ($hub_fill * $strip_height)}]
+  }
+  lassign [region_box $name $x_centre $width] region x0 x1
+  set group [odb::dbGroup_create $region $name]
+  foreach cell $members {
+    $group addInst $cell
+  }
   set fill [expr {100.0 * $area / (($x1 - $x0) * $strip_height)}]
-  puts "floorplan: region $name [format %.3f $x0]-[format %.3f $x1] um, $members cells, [format %.1f $fill]% full"
+  puts "floorplan: region $name [format %.3f $x0]-[format %.3f $x1] um, [llength $members] cells,\
+    [format %.1f $area] um2, [format %.1f $fill]% full"
 }
 
 # port buffers

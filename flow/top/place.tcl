@@ -7,9 +7,9 @@ read_constraints $func_sdc
 # The top routes on M1 to M7; M8 and M9 belong to the chip's grid
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Placement, repairs and reports time paths as sign-off will read them. Repairs keep every port
-# buffer, since sign-off wants one at each port that switches.
-aim_at_signoff
+# Placement, repairs and reports time paths as sign-off will read them, by the libraries' tables.
+# Repairs keep every port buffer, since sign-off wants one at each port that switches.
+aim_at_signoff_by_tables
 set_opt_config -keep_port_buffers 1
 
 # global placement
@@ -26,10 +26,14 @@ set chain_plan {clk_core {16 3} pclk {19 1}}
 set chains [scan_stitch_by_clock $chain_plan $port_buffer_cell 2.0 {\.u_\w+_sync\.stage1}]
 write_scan_chains $build_dir/scan_chains.txt $chains
 
-# Electrical and setup repair. scan_en is held by case analysis, so its net gets a tree only when
-# asked for.
+# Electrical and setup repair
+# The func mode holds scan_en at 0, and under that case analysis the timer propagates no slew
+# along its net, so repair built the enable's tree blind and the routed tree broke its limits (run
+# G06). Repair sees the enable switching, as it does in shift.
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin 20
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
 
 # The scan_en tree is then held as built. Setup repair times no path through a net under case
 # analysis, and its buffer removal and rebuffering had rebuilt the tree with no regard to its
@@ -71,7 +75,7 @@ save_stage 3_place
 estimate_parasitics -placement
 report_wns
 report_tns
-write_stage_report $build_dir/place.rpt "mpic_top after placement, SS corner, placement wires, sign-off aim" 20
+write_stage_report $build_dir/place.rpt "mpic_top after placement, SS corner, placement wires, read by the tables" 20
 report_late_paths $build_dir/place_failing.tsv
 
 # The stage report counts the tiles as cells. The top's own cells fill only the rows of the band
@@ -102,7 +106,7 @@ puts $out [format "%-28s %10.1f" "row area (um2)" $row_area]
 puts $out [format "%-28s %10.1f" "row utilization (%)" [expr {100.0 * $top_area / $row_area}]]
 close $out
 
-# The same wires without the sign-off aim, as OpenROAD would time them
+# The same wires with no aim at all, as OpenROAD would time them
 aim_at_tables
 estimate_parasitics -placement
 append_slack $build_dir/place.rpt "plain"

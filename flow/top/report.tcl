@@ -56,14 +56,17 @@ proc tree_balance {clock} {
 }
 
 # South stubs in a routed DEF: each stub net must keep to its port's track on
-# its port's layer. A vertical wire off that track or on another vertical layer,
-# or a horizontal wire above M2, is a jog; M2 only reaches the buffer's pins.
+# its port's layer. Off that track and layer, a wire may only lead into a
+# buffer's pin: it must lie within the height of the buffer's row, between the
+# track and the buffer. Any other vertical wire off the track or on another
+# vertical layer, or horizontal wire above M2, is a jog.
 proc south_stub_report {def_file} {
   set block [ord::get_db_block]
   set track {}
   dict for {layer nets} [south_stub_nets] {
     foreach name $nets {
       set net [$block findNet $name]
+      set cells {}
       foreach bterm [$net getBTerms] {
         set box [[lindex [$bterm getBPins] 0] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -72,9 +75,16 @@ proc south_stub_report {def_file} {
         if {[[[$iterm getInst] getMaster] isBlock]} {
           set box [$iterm getBBox]
           set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        } else {
+          lappend cells [$iterm getInst]
         }
       }
-      dict set track $name [list $layer $x]
+      set access {}
+      foreach cell $cells {
+        set box [$cell getBBox]
+        lappend access [list [expr {min($x, [$box xMin])}] [$box yMin] [expr {max($x, [$box xMax])}] [$box yMax]]
+      }
+      dict set track $name [list $layer $x $access]
     }
   }
 
@@ -82,6 +92,7 @@ proc south_stub_report {def_file} {
   set in_nets 0
   set current {}
   set jogged {}
+  set entered {}
   set longest_m2 0
   set checked {}
   while {[gets $stream line] >= 0} {
@@ -102,17 +113,32 @@ proc south_stub_report {def_file} {
     if {$current eq {} || ![regexp {(?:ROUTED|NEW) (M\d) \( (\d+) (\d+) \S*\s*\) \( (\S+) (\S+)} $line -> layer x y x2 y2]} {
       continue
     }
-    lassign [dict get $track $current] pin_layer pin_x
+    lassign [dict get $track $current] pin_layer pin_x access
     if {$x2 eq "*" && $y2 ne "*"} {
-      if {$layer ne "M1" && ($layer ne $pin_layer || $x != $pin_x)} {
-        dict set jogged $current "$layer x [microns $x]"
-      }
+      if {$layer eq "M1" || ($layer eq $pin_layer && $x == $pin_x)} continue
+      set box [list $x [expr {min($y, $y2)}] $x [expr {max($y, $y2)}]]
+      set what "$layer x [microns $x]"
     } elseif {$x2 ne "*"} {
       if {$layer eq "M2"} {
         set longest_m2 [expr {max($longest_m2, abs($x2 - $x))}]
-      } else {
-        dict set jogged $current "$layer horizontal"
+        continue
       }
+      set box [list [expr {min($x, $x2)}] $y [expr {max($x, $x2)}] $y]
+      set what "$layer horizontal"
+    } else {
+      continue
+    }
+    set into_pin 0
+    foreach area $access {
+      if {[lindex $box 0] >= [lindex $area 0] && [lindex $box 2] <= [lindex $area 2]
+          && [lindex $box 1] >= [lindex $area 1] && [lindex $box 3] <= [lindex $area 3]} {
+        set into_pin 1
+      }
+    }
+    if {$into_pin} {
+      dict set entered $current 1
+    } else {
+      dict set jogged $current $what
     }
   }
   close $stream
@@ -121,6 +147,7 @@ proc south_stub_report {def_file} {
   lappend lines [format "%-28s %10d" "south stub nets" [dict size $track]]
   lappend lines [format "%-28s %10d" "  routed" [dict size $checked]]
   lappend lines [format "%-28s %10d" "  with a jog" [dict size $jogged]]
+  lappend lines [format "%-28s %10d" "  leaving the track at a pin" [dict size [dict remove $entered {*}[dict keys $jogged]]]]
   lappend lines [format "%-28s %10.3f" "  longest M2 (um)" [microns $longest_m2]]
   foreach name [lrange [dict keys $jogged] 0 9] {
     lappend lines "    $name: [dict get $jogged $name]"

@@ -3,21 +3,12 @@
 set corners {SS FF}
 source flow/top/setup.tcl
 source flow/top/report.tcl
-load_stage 4_cts
-set ::clock_tree_built 1
-read_top_scenes
-set_propagated_clock [all_clocks]
-foretell_extraction $rcx_rules
+open_stage 4_cts
 
 # The port budgets' reference register is chosen on estimated wires, and again on each better
 # estimate below: chosen without wires, it sat 60 ps from the mean.
 estimate_parasitics -placement
 reread_constraints $modes
-
-# M8 and M9 belong to the chip's grid, and M1 holds only the cells' pins
-set_routing_layers -signal M2-M7 -clock M4-M7
-aim_at_signoff
-set_opt_config -keep_port_buffers 1
 
 # South stubs
 # Each south port and its tile pin share an x and a layer, with the port's
@@ -40,17 +31,9 @@ reread_constraints $modes
 puts [scene_slacks]
 
 # Repair on the global routes, then legalize and route the changed nets again. There is no
-# electrical repair here: the one of the sign-off aim also buffers nets over the tiles against
+# electrical repair here: under the router's default aim it buffered nets over the tiles against
 # crosstalk, which no limit asks for, and took over 4,000 buffers.
-repair_timing -setup -setup_margin 5
-set fast_buffers {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
-set_dont_use $fast_buffers
-repair_timing -hold -hold_margin 5 -max_buffer_percent 50
-unset_dont_use $fast_buffers
-set_dont_use $dont_use_cells
-join_regions
-detailed_placement
-check_placement
+repair_setup_and_hold 5 5
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
 estimate_parasitics -global_routing
@@ -62,7 +45,7 @@ save_stage 5_1_grt
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 set fast_buffers {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
 set_dont_use $fast_buffers
-repair_after_routing 5 2 [list -output_drc $build_dir/route_drc.rpt -verbose 1]
+repair_after_routing 5 5 [list -output_drc $build_dir/route_drc.rpt -verbose 1]
 unset_dont_use $fast_buffers
 set_dont_use $dont_use_cells
 save_stage 5_route
@@ -77,9 +60,7 @@ puts $route_slacks
 
 # Global routing stops on any overflow, since it is not allowed congestion, and the
 # router's report lists each violation that it leaves.
-set drc [open $build_dir/route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-close $drc
+set violations [router_violations $build_dir/route_drc.rpt]
 set out [open $build_dir/route.rpt w]
 puts $out "mpic_top after detailed routing"
 puts $out ""

@@ -99,6 +99,46 @@ proc join_regions {} {
   puts "regions: $joined cells joined the regions above them"
 }
 
+# Opening of the stages from the clock tree on: the stage's database with both modes at both
+# corners, the routing layers and the sign-off reading. The command reads the layout by the
+# libraries' tables with extracted wires and the derates, so the flow's timing does too.
+proc open_stage {name {tree built}} {
+  load_stage $name
+  if {$tree eq "built"} {
+    set ::clock_tree_built 1
+  }
+  read_top_scenes
+  if {$tree eq "built"} {
+    set_propagated_clock [all_clocks]
+  }
+  foretell_extraction $::rcx_rules
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  aim_at_signoff_by_tables
+  set_opt_config -keep_port_buffers 1
+}
+
+# Setup repair, then hold repair with RVT buffers alone, and a legal placement. The tiles' partial
+# sums into the hubs and the scan chains need a few thousand hold buffers at the fast corner,
+# which can pass the repair's default cap of a fifth of the cells.
+proc repair_setup_and_hold {setup_margin hold_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+  set fast_buffers {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
+  set_dont_use $fast_buffers
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
+  unset_dont_use $fast_buffers
+  set_dont_use $::dont_use_cells
+  detailed_placement
+  check_placement
+}
+
+# Markers that the router's report lists
+proc router_violations {report} {
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
 # Nets of the south stubs by the layer of their pins: each port's net and the
 # net between its buffer and the tile pin. A lane's ffe_valid, which its buffer
 # takes to all four tiles, is no stub.
