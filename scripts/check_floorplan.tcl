@@ -58,6 +58,7 @@ puts "checking $design, die [um [$die dx]] x [um [$die dy]] um"
 set misplaced {}
 set wrong_layer {}
 set unplaced {}
+set pin_places {}
 set signal_pins 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -71,6 +72,7 @@ foreach bterm [$block getBTerms] {
   }
   if {$boxes eq {}} {
     lappend unplaced $name
+    dict set pin_places $name {}
     continue
   }
   set box [lindex $boxes 0]
@@ -92,6 +94,8 @@ foreach bterm [$block getBTerms] {
   if {$wanted eq "south" && $layer ni $south_pin_layers} {
     lappend wrong_layer "$name ($layer)"
   }
+  dict set pin_places $name [list [string toupper [string index $side 0]] $layer \
+    [expr {([$box xMin] + [$box xMax]) / 2.0}]]
 }
 result pins/placed [expr {$unplaced eq {}}] \
   [expr {$unplaced eq {} ? "all $signal_pins signal pins have a shape" : "no shape: [some $unplaced]"}]
@@ -99,6 +103,77 @@ result pins/sides [expr {$misplaced eq {}}] \
   [expr {$misplaced eq {} ? "samples and results on the south edge, the rest on the north edge" : "wrong edge: [some $misplaced]"}]
 result pins/south_layers [expr {$wrong_layer eq {}}] \
   [expr {$wrong_layer eq {} ? "south pins on [join $south_pin_layers { and }]" : "wrong layer: [some $wrong_layer]"}]
+
+# pin-order file against the routed pins
+# The file lists signal pins only: the supply pins are the M7 straps, which
+# have no single position.
+if {[info exists ::env(CHECK_PIN_ORDER)]} {
+  set order_file $::env(CHECK_PIN_ORDER)
+  set listed {}
+  set unread {}
+  if {![file readable $order_file]} {
+    lappend unread "no file $order_file"
+  } else {
+    set stream [open $order_file]
+    gets $stream header
+    if {[lrange [split $header ,] 0 3] ne {port edge layer x_um}} {
+      lappend unread "header '$header'"
+    }
+    set line_number 1
+    while {[gets $stream line] >= 0} {
+      incr line_number
+      lassign [split $line ,] port edge layer x
+      if {$port eq "" || $edge ni {N S E W} || $layer eq "" || ![string is double -strict $x]} {
+        lappend unread "line $line_number"
+      } elseif {[dict exists $listed $port]} {
+        lappend unread "line $line_number repeats $port"
+      } else {
+        dict set listed $port [list $edge $layer [expr {$x * $dbu}]]
+      }
+    }
+    close $stream
+  }
+  set differ {}
+  set unlisted {}
+  set matched 0
+  dict for {name place} $pin_places {
+    if {![dict exists $listed $name]} {
+      lappend unlisted $name
+      continue
+    }
+    lassign [dict get $listed $name] edge layer x
+    if {$place eq {}} {
+      lappend differ "$name (no shape)"
+      continue
+    }
+    lassign $place block_edge block_layer block_x
+    if {$block_edge ne $edge || $block_layer ne $layer || abs($block_x - $x) > 0.25} {
+      lappend differ [format "%s at %s %s %.4f, listed at %s %s %.4f" \
+        $name $block_edge $block_layer [um $block_x] $edge $layer [um $x]]
+    } else {
+      incr matched
+    }
+  }
+  set absent [lmap name [dict keys $listed] {
+    if {[dict exists $pin_places $name]} continue
+    set name
+  }]
+  set faults {}
+  if {$unread ne {}} {
+    lappend faults "unread: [some $unread]"
+  }
+  if {$differ ne {}} {
+    lappend faults "[llength $differ] differ: [some $differ]"
+  }
+  if {$unlisted ne {}} {
+    lappend faults "[llength $unlisted] not in the file: [some $unlisted]"
+  }
+  if {$absent ne {}} {
+    lappend faults "[llength $absent] not in $design: [some $absent]"
+  }
+  result pins/order [expr {$faults eq {} && $matched > 0}] \
+    [expr {$faults eq {} ? "$matched signal pins match [file tail $order_file] by edge, layer and x" : [join $faults {; }]}]
+}
 
 # routing layers of the flow's settings
 set highest $top_routing_layer($design)

@@ -30,7 +30,8 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-eco: $(TOP_DIR)/5_2_eco.odb
 top-final: $(TOP_DIR)/final.gds
-top-views: $(TOP_DIR)/views/mpic_top.lef $(TOP_DIR)/views/mpic_top_ss.lib $(TOP_DIR)/views/mpic_top_ff.lib
+top-views: $(TOP_DIR)/views/mpic_top.lef $(TOP_DIR)/views/mpic_top_ss.lib $(TOP_DIR)/views/mpic_top_ff.lib \
+  $(TOP_DIR)/views/mpic_top_tt.lib
 
 # The tile stays in the design as a black box with its slow view; only the top level is built.
 $(TOP_DIR)/synth.v: $(TOP_FILES) $(TOP_FUNC_SDC) designs/$(TOP).json $(SYNTH_SCRIPT) flow/common/platform.tcl \
@@ -94,12 +95,18 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/mpi
 	  -rd cells="$(call platform_setting,cell_gds) $(abspath $(TOP_TILE_GDS))" \
 	  -rd def=$< -rd out=$@,$(TOP_DIR)/gds.log,top gds merge,$(TOP_DIR))
 
-# Views, each corner in a session of its own
-$(TOP_DIR)/views/mpic_top_ss.lib $(TOP_DIR)/views/mpic_top.lef &: $(TOP_DIR)/final.odb flow/top/views.tcl
+# Views, each corner in a session of its own, with the tile's view of that corner
+$(TOP_DIR)/views/mpic_top_ss.lib $(TOP_DIR)/views/mpic_top.lef &: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef \
+    $(TOP_TILE_VIEWS)/mpic_tile_ss.lib flow/top/views.tcl $(TOP_SETUP)
 	$(call run_step,VIEW_CORNER=SS $(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/views.tcl,$(TOP_DIR)/views_ss.log,top ss view,$(TOP_DIR))
 
-$(TOP_DIR)/views/mpic_top_ff.lib: $(TOP_DIR)/final.odb flow/top/views.tcl
+$(TOP_DIR)/views/mpic_top_ff.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_TILE_VIEWS)/mpic_tile_ff.lib \
+    flow/top/views.tcl $(TOP_SETUP)
 	$(call run_step,VIEW_CORNER=FF $(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/views.tcl,$(TOP_DIR)/views_ff.log,top ff view,$(TOP_DIR))
+
+$(TOP_DIR)/views/mpic_top_tt.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_TILE_VIEWS)/mpic_tile_tt.lib \
+    flow/top/views.tcl $(TOP_SETUP)
+	$(call run_step,VIEW_CORNER=TT $(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/views.tcl,$(TOP_DIR)/views_tt.log,top tt view,$(TOP_DIR))
 
 # Flat timing with all sixteen tiles, each level's final netlist and parasitics, one corner a
 # session; the estimate loop's table comes with each corner.

@@ -1,0 +1,96 @@
+# Hand-off views of the tile and the block, from the final runs
+# Included by the Makefile after flow/checks.mk.
+
+# Like the checks, the hand-off takes what the flows wrote last and never starts
+# a flow: a view that is missing, or older than its level's final database,
+# fails it.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_TILE := $(HANDOFF)/mpic_tile
+HANDOFF_TOP := $(HANDOFF)/mpic_top
+HANDOFF_CORNERS := ss tt ff
+STANDALONE_SDC ?= scripts/standalone_sdc.tcl
+
+.PHONY: handoff handoff-tile handoff-top handoff-tile-views handoff-top-views handoff-tile-sdc handoff-top-sdc handoff-top-arcs
+
+handoff: handoff-tile handoff-top
+
+# Hand-off SDC of a level, one session a mode and corner; $(1) level, $(2) its own settings
+handoff_sdc = @for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+  log=$(HANDOFF_LOGS)/$(1).$$mode.$$corner.sdc.log; echo "$(1) $$mode $$corner sdc: $$log"; \
+  SDC_LEVEL=$(1) $(2) SDC_MODE=$$mode SDC_CORNER=$$corner SDC_OUT_DIR=$(HANDOFF)/$(1) ROUTER_HOOKS=$(ROUTER_HOOKS) \
+  $(ROUTER_RUN) $(STANDALONE_SDC) > $$log 2>&1 || { tail -n 5 $$log; echo "$@: FAIL, $(1) $$mode $$corner"; exit 1; }; \
+  done; done
+
+# ------------------------------------------------------------------
+# mpic_tile
+# ------------------------------------------------------------------
+
+# One extraction serves every corner. The tile's is the one made for the
+# block's flat timing.
+HANDOFF_TILE_SPEF := $(TOP_FLAT_DIR)/mpic_tile.spef
+HANDOFF_TILE_VIEWS := mpic_tile.gds=$(TILE_DIR)/final.gds mpic_tile.lef=$(TILE_DIR)/views/mpic_tile.lef \
+  mpic_tile.v=$(TILE_DIR)/final.v \
+  $(foreach corner,$(HANDOFF_CORNERS),mpic_tile_$(corner).lib=$(TILE_DIR)/views/mpic_tile_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),mpic_tile_$(corner).spef=$(HANDOFF_TILE_SPEF))
+
+handoff-tile-views:
+	@mkdir -p $(HANDOFF_LOGS)
+	$(call need_file,$@,$(HANDOFF_TILE_SPEF),tile parasitics of the flat timing)
+	python3 scripts/handoff.py gather --level mpic_tile --out $(HANDOFF_TILE) --database $(TILE_DIR)/final.odb \
+	  $(HANDOFF_TILE_VIEWS)
+	python3 scripts/supply_pins.py --lef $(HANDOFF_TILE)/mpic_tile.lef --macro mpic_tile --def $(TILE_DIR)/final.def --layer M5
+	$(call run_step,READ_LEFS=$(HANDOFF_TILE)/mpic_tile.lef openroad -no_splash -exit scripts/read_abstracts.tcl,$(HANDOFF_LOGS)/mpic_tile_lef.log,tile abstract read,$(HANDOFF_LOGS))
+	@grep '^read_abstracts:' $(HANDOFF_LOGS)/mpic_tile_lef.log
+
+handoff-tile-sdc: handoff-tile-views
+	$(call need_file,$@,$(STANDALONE_SDC),stand-alone SDC script)
+	$(call handoff_sdc,mpic_tile,SDC_BUILD=$(TILE_DIR) SDC_SPEF=$(HANDOFF_TILE_SPEF))
+
+handoff-tile: handoff-tile-sdc
+	python3 scripts/handoff.py manifest --level mpic_tile --out $(HANDOFF_TILE) --database $(TILE_DIR)/final.odb \
+	  $(HANDOFF_TILE_VIEWS) 'mpic_tile.*.sdc=$(STANDALONE_SDC)'
+
+# ------------------------------------------------------------------
+# mpic_top
+# ------------------------------------------------------------------
+
+# The block's Liberty comes at SS and FF, and at TT where the flow wrote one.
+HANDOFF_TOP_LIB_CORNERS := ss ff $(if $(wildcard $(TOP_DIR)/views/mpic_top_tt.lib),tt)
+HANDOFF_TOP_VIEWS := mpic_top.gds=$(TOP_DIR)/final.gds mpic_top.lef=$(TOP_DIR)/views/mpic_top.lef \
+  mpic_top.v=$(TOP_DIR)/final.v \
+  $(foreach corner,$(HANDOFF_TOP_LIB_CORNERS),mpic_top_$(corner).lib=$(TOP_DIR)/views/mpic_top_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),mpic_top_$(corner).spef=$(TOP_DIR)/final.spef)
+HANDOFF_PIN_ORDER := $(TOP_DIR)/pin_order.csv
+
+# The pin-order file goes out only once every block pin of the routed
+# database matches it, with the block's other floorplan checks.
+handoff-top-views:
+	@mkdir -p $(HANDOFF_LOGS)
+	python3 scripts/handoff.py gather --level mpic_top --out $(HANDOFF_TOP) --database $(TOP_DIR)/final.odb \
+	  --built-on $(TILE_DIR)/final.odb $(HANDOFF_TOP_VIEWS)
+	python3 scripts/supply_pins.py --lef $(HANDOFF_TOP)/mpic_top.lef --macro mpic_top --def $(TOP_DIR)/final.def --layer M7
+	$(call run_step,READ_LEFS=$(HANDOFF_TOP)/mpic_top.lef openroad -no_splash -exit scripts/read_abstracts.tcl,$(HANDOFF_LOGS)/mpic_top_lef.log,top abstract read,$(HANDOFF_LOGS))
+	@grep '^read_abstracts:' $(HANDOFF_LOGS)/mpic_top_lef.log
+	$(call need_file,$@,$(HANDOFF_PIN_ORDER),pin-order file)
+	$(call need_file,$@,$(TILE_DIR)/pdn_crossings.csv,tile crossing list)
+	$(call run_step,CHECK_DB=$(TOP_DIR)/final.odb SCAN_STITCHED=1 CHECK_CROSSINGS=$(TILE_DIR)/pdn_crossings.csv \
+	  CHECK_PIN_ORDER=$(HANDOFF_PIN_ORDER) $(ROUTER_RUN) scripts/check_floorplan.tcl,$(HANDOFF_LOGS)/mpic_top_floorplan.log,top pin order,$(HANDOFF_LOGS))
+	@grep -E '^FAIL|^FLOORPLAN|pins/order' $(HANDOFF_LOGS)/mpic_top_floorplan.log
+	cp $(HANDOFF_PIN_ORDER) $(HANDOFF_TOP)/mpic_top.pin_order.csv
+
+handoff-top-sdc: handoff-top-views
+	$(call need_file,$@,$(STANDALONE_SDC),stand-alone SDC script)
+	$(call handoff_sdc,mpic_top,SDC_BUILD=$(TOP_DIR) SDC_TILE_VIEWS=$(TOP_TILE_VIEWS))
+
+# The block's model against flat timing, 5 ps an arc
+handoff-top-arcs: handoff-top-views
+	@for corner in $(HANDOFF_TOP_LIB_CORNERS); do log=$(HANDOFF_LOGS)/arcs_$$corner.log; \
+	  echo "block model against flat timing at $$corner: $$log"; \
+	  ARCS_CORNER=$$corner ARCS_VIEWS=$(TOP_DIR)/views ARCS_TOP_BUILD=$(TOP_DIR) ARCS_TILE_BUILD=$(TILE_DIR) \
+	  ARCS_TILE_SPEF=$(HANDOFF_TILE_SPEF) ARCS_OUT=$(HANDOFF_LOGS) ROUTER_HOOKS=$(ROUTER_HOOKS) \
+	  $(ROUTER_RUN) scripts/compare_arcs.tcl > $$log 2>&1 || { tail -n 60 $$log; echo "$@: FAIL at $$corner"; exit 1; }; done
+
+handoff-top: handoff-top-sdc handoff-top-arcs
+	python3 scripts/handoff.py manifest --level mpic_top --out $(HANDOFF_TOP) --database $(TOP_DIR)/final.odb \
+	  $(HANDOFF_TOP_VIEWS) mpic_top.pin_order.csv=$(HANDOFF_PIN_ORDER) 'mpic_top.*.sdc=$(STANDALONE_SDC)'
