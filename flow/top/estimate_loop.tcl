@@ -1,7 +1,7 @@
-# The worst setup path of every stage of each lane's estimate loop, with its slack and wire
+# The worst setup path of every edge of each lane's estimate loop, with its slack and wire
 
-# Stages of the loop by edge: the registers that launch and those that capture, by name. TILE
-# stands for the lane's four tiles and HUB for its hub.
+# Edges of the loop: the registers that launch and those that capture, by name. TILE stands for
+# the lane's four tiles and HUB for its hub.
 set loop_stages {
   1 "local copies to slicers"        {TILE/u_bcast\.g_group}                   {TILE/g_symbol\[\d+\]\.u_slicer\.}
   2 "slicers to tree stage A"        {TILE/g_symbol\[\d+\]\.u_slicer\.}        {TILE/u_sum\.partial_}
@@ -76,7 +76,51 @@ proc pins_matching {registers pattern kind} {
   return $pins
 }
 
-# The table. routed lists, for a hierarchy prefix ({} for the top, or a master name for all its
+proc net_of {pin} {
+  set net [$pin net]
+  if {$net eq "NULL" || $net eq ""} {
+    return {}
+  }
+  return [plain [get_full_name $net]]
+}
+
+# Stages of a path, one for each cell from the launching register on: the cell's output pin and
+# master, the cell delay, the delay of the wire to the next cell and the nets of that wire. A
+# net that crosses into or out of a tile has a part at each level, so a wire can hold two nets.
+proc path_stages {path_end launch_clock} {
+  set stages {}
+  set previous $launch_clock
+  foreach point [$path_end points] {
+    set pin [$point pin]
+    set arrival [sta::time_sta_ui [$point arrival]]
+    if {[get_property $pin direction] eq "output"} {
+      lappend stages [dict create pin [plain [get_full_name $pin]] \
+        cell [get_property [$pin instance] ref_name] cell_ps [expr {$arrival - $previous}] \
+        wire_ps 0.0 arrival_ps $arrival nets {} driver [net_of $pin]]
+    } else {
+      set stage [lindex $stages end]
+      dict set stage wire_ps [expr {[dict get $stage wire_ps] + $arrival - $previous}]
+      foreach net [list [dict get $stage driver] [net_of $pin]] {
+        if {$net ne {} && $net ni [dict get $stage nets]} {
+          dict lappend stage nets $net
+        }
+      }
+      lset stages end $stage
+    }
+    set previous $arrival
+  }
+  return $stages
+}
+
+proc net_length {lengths net} {
+  set slash [string last / $net]
+  if {$slash < 0} {
+    return [dict get $lengths top $net]
+  }
+  return [dict get $lengths tile [string range $net [expr {$slash + 1}] end]]
+}
+
+# The report. routed lists, for a hierarchy prefix ({} for the top, or a master name for all its
 # instances), the DEF of that level.
 proc estimate_loop_table {routed} {
   global loop_stages
@@ -93,24 +137,27 @@ proc estimate_loop_table {routed} {
       set ends [pins_matching $registers $to data]
       set path [lindex [find_timing_paths -path_delay max -from $starts -to $ends -group_path_count 1 -sort_by_slack] 0]
       if {$path eq {}} {
-        lappend rows [list $lane $edge $label {} {} {} {}]
+        lappend rows [dict create lane $lane edge $edge label $label]
         continue
       }
-      # The pins run from the endpoint back to the startpoint, a clock pin, and on into the
-      # launching clock, which is left out.
-      set nets {}
-      set start [get_full_name [$path startpoint]]
-      foreach pin [[$path path] pins] {
-        if {[get_full_name $pin] eq $start} break
-        set net [$pin net]
-        if {$net ne "NULL" && $net ne ""} {
-          lappend nets [plain [get_full_name $net]]
-        }
+
+      # Launch at the register's clock pin, capture as the timer checks it
+      set start [plain [get_full_name [$path startpoint]]]
+      set launch_pin [dict get $registers [plain [get_full_name [[$path startpoint] instance]]] clock]
+      set launch [get_property $launch_pin arrival_max_rise]
+      set capture [expr {[sta::time_sta_ui [$path target_clk_arrival]] - [sta::time_sta_ui [$path target_clk_time]]}]
+      set required [sta::time_sta_ui [$path data_required_time]]
+      set crpr [sta::time_sta_ui [$path check_crpr]]
+      set setup [sta::time_sta_ui [$path margin]]
+      set uncertainty [expr {[sta::time_sta_ui [$path target_clk_arrival]] + $crpr - $setup - $required}]
+      set stages [path_stages $path $launch]
+      foreach stage $stages {
+        lappend nets_of {*}[dict get $stage nets]
       }
-      set nets [lsort -unique $nets]
-      lappend rows [list $lane $edge $label [sta::time_sta_ui [$path slack]] $nets \
-        [plain [get_full_name [$path startpoint]]] [plain [get_full_name [$path endpoint]]]]
-      lappend nets_of {*}$nets
+      lappend rows [dict create lane $lane edge $edge label $label \
+        slack [sta::time_sta_ui [$path slack]] start $start end [plain [get_full_name [$path endpoint]]] \
+        arrival [sta::time_sta_ui [$path data_arrival_time]] required $required launch $launch \
+        capture $capture crpr $crpr setup $setup uncertainty $uncertainty stages $stages]
     }
   }
 
@@ -134,27 +181,81 @@ proc estimate_loop_table {routed} {
     }
   }
 
-  set lines {}
-  lappend lines [format "%-4s %-4s %-30s %9s %8s %8s  %s" lane edge stage slack_ps wire_um longest "startpoint -> endpoint"]
-  foreach row $rows {
-    lassign $row lane edge label slack nets start end
-    if {$slack eq {}} {
-      lappend lines [format "%-4s %-4s %-30s %9s" $lane $edge $label "no path"]
-      continue
-    }
+  # Wire of each stage and of each path
+  set worst {}
+  for {set index 0} {$index < [llength $rows]} {incr index} {
+    set row [lindex $rows $index]
+    if {![dict exists $row slack]} continue
     set total 0.0
     set longest 0.0
-    foreach net $nets {
-      set slash [string last / $net]
-      if {$slash < 0} {
-        set length [dict get $lengths top $net]
-      } else {
-        set length [dict get $lengths tile [string range $net [expr {$slash + 1}] end]]
+    set longest_net -
+    set stages {}
+    foreach stage [dict get $row stages] {
+      set wire 0.0
+      set widest 0.0
+      set widest_net -
+      foreach net [dict get $stage nets] {
+        set length [net_length $lengths $net]
+        set wire [expr {$wire + $length}]
+        if {$length > $widest} {
+          set widest $length
+          set widest_net $net
+        }
       }
-      set total [expr {$total + $length}]
-      set longest [expr {max($longest, $length)}]
+      dict set stage wire_um $wire
+      dict set stage net $widest_net
+      lappend stages $stage
+      set total [expr {$total + $wire}]
+      if {$widest > $longest} {
+        set longest $widest
+        set longest_net $widest_net
+      }
     }
-    lappend lines [format "%-4s %-4s %-30s %9.1f %8.1f %8.1f  %s -> %s" $lane $edge $label $slack $total $longest $start $end]
+    dict set row stages $stages
+    dict set row wire_um $total
+    dict set row longest_um $longest
+    dict set row longest_net $longest_net
+    lset rows $index $row
+    set lane [dict get $row lane]
+    if {![dict exists $worst $lane] || [dict get $row slack] < [dict get [lindex $rows [dict get $worst $lane]] slack]} {
+      dict set worst $lane $index
+    }
+  }
+
+  set lines {}
+  lappend lines [format "%-28s %9.1f" "clk_core period (ps)" [get_property [get_clocks clk_core] period]]
+  lappend lines ""
+  lappend lines "Worst setup path of each edge"
+  lappend lines [format "%-4s %-4s %-30s %9s %8s %10s  %s  %s" lane edge name slack_ps wire_um longest_um longest_net "startpoint -> endpoint"]
+  foreach row $rows {
+    if {![dict exists $row slack]} {
+      lappend lines [format "%-4s %-4s %-30s %9s" [dict get $row lane] [dict get $row edge] [dict get $row label] "no path"]
+      continue
+    }
+    lappend lines [format "%-4s %-4s %-30s %9.1f %8.1f %10.1f  %s  %s -> %s" [dict get $row lane] [dict get $row edge] \
+      [dict get $row label] [dict get $row slack] [dict get $row wire_um] [dict get $row longest_um] \
+      [dict get $row longest_net] [dict get $row start] [dict get $row end]]
+  }
+
+  # The whole path of each lane's worst edge
+  dict for {lane index} $worst {
+    set row [lindex $rows $index]
+    lappend lines ""
+    lappend lines "Worst edge of lane $lane: edge [dict get $row edge], [dict get $row label]"
+    foreach {label key} {
+      "slack (ps)" slack "data arrival (ps)" arrival "data required (ps)" required
+      "launch clock (ps)" launch "capture clock (ps)" capture "clock pessimism removed (ps)" crpr
+      "setup (ps)" setup "uncertainty (ps)" uncertainty
+    } {
+      lappend lines [format "  %-28s %9.1f" $label [dict get $row $key]]
+    }
+    lappend lines [format "  %-5s %8s %8s %10s %8s  %s" stage cell_ps wire_ps arrival_ps wire_um "cell output_pin net"]
+    set number 0
+    foreach stage [dict get $row stages] {
+      lappend lines [format "  %-5d %8.1f %8.1f %10.1f %8.1f  %s %s %s" [incr number] [dict get $stage cell_ps] \
+        [dict get $stage wire_ps] [dict get $stage arrival_ps] [dict get $stage wire_um] [dict get $stage cell] \
+        [dict get $stage pin] [dict get $stage net]]
+    }
   }
   return [join $lines "\n"]
 }
