@@ -171,42 +171,79 @@ ci-floorplan: tile-place
 	CHECK_DB=$(TILE_DIR)/4_place.odb $(ROUTER_RUN) scripts/slvt_share.tcl
 
 -include flow/checks.mk
+-include flow/handoff.mk
 
 # ------------------------------------------------------------------
 # Sign-off: every level from the sources to GDS, then the command and the
-# project's own checks. Run it alone; it takes about two and a half hours.
+# project's own checks. Run it alone, from a clean checkout; it takes about
+# two and a half hours on 15 cores.
 # ------------------------------------------------------------------
 
-.PHONY: signoff signoff-tile signoff-top own-checks power-sources-current floorplan-top picture
+.PHONY: signoff signoff-tile signoff-top own-checks power-sources-tile power-sources-top floorplan-top picture
 
-signoff: signoff-tile signoff-top own-checks
+SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 
-signoff-tile: tile-final tile-views power-sources-current
+# One part of the whole run: its log, its verdict line in the summary, and no
+# stop on a failure, so that every part runs and the summary lists each miss
+# $(1) part, $(2) command, $(3) log
+define signoff_part
+start=$$(date +%s); $(2) > $(3) 2>&1; status=$$?; \
+verdict=$$(grep -h '^SIGNOFF ' $(3) | tail -n 1); \
+[ -n "$$verdict" ] || verdict=$$([ $$status -eq 0 ] && echo pass || echo "FAIL (exit $$status, see $(3))"); \
+[ $$status -eq 0 ] || case "$$verdict" in FAIL*) ;; *) verdict="FAIL (exit $$status): $$verdict" ;; esac; \
+printf '%-24s %s, %d min\n' "$(1)" "$$verdict" $$(( ($$(date +%s) - start + 30) / 60 )) | tee -a $(SIGNOFF_SUMMARY)
+endef
+
+signoff:
+	@mkdir -p $(BUILD)/logs
+	@echo "Sign-off of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee $(SIGNOFF_SUMMARY)
+	@$(call signoff_part,tile layout,$(MAKE) tile-final tile-views power-sources-tile,$(BUILD)/logs/tile_layout.log)
+	@( $(call signoff_part,mpic_tile sign-off,$(SIGNOFF) run signoff/mpic_tile.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_tile.log) ) & \
+	( $(call signoff_part,top layout,$(MAKE) top-final top-views power-sources-top,$(BUILD)/logs/top_layout.log) ) & \
+	wait
+	@( $(call signoff_part,mpic_top sign-off,$(SIGNOFF) run signoff/mpic_top.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top.log) ) & \
+	( $(call signoff_part,own checks,$(MAKE) -k own-checks,$(BUILD)/logs/own_checks.log) ) & \
+	wait
+	@$(call signoff_part,top drop (own),$(MAKE) top-ir,$(BUILD)/logs/top_ir.log)
+	@$(call signoff_part,hand-off views,$(MAKE) handoff,$(BUILD)/logs/handoff.log)
+	@$(call signoff_part,estimate-loop report,$(MAKE) estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),the sign-off run of commit $$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop.log)
+	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT)' $(BUILD)/logs/own_checks.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^TOP IR' $(BUILD)/logs/top_ir.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $(SIGNOFF_SUMMARY)
+	@if grep -qE 'FAIL|SIGNOFF (OPEN|PARTIAL)' $(SIGNOFF_SUMMARY); then echo "not signed off"; exit 1; fi
+	@echo "signed off"
+
+
+signoff-tile: tile-final tile-views power-sources-tile
 	$(SIGNOFF) run signoff/mpic_tile.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: signoff-tile top-final top-views power-sources-current
+signoff-top: top-final top-views power-sources-top
 	$(SIGNOFF) run signoff/mpic_top.toml -j $(SIGNOFF_JOBS)
 
 # The committed feed points of the drop analysis must follow the grids just
 # built: regenerate them into build/ and compare all but the header.
-power-sources-current: tile-final top-final
+define power_sources_current
 	@mkdir -p $(BUILD)/power
-	python3 scripts/power_sources.py tile --out $(BUILD)/power/mpic_tile.power.toml
-	python3 scripts/power_sources.py top --out $(BUILD)/power/mpic_top.power.toml
-	@for level in mpic_tile mpic_top; do \
-	  if ! diff <(grep -v '^#' signoff/$$level.power.toml) <(grep -v '^#' $(BUILD)/power/$$level.power.toml) > /dev/null; then \
-	    echo "signoff/$$level.power.toml is stale: run scripts/power_sources.py again"; exit 1; \
-	  fi; \
-	done
+	python3 scripts/power_sources.py $(1) --out $(BUILD)/power/$(2).power.toml
+	@if ! diff <(grep -v '^#' signoff/$(2).power.toml) <(grep -v '^#' $(BUILD)/power/$(2).power.toml) > /dev/null; then \
+	  echo "signoff/$(2).power.toml is stale: run scripts/power_sources.py again"; exit 1; \
+	fi
+endef
 
-own-checks: scan-sim-tile scan-sim-top reset-sim flat-timing floorplan-top top-ir
+power-sources-tile: tile-final
+	$(call power_sources_current,tile,mpic_tile)
+
+power-sources-top: top-final
+	$(call power_sources_current,top,mpic_top)
+
+own-checks: scan-sim-tile scan-sim-top reset-sim flat-timing floorplan-top
 	CHECK_DB=$(TILE_DIR)/final.odb SCAN_STITCHED=1 $(ROUTER_RUN) scripts/check_floorplan.tcl
 	CHECK_DB=$(TILE_DIR)/final.odb $(ROUTER_RUN) scripts/slvt_share.tcl
 	CHECK_DB=$(TOP_DIR)/final.odb CHECK_LEFS=$(TILE_DIR)/views/$(TILE).lef $(ROUTER_RUN) scripts/slvt_share.tcl
 
 floorplan-top: top-final
 	CHECK_DB=$(TOP_DIR)/final.odb CHECK_LEFS=$(TILE_DIR)/views/$(TILE).lef SCAN_STITCHED=1 \
-	  CHECK_CROSSINGS=$(TILE_DIR)/pdn_crossings.csv $(ROUTER_RUN) scripts/check_floorplan.tcl
+	  CHECK_CROSSINGS=$(TILE_DIR)/pdn_crossings.csv CHECK_PIN_ORDER=$(TOP_DIR)/pin_order.csv $(ROUTER_RUN) scripts/check_floorplan.tcl
 
 # The block's drop with each tile drawing its current at its crossings, from the
 # power of the block's and the tile's sign-off runs (run them first)
@@ -221,3 +258,6 @@ top-ir: top-final
 picture: top-final tile-views
 	PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_LEFS=$(TILE_DIR)/views/$(TILE).lef PICTURE_OUT=doc/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+# Release documents made from the final runs
+-include flow/report.mk

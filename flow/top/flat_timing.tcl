@@ -119,3 +119,12 @@ puts $out ""
 puts $out $table
 close $out
 puts $table
+
+# Verdict
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
+puts [format "FLAT %s %s: setup WNS %.1f ps, hold WNS %.1f ps" $verdict $corner $setup $hold]
+if {$verdict ne "PASS"} {
+  exit 1
+}

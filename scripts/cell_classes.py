@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""Count a routed level's standard cells by the step that put them there."""
+
+import argparse
+import collections
+import re
+import sys
+
+# Instance names as the layout flow's steps give them, first match wins
+CLASSES = [
+    ("port buffers", r"^(input|output)\d+$|^scan_in_\d+_buffer$|^(clk_core|pclk)_port_buffer$"),
+    ("scan_en tree", None),
+    ("clock tree", r"^clkbuf_|^clk_core_|_clock_delay\d+$|^clock_balance"),
+    ("hold buffers", r"^hold\d+$"),
+    ("timing repair", r"^(rebuffer|remap|split|wire|max_length|gate_clone)\d+$"),
+    ("electrical repair", r"^(load_slew|max_cap|fanout)\d+$"),
+    ("ties", r"TIE"),
+    ("registers and clock gates", None),
+    ("synthesized logic", r"^_\d+_$"),
+]
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+REGISTER = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
+BUFFER = re.compile(r"^(BUF|INV)")
+
+
+def read_def(path):
+    text = open(path).read()
+    components = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
+    nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    if not components or not nets:
+        sys.exit(f"cell_classes: {path} has no COMPONENTS or NETS section")
+    cells = {}
+    for match in re.finditer(r"\n\s+- (\S+) (\S+)", components.group(1)):
+        cells[match.group(1)] = match.group(2)
+    pins_of = {}
+    for match in re.finditer(r"\n\s+- (\S+)((?:\s+\( [^)]* \))*)", nets.group(1)):
+        pins_of[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+    return cells, pins_of
+
+
+# Buffers and inverters that the scan_en port drives, level by level
+def enable_tree(cells, pins_of, port):
+    loads = collections.defaultdict(list)
+    for net, pins in pins_of.items():
+        for inst, pin in pins:
+            loads[inst].append(net)
+    tree = set()
+    frontier = [net for net, pins in pins_of.items() if ("PIN", port) in pins]
+    if not frontier:
+        sys.exit(f"cell_classes: no net on port {port}")
+    seen = set(frontier)
+    while frontier:
+        net = frontier.pop()
+        for inst, pin in pins_of[net]:
+            if inst == "PIN" or pin != "A" or not BUFFER.match(cells.get(inst, "")):
+                continue
+            tree.add(inst)
+            for out in loads[inst]:
+                if out not in seen and (inst, "Y") in pins_of[out]:
+                    seen.add(out)
+                    frontier.append(out)
+    return tree
+
+
+def classify(cells, pins_of):
+    tree = enable_tree(cells, pins_of, "scan_en")
+    counts = collections.Counter()
+    unknown = []
+    for name, master in cells.items():
+        if PHYSICAL.match(master) or master.startswith("mpic_"):
+            continue
+        plain = name.replace("\\", "")
+        if name in tree:
+            counts["scan_en tree"] += 1
+            continue
+        for label, pattern in CLASSES:
+            if label == "registers and clock gates":
+                if REGISTER.match(master) and not plain.startswith("_"):
+                    counts[label] += 1
+                    break
+            elif pattern and re.search(pattern, plain if label != "ties" else master):
+                counts[label] += 1
+                break
+        else:
+            unknown.append(plain)
+    return counts, unknown
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("defs", nargs="+", help="LABEL=routed DEF")
+    args = parser.parse_args()
+    columns = []
+    for item in args.defs:
+        label, _, path = item.partition("=")
+        counts, unknown = classify(*read_def(path))
+        if unknown:
+            sys.exit(f"cell_classes: {len(unknown)} cells of {path} fit no class, first {unknown[0]}")
+        columns.append((label, counts))
+    width = max(len(label) for label, _ in CLASSES) + 2
+    print("class".ljust(width) + "".join(f"{label:>10}" for label, _ in columns))
+    for label, _ in CLASSES:
+        print(label.ljust(width) + "".join(f"{counts[label]:>10}" for _, counts in columns))
+    print("all".ljust(width) + "".join(f"{sum(counts.values()):>10}" for _, counts in columns))
+
+
+if __name__ == "__main__":
+    main()
