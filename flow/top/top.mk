@@ -118,6 +118,7 @@ TOP_FLAT_TCL := flow/top/flat_timing.tcl flow/top/estimate_loop.tcl $(TOP_FUNC_S
 .PHONY: flat-timing
 flat-timing: $(TOP_FLAT_DIR)/flat_ss.rpt $(TOP_FLAT_DIR)/flat_ff.rpt
 	@cat $^ $(TOP_FLAT_DIR)/estimate_loop_ss.rpt
+	@grep -h '^FLAT ' $(TOP_FLAT_DIR)/flat_ss.log $(TOP_FLAT_DIR)/flat_ff.log
 
 $(TOP_FLAT_DIR)/mpic_tile.spef: THREADS = $(TOP_THREADS)
 $(TOP_FLAT_DIR)/mpic_tile.spef: $(TOP_TILE_DIR)/final.odb flow/top/tile_parasitics.tcl
