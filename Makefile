@@ -208,7 +208,7 @@ signoff:
 	wait
 	@$(call signoff_part,top drop (own),$(MAKE) top-ir,$(BUILD)/logs/top_ir.log)
 	@$(call signoff_part,hand-off views,$(MAKE) handoff,$(BUILD)/logs/handoff.log)
-	@$(call signoff_part,estimate-loop report,$(MAKE) estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),the sign-off run of commit $$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop.log)
+	@$(call signoff_part,estimate-loop report,$(MAKE) estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop.log)
 	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT)' $(BUILD)/logs/own_checks.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^TOP IR' $(BUILD)/logs/top_ir.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $(SIGNOFF_SUMMARY)

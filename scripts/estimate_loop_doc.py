@@ -153,7 +153,71 @@ def number_list(numbers):
 
 
 def reading(report):
-    """What limits the loop and what a faster clock would need, or why that reading no longer holds."""
+    """What limits the loop and what a faster clock would need, or why no reading holds."""
+    paragraphs, tile_failed = tile_reading(report)
+    if paragraphs:
+        return paragraphs, []
+    paragraphs, hub_failed = hub_reading(report)
+    if paragraphs:
+        return paragraphs, []
+    return None, [f"inside the tile: {reason}" for reason in tile_failed] + \
+        [f"in the hubs: {reason}" for reason in hub_failed]
+
+
+def hub_reading(report):
+    """The reading for a loop that the hubs limit."""
+    edges = report["edges"]
+    worst = {lane: report["paths"][lane] for lane in range(LANES)}
+    failed = []
+    if any(worst[lane]["edge"] not in HUB_EDGES for lane in worst):
+        failed.append("a lane's worst edge is not in its hub")
+    lane, path = min(worst.items(), key=lambda item: item[1]["values"]["slack"])
+    slack = path["values"]["slack"]
+    tile_slack, tile_edge = min((edges[(other_lane, other)]["slack"], other)
+                                for other_lane in range(LANES) for other in TILE_EDGES)
+    if tile_slack <= slack:
+        failed.append(f"the tile's edge {tile_edge} has no more slack than the hubs")
+    counts = flavours(path["stages"])
+    if counts.get("LVT", 0) + counts.get("RVT", 0) == 0:
+        failed.append("the worst path has no LVT or RVT cell left")
+    if failed:
+        return None, failed
+
+    values = path["values"]
+    data = values["data arrival"] - values["launch clock"]
+    wire_ps = sum(stage["wire_ps"] for stage in path["stages"])
+    wire_um = edges[(lane, path["edge"])]["wire"]
+    cells = sum(counts.values())
+    mix = number_list([f"{counts[kind]} {kind}" for kind in ("SLVT", "LVT", "RVT", "other") if counts.get(kind)])
+    per_lane = number_list([f"edge {worst[other]['edge']} in lane {other} "
+                            f"({worst[other]['values']['slack']:.1f} ps)" for other in range(LANES)])
+    kind = "logic rather than wire" if wire_ps <= WIRE_SHARE_LOGIC * data else "logic and wire"
+    return [
+        f"The loop is limited in the hubs: its least slack is {per_lane}. The worst, edge "
+        f"{path['edge']} ({path['name']}) of lane {lane}, keeps {slack:.1f} ps. Of its {data:.1f} ps "
+        f"from the launching clock to the capture register, {wire_ps:.1f} ps are wire over "
+        f"{wire_um:.1f} um, so the path is made of {kind}. Its {cells} cells are {mix}.",
+        f"The tiles keep more: their least slack in the loop is {tile_slack:.1f} ps, at edge "
+        f"{tile_edge}. The layout repairs the top only to the margin that the sign-off command's "
+        f"reading asks for, so the hubs' edges now set the loop's figure.",
+        f"Should the clock become faster, the hubs' edges would fail first, once the period drops "
+        f"below about {report['period'] - slack:.0f} ps ({1000.0 / (report['period'] - slack):.3f} GHz), "
+        f"and the tile's edge {tile_edge} at about {report['period'] - tile_slack:.0f} ps. No stage "
+        f"can be added to the loop. " + (
+            f"Most of the worst path's cells are SLVT already, so the next step would be to "
+            f"synthesize the hubs' arithmetic on these edges for speed (the update of the estimates "
+            f"and the thresholds drawn from them), and then to give the tile's paths SLVT cells "
+            f"with a new tile run and its sign-off."
+            if counts.get("SLVT", 0) * 2 >= cells else
+            f"The next step would be a tighter aim for the hubs' repair with SLVT cells on these "
+            f"paths, within the specification's share per level, and then the same in the tile "
+            f"with a new tile run and its sign-off.") +
+        " Paths outside the loop are not in this report and may fail first.",
+    ], []
+
+
+def tile_reading(report):
+    """The reading for a loop that the tile limits."""
     edges = report["edges"]
     worst = {lane: report["paths"][lane] for lane in range(LANES)}
     first = worst[0]
@@ -260,7 +324,7 @@ def write(report, run, commit, out):
         for paragraph in paragraphs:
             lines += wrap(paragraph) + [""]
     else:
-        lines += wrap("The reading of earlier runs no longer holds for this report ("
+        lines += wrap("Neither reading of earlier runs holds for this report ("
                       + "; ".join(failed) + "). The tables below stand, and the reading must be "
                       "written again from them.") + [""]
 
