@@ -2,10 +2,11 @@
 Tartan-MPIC design review
 =========================
 
-This table records every fault that reviewers showed in the design, each with
-its failing case, its severity, the fix or the reason for none, and the test or
-run that covers it. Rows R1 to R8 come from the review of the plan before any
-design work, and rows S1 to S4 from a second review of the specification. Test
+This table records every fault found in the design, each with its failing
+case, its severity, the fix or the reason for none, and the test or run that
+covers it. Rows R1 to R8 come from the review of the plan before any design
+work, rows S1 to S4 from a second review of the specification, and rows L1 to
+L7 from the closure of the layout (runs/top_closure.rst). Test
 names are runs of the top testbench unless marked otherwise.
 
 .. list-table::
@@ -144,3 +145,61 @@ names are runs of the top testbench unless marked otherwise.
      - PREADY is a register, low in bank reset and for one more cycle. prdata
        and pslverr load at every edge with psel high.
      - apb_reset
+   * - L1
+     - A top register on a scan port took clk_core 58.7 ps after the mean of
+       the port registers at SS, against 47.05 ps (G07). Its leaf buffer stood
+       45 um away, on the edge of its hub's placement region, because the tree
+       builder puts no buffer into a region of which it is not a member.
+     - high
+     - The placement regions end before the clock trees are built.
+     - the sign-off command's clocks check (G10: 6.9 ps)
+   * - L2
+     - Each lane's tree is built on its own, and lane 3's came out a level
+       short: its registers took clk_core 50 ps before the other lanes' (T08).
+     - medium
+     - A lane whose registers are early by more than half a tap buffer's delay
+       gets one more buffer in front of its register tap.
+     - the tree report of each top run (cts.rpt, final.rpt), the clocks check
+   * - L3
+     - The flow timed the top by the router's own reading, which adds
+       crosstalk, gate stacking and a share over the tables, and read the worst
+       path 130 ps later than the sign-off command. It repaired paths that
+       needed none (28,711 cells, 16.4% SLVT in T07).
+     - medium
+     - Every stage of the top times by the tables with the derates, as the
+       command does.
+     - the comparison in runs/top_closure.rst; the flow's final report against
+       the command's slack
+   * - L4
+     - The block's Liberty views were written with the router's reading still
+       set in the database, so their arcs missed flat timing by up to 468 ps
+       (an APB setup arc of T07).
+     - high
+     - The views are written by the tables alone.
+     - scripts/compare_arcs.tcl in make handoff (46 arcs a corner, 5 ps each)
+   * - L5
+     - The south stubs were never held to their pins' layers, since the hook
+       that sets a net's layers had no body; most M5 stubs ran on M3 beside the
+       pin.
+     - low
+     - The hook sets the stubs' layers. 3,677 stubs still step a track aside
+       near the buffer rows (signoff/pending, south-stubs).
+     - the stub report of the top's route and final reports
+   * - L6
+     - The band's port buffers draw their current along the cells' thin M1 and
+       M2 rails from stacks at the channels and at each tile's middle; no stack
+       may stand under the quarter pairs, over the stubs. The block's own drop
+       check reads 1.099% VDD and 1.144% VSS there (T10).
+     - medium
+     - None yet: padding the buffers fixed the band but moved the peak to the
+       strip's top row (T11). Pin gaps under the quarter pairs in the tile
+       would let the band take stacks there (signoff/pending, top-ir).
+     - make top-ir
+   * - L7
+     - Placement repaired electrical faults with scan_en held at 0 by case
+       analysis, so the enable's tree was built blind and the routed tree read
+       up to 3 ns of slew (G03).
+     - high
+     - Placement repairs with the enable free, and an ECO on the routed block
+       mends what remains with 20% of each limit in hand.
+     - the sign-off command's electrical check in both modes

@@ -1,94 +1,415 @@
+.. figures: C02
+   Every figure is from run C02, one make signoff of release 1.0 from a clean
+   checkout. Its tile is bit for bit the tile of run G05, and its block the
+   block of runs T10 and G10.
+
 ===============================
 Tartan-MPIC integration notes
 ===============================
 
 Tartan-MPIC is handed over as one hard block, mpic_top, with its sixteen tiles
-already placed and routed inside it. The chip places it with its south edge
-against the FFE and the MLSE, which abut that edge, and its north edge toward
-the APB, clock and scan sources. The die carries two copies. The block routes on
-M1 to M7, and M8 and M9 over it belong to the chip's power grid. The outline is
-fixed at 660.096 um by 147.15 um (Tartan-MPIC specification, section Outline at
-RTL freeze).
+(mpic_tile) already placed and routed inside it. The chip places it with its south
+edge against the FFE and the MLSE, which abut that edge, and its north edge toward
+the APB, clock and scan sources. The die carries two copies. Each figure below
+names the run it comes from, whose record is in the project's run table.
 
-Views
-=====
+Outline, pins and layers
+========================
+
+The outline is fixed at 660.096 um by 147.15 um (97,133 um2). The block routes on
+M1 to M7, and its LEF carries obstructions on those layers. M8 and M9 over it
+belong to the chip.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 12 18 50
 
-   * - View
-     - Contents
-   * - GDS
-     - the block with the tiles merged in
-   * - LEF
-     - abstracts of the block and of the tile
-   * - Liberty
-     - timing models of the block at SS (setup and hold) and FF (hold)
-   * - netlist
-     - Verilog of the block and of the tile
-   * - SPEF
-     - parasitics of the block's top level and of the tile
-   * - SDC
-     - the block's constraints for func and shift, in ps and fF
-   * - pin-order file
-     - every block pin with its edge, layer and x position
+   * - Pins
+     - Count
+     - Layer
+     - Place
+   * - south signal pins
+     - 7,208
+     - M3 (4,116), M5 (3,092)
+     - lane 0 to lane 3 from west to east, each pin exactly below the tile pin
+       it serves
+   * - north signal pins
+     - 126
+     - M5
+     - APB, clocks and resets between x = 316.5 um and 340.9 um, scan pins of
+       chains 0 to 15 above their tiles
+   * - VDD, VSS
+     - straps
+     - M7
+     - vertical straps over the full height, see Power
 
-The Makefile builds all of them from a clean checkout.
-
-Pins
-====
-
-The 7,208 south pins stand in the FFE's and MLSE's order on M3 and M5. From west
-to east come lane 0 to lane 3, and within a lane its two valid pins and then
-symbols 0 to 99, each with its eight input bits beside its eight corrected bits
-and two decision bits. The exact rule and the track positions are in the
-specification, section South pins, and the pin-order file is generated from that
-rule. The FFE and MLSE pins should face the block pins on the same tracks, so
-that every connection is a straight stub. The north pins are on M5, grouped
-about the north centre, with the scan pins of chains 0 to 15 above their tiles.
+The south order follows the FFE and MLSE bit order, so that every connection is a
+straight stub: the two lane valids and then symbols 0 to 99, each with its eight
+input bits, eight corrected bits and two decision bits. The rule and the track
+positions are in the Tartan-MPIC specification, section South pins, and the
+pin-order file in the hand-off lists every block pin with its edge, layer and x.
+M3 pins are 0.018 um by 0.2 um and M5 pins 0.024 um by 0.2 um. Along the north
+edge, from west to east near the centre, come scan_in[16] to scan_in[19],
+scan_en, paddr, pwdata, psel, penable, pwrite, presetn and pclk, then clk_core,
+core_rst_n, pready, pslverr, prdata and scan_out[16] to scan_out[19], with
+scan_out[7] and scan_in[8] among them.
 
 Power
 =====
 
-The block's supply pins are its vertical M7 straps (VDD and VSS), in pairs 0.544 um
-wide and 0.32 um apart, one pair every 10.26 um along the block (two in each
-channel and end margin, three over each tile). The chip's M8 and M9 grid lands
-on them, and the block takes no supply anywhere else. The
-block's share of the static IR drop is 1.0% of VDD, and its drop run feeds it
-only where the M7 straps cross the chip's M8 straps. That run assumes M8 straps
-of each net at a pitch of 10.8 um, with VSS half a pitch from VDD. This pitch is
-an assumption set in the flow, and the run must be repeated with the chip's real
-pitch once it is known. A sparser M8 grid than assumed raises the block's drop.
+The block's supply pins are its vertical M7 straps, in VDD and VSS pairs 0.544 um
+wide and 0.32 um apart. Each tile has three pairs over it, 10.26 um apart, and
+every channel and end margin has two. The chip's M8 grid lands on them, and the
+block takes no supply anywhere else.
+
+The static drop limit of 2% of VDD is split between the levels, because a tile
+cell's current crosses both. The block's top level gets 1.0% from the chip's M8
+to the tiles' M5 straps, and each tile gets 1.0% from those crossings to its
+cells (Tartan-MPIC specification, section Power grid).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 18 28
+
+   * - Level
+     - Fed, in its drop run
+     - Budget
+     - Result
+   * - top level
+     - where the M7 straps cross the chip's M8 straps (1,134 VDD and 1,066 VSS
+       points)
+     - 1.0% of VDD
+     - 0.788% VDD and 0.649% VSS at the tiles' crossings, but 1.099% VDD and
+       1.144% VSS on the band's port buffers, over the budget (``make top-ir``)
+   * - each tile
+     - where its M5 straps cross the top's M6 straps (96 crossings a net)
+     - 1.0% of VDD
+     - 0.990% VDD, 0.920% VSS
+
+A tile cell therefore sees at most 0.788% + 0.990% = 1.78% on VDD and 1.57% on
+VSS, against 2%. The port buffers of the band, however, read 1.099% VDD and
+1.144% VSS on the block's grid: the band's M1 and M2 rails are fed only from
+stacks at the channels and at each tile's middle, because stacks under the
+quarter pairs would stand on the stubs (see Open items). The block draws
+304.3 mW, 287.4 mW of it in the sixteen tiles. The top level's run assumes M8 straps of each net every 10.8 um from
+y = 2.7 um, with VSS half a pitch from VDD. This is an assumption of the flow.
+Once the chip's M8 grid is known, the feed points must be made again from it
+(scripts/power_sources.py) and the top's drop run repeated, since a sparser grid
+raises the block's drop.
 
 Clocks
 ======
 
-clk_core (0.941 ns) and pclk (5 ns, asynchronous to clk_core) enter at the
-north centre. In shift both run at 10 ns. The block balances its own tree from
-the clk_core pin, and the Liberty view gives the insertion delay that the chip's
-tree must match.
+.. list-table::
+   :header-rows: 1
 
-Resets and scan
-===============
+   * - Clock
+     - func
+     - shift
+   * - clk_core
+     - 0.941 ns
+     - 10 ns
+   * - pclk
+     - 5 ns, asynchronous to clk_core
+     - 10 ns, asynchronous to clk_core
 
-core_rst_n and presetn are asynchronous, active low and independent. Either may
-be driven from any domain and needs no sequencing against the other, because
-each is synchronized inside the block. Their minimum pulse widths and the edges
-at which the block leaves reset are given in the specification, section Resets.
+scan_en is held at 0 in func and at 1 in shift. Both clocks enter at the north
+centre, and the block balances its own trees from the pins. To the chip's clock
+tree the block is a sink with the insertion delay below, and the FFE's and the
+MLSE's registers should be balanced to it, because the port budgets count from
+the mean clock arrival at the block's registers. The trees are the same in both
+modes, so the arrivals are too. The skew limit is 5% of the period, which is
+47.05 ps for clk_core in func, 250 ps for pclk in func and 500 ps in shift.
 
-scan_en is 0 in func and 1 in shift. There are twenty chains. Chains 0 to 15
-run through one tile each, chains 16 to 18 through the top's clk_core flops and
-chain 19 through its pclk flops. The chain of each scan_in and scan_out bit is
-listed in the Tartan-MPIC interface document, section Scan chains.
+.. list-table::
+   :header-rows: 1
 
-Timing at the boundary
-======================
+   * - Corner
+     - clk_core arrival (ps)
+     - clk_core port-register skew (ps)
+     - pclk arrival (ps)
+     - pclk port-register skew (ps)
+   * - SS
+     - 454.1
+     - 6.9
+     - 127.8
+     - 5.1
+   * - TT
+     - 338.8
+     - 8.3
+     - 94.2
+     - 5.1
+   * - FF
+     - 273.9
+     - 9.4
+     - 75.8
+     - 5.9
 
-The block's Liberty views carry its boundary timing, built from the budgets in
-the specification, section Port budgets. On the south edge the block assumes the
-FFE's driver to be BUFx4_ASAP7_75t_R and each MLSE input to load 4 fF, and the
-neighbours must meet the input and output delays given there. The APB budget is
-45% of the pclk period on each side of the boundary. Minimum delays are 0, so
-the block meets hold on its own against inputs that change at the clock edge or
-later.
+The arrivals are the sign-off command's reference for the port budgets and the
+skews its spread of the port registers about that reference. Over all of the
+top's 3,166 clk_core registers the arrival runs from 435.9 ps to 454.0 ps at SS
+and from 258.0 ps to 275.2 ps at FF. The sixteen tile clock pins are reached at
+170.9 ps to 181.5 ps at SS and 106.3 ps to 117.4 ps at FF, and the tile's own
+tree adds 245.6 ps at SS, 182.2 ps at TT and 147.6 ps at FF, which sets the
+tiles' registers about 5 ps ahead of the top's at FF.
+
+Port budgets
+============
+
+The budgets are the specification's (section Port budgets), and the neighbours
+must meet them. All apply in func, minimum delays are 0, and the FFE drives
+through a BUFx4_ASAP7_75t_R while each MLSE input loads 4 fF. The block's side of
+a path is the period less the outside budget and the 30 ps setup uncertainty.
+What the block uses of its side counts its port buffer, the wire, the tile's path
+to its register, setup and the clock's offset from the mean arrival. The figures
+come from flat timing with all sixteen tiles, setup at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside (ps)
+     - Block's side (ps)
+     - Used at SS (ps)
+     - Hold slack at FF (ps)
+   * - ffe_sample_l{n}
+     - 330
+     - 581
+     - 363.4
+     - 17.0
+   * - ffe_valid_l{n}
+     - 330
+     - 581
+     - 420.2
+     - 41.1
+   * - mlse_sample_l{n}, mlse_decision_l{n}
+     - 375
+     - 536
+     - 300.7
+     - 3.8
+   * - mlse_valid_l{n}
+     - 375
+     - 536
+     - 218.2
+     - 23.6
+   * - APB inputs
+     - 2,250
+     - 2,720
+     - 806.7
+     - 7.9
+   * - APB outputs
+     - 2,250
+     - 2,720
+     - 189.6
+     - 37.9
+   * - scan_in[0] to scan_in[18]
+     - 330
+     - 581
+     - 362.8
+     - 23.7
+   * - scan_out[0] to scan_out[18]
+     - 375
+     - 536
+     - 415.9
+     - 71.6
+   * - scan_in[19] (pclk)
+     - 330
+     - 4,640
+     - 138.2
+     - 11.5
+   * - scan_out[19] (pclk)
+     - 375
+     - 4,595
+     - 170.3
+     - 55.8
+
+Note that the MLSE results keep only 3.8 ps of hold at FF (mlse_sample_l3[471],
+from lane 3's tile 2), so the MLSE's input registers must not be clocked later
+than the block's reference clock arrival, and the APB inputs 7.9 ps
+(pwdata[4]).
+In shift every port gets 30% of the 10 ns period outside in each direction, and
+all of them are met. Both resets are asynchronous and reach only the first
+stage of their synchronizers, bounded to one clk_core period inside the block.
+
+Scan chains
+===========
+
+The block has twenty chains. Every flop is a scan flop, no chain mixes clocks and
+every chain shifts in shift mode at 10 ns. Chain c from 0 to 15 runs through tile
+g_lane[n].g_tile[t].u_tile with c = 4n + t, through the tile's four chains in
+series. Each chain's last flop reaches its scan_out through an AND gate with
+scan_en, so every scan_out reads 0 while scan_en is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - scan_in x (um)
+     - scan_out x (um)
+   * - 0 to 15
+     - clk_core
+     - 4,262 each (tile chains of 1,065, 1,066, 1,065 and 1,066)
+     - 7.116 + 41.04c, within 0.15 um
+     - 25.2 um to 25.5 um east of its scan_in
+   * - 16
+     - clk_core
+     - 1,055
+     - 316.524
+     - 340.284
+   * - 17
+     - clk_core
+     - 1,055
+     - 316.716
+     - 340.476
+   * - 18
+     - clk_core
+     - 1,056
+     - 316.908
+     - 340.668
+   * - 19
+     - pclk
+     - 497
+     - 317.100
+     - 340.860
+
+On the north edge the pins of chains 0 to 15 alternate
+from west to east as scan_in[0], scan_out[0], scan_in[1] and so on up to
+scan_out[15], and those of chains 16 to 19 stand in two groups of four beside the
+clock and APB pins, scan_in on the west side and scan_out on the east. The
+interface document lists the scan ports (Tartan-MPIC interface, section Scan
+chains).
+
+Resets
+======
+
+core_rst_n and presetn are asynchronous and active low. Each passes a two-flop
+synchronizer in every domain it resets, so either can be driven from any domain,
+at any time and in any order against the other. Each must stay low for at least 2
+cycles of its clock (Tartan-MPIC specification, section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - What it does alone
+     - What it leaves alone
+   * - core_rst_n
+     - Hubs and tiles are held in reset from the fifth clk_core edge after the
+       first low sample, for at least four cycles, and leave it on the eighth
+       edge after the first high sample, all on one edge. The estimates, counts,
+       valid bits and output registers are cleared, mlse_valid and the MLSE
+       outputs are 0 and ffe_valid is ignored. The first block accepted after
+       the reset reaches the MLSE pins D + 9 edges after the first high sample.
+       The core-reset flag is set, and STATUS shows it.
+     - The configuration copy (gain, leak, freeze, nominal levels), both
+       handshakes, the snapshot holding registers and the whole pclk domain.
+       The hub outputs, broadcast registers and local copies have no reset and
+       fill with the levels of the cleared estimates.
+   * - presetn
+     - In pclk the register bank, PREADY, prdata, pslverr and the pclk side of
+       the crossings return to reset. Counting the first pclk edge that samples
+       presetn high as P1, the bank loads normally from P3 and the first transfer
+       can complete at P4. In clk_core the
+       configuration copy and the core side of both handshakes are reset. The
+       bank's reset values then go out in one transfer, during which CFG_BUSY
+       reads 1.
+     - The estimates and the whole data path, which keeps running and uses the
+       reset configuration from the pcore reset on.
+
+Both resets together do no more than each does alone.
+
+Hand-off views
+==============
+
+The views of each level are gathered from the final runs into one folder per
+level. The tile's views serve the chip's checks of the block as a whole (LVS,
+flat timing, power).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - View
+     - build/handoff/mpic_tile/
+     - build/handoff/mpic_top/
+   * - GDS
+     - the tile
+     - the block with the sixteen tiles merged in
+   * - LEF
+     - abstract of the tile
+     - abstract of the block, supply pins on M7
+   * - Liberty
+     - SS, TT and FF
+     - SS, TT and FF, written by the libraries' tables with no driving cell on
+       the clock port, within 1.4 ps of flat timing on 46 arcs a corner
+   * - netlist
+     - Verilog of the tile
+     - Verilog of the block's top level, the tile as a cell
+   * - SPEF
+     - SS, TT and FF
+     - SS, TT and FF of the top level
+   * - SDC
+     - a file for each mode (func, shift) and corner (SS, TT, FF)
+     - a file for each mode and corner
+   * - pin-order file
+     -
+     - every block pin with its edge, layer and x
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the
+same extraction. The block model keeps no scan arcs, because func holds scan_en
+at 0; the tile's models keep theirs.
+
+The project's constraints (constraints/LEVEL.MODE.sdc) count each port budget
+from the mean clock arrival at the level's registers, through a helper of the
+sign-off installation that picks, at each corner, the register whose arrival
+lies nearest that mean. The handed-over SDC files (LEVEL.MODE.CORNER.sdc) are
+generated from those constraints on the routed layout by scripts/standalone_sdc.tcl
+and should not be edited. They hold the same clocks, derates, case analysis,
+drivers, loads and exceptions, with their comments, and name that register as
+each budget's reference pin, so they read without the helper and give the same
+port slacks. The header of each file gives the register's early and late
+arrival, so that a neighbour can budget from the clock edge at the block's pin.
+The models' setup and hold arcs include the 5% derates but their clock-to-output
+arcs do not, so the chip must time them with the same derates.
+
+The pin-order file, mpic_top.pin_order.csv, has one line for each signal pin of
+the block (7,334 in all) under the header ``port,edge,layer,x_um,tile,tile_pin``:
+the edge is S or N, x_um is the centre of the pin shape from the block's west
+edge, and a south pin names the tile pin directly above it, for example
+``ffe_sample_l0[7],S,M3,7.4610,g_lane[0].g_tile[0].u_tile,ffe_sample[7]``. The
+floorplan check compares every pin of the routed block with it.
+
+The block's LEF carries VDD (USE POWER) on 81 and VSS (USE GROUND) on 82
+vertical M7 straps, each a supply pin shape, and the handed-over check compares
+them with the routed grid. At the block's edges 129 of these straps reach up
+to 0.027 um past the outline, and a few M1 and M2 rail ends 0.009 um.
+
+Open items
+==========
+
+Three items stand open on the pending list of the sign-off configuration
+(signoff/pending), each with its reason.
+
+The sign-off command's static drop run for the block puts each tile's whole
+current on one node near the tile's centre and spreads it from there through the
+tile's own M5 straps, a path that lies in the tile and that the tile's run judges
+from its crossings. It reads 7.03% VDD and 6.75% VSS at those nodes. The row
+stands on the pending list with a reason starting ``tool:``, and the project's own
+check, ``make top-ir`` (scripts/top_ir.tcl), stands in. It draws each tile's
+current at its 96 crossings a net and reads 0.788% VDD and 0.649% VSS there.
+
+That own check fails on the band: 1.099% VDD and 1.144% VSS at the output buffers,
+against 1.0%. Padding the buffers apart brought the band under the limit in a
+trial layout but left a clock buffer in the strip's top row at 1.360% on VSS,
+and was not kept. Stacks under the quarter pairs would need gaps in the tile's
+south pins there, as the tile leaves at its middle.
+
+Every block pin shares its x and layer with its tile pin, and every M5 stub runs
+on its pin's layer, but 3,677 of the 14,408 south stubs step a track or two aside
+near the band's buffer rows. The pins and the neighbours' stubs are unchanged by
+it.
+
+The M8 pitch of the top's drop run is an assumption of the flow (see Power).

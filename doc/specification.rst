@@ -715,7 +715,11 @@ each south port. Under a tile's 28 um of pins, 452 buffers of BUFx2 size
 (0.073 um2) fill about 40% of the band. The strip holds the four hubs, each above
 the middle of its lane between tiles 1 and 2, and the register bank, the
 crossings and the reset logic near the north-centre pins, beside the clock trunk.
-The top has about 9,000 synthesized cells and 7,300 port buffers.
+The top was planned at about 10,000 cells. It measures 12,629 synthesized cells
+and 24,600 routed cells, of which 7,327 are port buffers, one on each port that
+switches, 2,182 hold buffers, 2,283 timing repairs, 390 electrical repairs, 252
+buffers of the scan_en tree and 378 clock tree cells (run C02, counted by
+scripts/cell_classes.py). The ceiling of 20,000 applies to the synthesized count.
 
 South pins
 ----------

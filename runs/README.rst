@@ -282,3 +282,133 @@ named in the last column gives the report lines, the diagnosis and the fix.
      - n/a
      - n/a
      - top_route.rst
+   * - T08
+     - top
+     - regions end before the trees, hubs sized from their cells, timing by the tables, stub layers held
+     - +47.4
+     - 0
+     - +7.9
+     - 0
+     - 0 (router)
+     - 77,106
+     - top_closure.rst
+   * - G08
+     - top
+     - sign-off of T08, clocks, slack and electrical only: FAIL (electrical, 9 enable pins 1.6% over)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 77,106
+     - top_closure.rst
+   * - T09
+     - top
+     - T08 with the lanes' register taps balanced
+     - +27.7
+     - 0
+     - +1.9
+     - 0
+     - 0 (router)
+     - 76,950
+     - top_closure.rst
+   * - T10
+     - top
+     - T09 with the tiles 7 ps ahead at FF and 20% slew margin in the ECO
+     - +35.5
+     - 0
+     - +5.5
+     - 0
+     - 0 (router)
+     - 77,031
+     - top_closure.rst
+   * - G10
+     - top
+     - whole sign-off of T10: clocks met (port skew 6.9 ps), drop open; FAIL only on the stale clocks row
+     - +43.8
+     - 0
+     - +6.5
+     - n/a
+     - 0
+     - 77,031
+     - top_closure.rst
+   * - X02
+     - top
+     - flat timing of T10 with R02, SS and FF
+     - +35.5
+     - 0
+     - +3.8
+     - n/a
+     - n/a
+     - n/a
+     - top_closure.rst
+   * - I02
+     - top
+     - own drop check of T10: FAIL (1.099% VDD, 1.144% VSS on the band)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_closure.rst
+   * - T11
+     - top
+     - T10 with padded port buffers and the tiles 3 ps ahead, not kept
+     - +36.4
+     - 0
+     - +5.5
+     - 0
+     - 0 (router)
+     - 76,988
+     - top_closure.rst
+   * - I03
+     - top
+     - own drop check of T11: FAIL (0.933% VDD, 1.360% VSS at the strip's top row)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_closure.rst
+   * - G11p
+     - top
+     - sign-off of T11, power only (304.4 mW), for the drop check I03
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 76,988
+     - top_closure.rst
+   * - X03
+     - top
+     - flat timing of T11 with R02, SS and FF
+     - +36.4
+     - 0
+     - +5.5
+     - n/a
+     - n/a
+     - n/a
+     - top_closure.rst
+   * - C01
+     - both
+     - make signoff of commit 194d97d from a clean checkout: tile PASS, top OPEN (drop), own drop check FAIL
+     - +43.8
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 77,031
+     - clean_run.rst
+   * - C02
+     - both
+     - make signoff of commit 9d777f0 (release 1.0) from a clean checkout: tile PASS, top OPEN (drop), own drop check FAIL
+     - +43.8
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 77,031
+     - clean_run.rst

@@ -205,7 +205,7 @@ X01: flat timing of T07
 netlist and extracted wires, one corner a session, in functional mode. The top's
 port budgets count from the mean clk_core arrival at its own registers
 (458.0 ps at SS). Every path meets the budgets; the least slack is hold at FF on
-the samples (runs/excerpts/flat_ss.txt and flat_ff.txt)::
+the samples (X01's reports; runs/excerpts now holds those of the release run C02)::
 
   SS  setup WNS +66.2 ps   hold WNS +17.3 ps
   FF  setup WNS +343.7 ps  hold WNS +3.3 ps
@@ -213,7 +213,7 @@ the samples (runs/excerpts/flat_ss.txt and flat_ff.txt)::
   FF  results hold   +9.3 ps  g_lane[3].g_tile[2].u_tile/u_correct.out_sample[71] -> mlse_sample_l3[471]
   SS  samples setup +242.9 ps, valids +217.1 ps, results +204.8 ps, valid out +287.2 ps
 
-The estimate loop's table (runs/excerpts/estimate_loop_ss.txt) gives the worst
+The estimate loop's table of X01 gives the worst
 path of each of its nine stages in each lane. The tiles' stages are the
 tightest: local copies to slicers +72.1 ps, slicers to the sum tree +86.6 ps
 (90.7 um of wire), the tree to the tile outputs +99.5 ps. In the hubs the lane
@@ -226,7 +226,7 @@ I01: the top's drop with the tiles drawing at their crossings
 -------------------------------------------------------------
 
 ``make top-ir`` on T07, with the power of G07 for the block's cells and of G05
-for each tile (runs/excerpts/top_ir.txt)::
+for each tile::
 
   VDD  cells     0.890     6.23  output5816 (382.1310, 0.8100)
   VDD  sinks     0.788     5.51  sink_2565 (549.0840, 105.8400)
