@@ -123,7 +123,10 @@ The test command is
 It runs the sign-off command's function checks on both levels (design,
 testbench, coverage and mutants), the tile's flow through
 placement with the equivalence check of its netlist, the early sign-off of both
-levels, and the floorplan and SLVT checks on the placed tile. A trial of `.ci/run` on a clean copy of commit 9d777f0 took 20.2 minutes on 15 cores, beside a sign-off run.
+levels, and the floorplan and SLVT checks on the placed tile. A trial of
+`.ci/run` on a clean copy of commit 1da1d5f took 14.8 minutes on 15 cores with
+nothing else running (20.2 minutes on the release commit 9d777f0, beside a
+sign-off run).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and views and
 runs the whole sign-off: the tile's flow, then the tile's sign-off beside the
@@ -133,8 +136,9 @@ block with all sixteen tiles, the floorplan, pin-order and SLVT checks), the
 block's own drop check (`make top-ir`), the hand-off views with the block model
 checked against flat timing, and the estimate-loop report. No part stops the
 others; `build/signoff_summary.txt` lists each verdict, and the command ends
-with an error unless every level is signed off and every own check passes. `make signoff RUN_NAME=C02` names the run in the generated report. On
-15 cores it took 71 minutes (C02).
+with an error unless every level is signed off and every own check passes.
+`make signoff RUN_NAME=C02` names the run in the generated report. On 15 cores
+it took 71 minutes (C02).
 
 The project needs the sign-off command `signoff` (only SIGNOFF PASS counts as
 signed off), the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`,
