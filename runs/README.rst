@@ -392,6 +392,16 @@ named in the last column gives the report lines, the diagnosis and the fix.
      - n/a
      - n/a
      - top_closure.rst
+   * - T12
+     - top
+     - T10 routed again with the stub nets first (a 4 um length bound), not kept: 3,678 stubs jog
+     - +35.5
+     - 0
+     - +4.3
+     - 0
+     - 0 (router)
+     - 77,031
+     - top_closure.rst
    * - C01
      - both
      - make signoff of commit 194d97d from a clean checkout: tile PASS, top OPEN (drop), own drop check FAIL

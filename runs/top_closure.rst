@@ -1,4 +1,4 @@
-Top closure (T08 to T11, G08, G10, G11p, X02, X03, I02, I03)
+Top closure (T08 to T12, G08, G10, G11p, X02, X03, I02, I03)
 =============================================================
 
 The top of run T07 ended SIGNOFF FAIL in G07 on the skew of one port register.
@@ -235,8 +235,11 @@ The jogs left are M3 stubs that step one or two tracks aside near the band's
 buffer rows, where the buffers' pins and the neighbouring stubs take the track
 (ffe_sample_l0[131]: M3 on its track to y = 2.511 um, then one track east). A
 buffer placed with its input pin under its port's track would remove them;
-buffers fixed on their ports' x did not route clean in the packed band (T05), so
-this stays open.
+buffers fixed on their ports' x did not route clean in the packed band (T05). A
+third trial, T12, routed T10's clock-tree database again with the stub nets
+given a length bound of 4 um, under which the router takes them first and lets
+them give way last: 3,678 stubs still jogged (3,677 in T10), so the order of
+routing is not the cause, and the trial was not kept. The jogs stay open.
 
 scan_en repair
 --------------

@@ -40,7 +40,7 @@ What is open, each in signoff/pending with its figure:
 |---|---|
 | Top static drop, the command | open, `mpic_top:ir` with a `tool:` reason: 7.03% VDD, 6.75% VSS at the tiles' centre nodes (C02) |
 | Top static drop, own check (`make top-ir`) | **fails**, `top-ir`: the tiles' crossings read 0.788% VDD and 0.649% VSS, but the band's port buffers 1.099% and 1.144%. The band's thin M1 and M2 rails are fed only from stacks at the channels and at each tile's middle, since stacks under the quarter pairs would stand on the stubs. Padding the buffers fixed the band and moved the peak to the strip's top row (T11, 1.360% VSS); pin gaps under the quarter pairs in the tile are the next step |
-| Straight south stubs (review R7) | open, `south-stubs`: every M5 stub now runs on its pin's layer, but 3,677 of the 14,408 stubs step a track or two aside near the band's buffer rows |
+| Straight south stubs (review R7) | open, `south-stubs`: every M5 stub now runs on its pin's layer, but 3,677 of the 14,408 stubs step a track or two aside near the band's buffer rows; of three attempts (buffers fixed on their ports' x, the layers held, the stubs routed first) only the layers helped, and a buffer with its input pin under its port's track is the next |
 
 Closed since run G07, the earlier whole sign-off of the top: the port-register skew
 (58.7 ps to 6.9 ps against 47.05 ps), the hubs' spread placement, the 130 ps
