@@ -75,8 +75,9 @@ tile-equivalence: $(TILE_DIR)/equivalence.pass
 tile-cts: $(TILE_DIR)/5_cts.odb
 tile-route: $(TILE_DIR)/6_route.odb
 tile-final: $(TILE_DIR)/final.gds $(TILE_DIR)/final.v
-tile-views: $(TILE_DIR)/views/$(TILE).lef $(TILE_DIR)/views/$(TILE).gds \
-  $(foreach corner,ss tt ff,$(TILE_DIR)/views/$(TILE)_$(corner).lib)
+TILE_VIEW_LIBS := $(foreach corner,ss tt ff,$(TILE_DIR)/views/$(TILE)_$(corner).lib)
+TILE_SHIFT_VIEW_LIBS := $(foreach corner,ss ff,$(TILE_DIR)/views/$(TILE)_shift_$(corner).lib)
+tile-views: $(TILE_DIR)/views/$(TILE).lef $(TILE_DIR)/views/$(TILE).gds $(TILE_VIEW_LIBS) $(TILE_SHIFT_VIEW_LIBS)
 
 $(TILE_DIR)/synth.v: $(call signature,tile-synth,$(TILE_FILES) $(TILE_FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/platform.tcl)
 	$(call run_step,SYNTH_TOP=$(TILE) SYNTH_FILES="$(TILE_FILES)" SYNTH_SDC=$(TILE_FUNC_SDC) \
@@ -114,9 +115,14 @@ $(TILE_DIR)/final.gds: $(TILE_DIR)/final.def $(call signature,tile-gds,flow/comm
 	$(call run_step,$(GDS_MERGE) -rd def=$< -rd out=$@,$(TILE_DIR)/gds.log,tile gds merge,$(TILE_DIR))
 	@tail -n 1 $(TILE_DIR)/gds.log
 
-# Timing views, one session a corner
-$(TILE_DIR)/views/$(TILE)_%.lib: $(TILE_DIR)/final.odb $(call signature,tile-views,flow/tile/views.tcl $(TILE_SETUP))
+# Timing views, one session a corner and mode. The rules name their targets, because a pattern
+# for the functional views would also take the shift views.
+TILE_VIEWS_SIGNATURE := $(call signature,tile-views,flow/tile/views.tcl $(TILE_SETUP))
+$(TILE_VIEW_LIBS): $(TILE_DIR)/views/$(TILE)_%.lib: $(TILE_DIR)/final.odb $(TILE_VIEWS_SIGNATURE)
 	$(call run_step,$(TILE_ENV) VIEW_CORNER=$* $(ROUTER_RUN) flow/tile/views.tcl,$(TILE_DIR)/views_$*.log,tile $* view,$(TILE_DIR))
+
+$(TILE_SHIFT_VIEW_LIBS): $(TILE_DIR)/views/$(TILE)_shift_%.lib: $(TILE_DIR)/final.odb $(TILE_VIEWS_SIGNATURE)
+	$(call run_step,$(TILE_ENV) VIEW_MODE=shift VIEW_CORNER=$* $(ROUTER_RUN) flow/tile/views.tcl,$(TILE_DIR)/views_shift_$*.log,tile shift $* view,$(TILE_DIR))
 
 $(TILE_DIR)/views/$(TILE).gds: $(TILE_DIR)/final.gds
 	@mkdir -p $(@D)
@@ -211,6 +217,7 @@ signoff:
 	@$(call signoff_part,estimate-loop report,$(MAKE) estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop.log)
 	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT)' $(BUILD)/logs/own_checks.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^TOP IR' $(BUILD)/logs/top_ir.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^ARCS' $(BUILD)/logs/handoff.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $(SIGNOFF_SUMMARY)
 	@if grep -qE 'FAIL|SIGNOFF (OPEN|PARTIAL)' $(SIGNOFF_SUMMARY); then echo "not signed off"; exit 1; fi
 	@echo "signed off"
@@ -243,9 +250,13 @@ own-checks: scan-sim-tile scan-sim-top reset-sim flat-timing floorplan-top
 	CHECK_DB=$(TILE_DIR)/final.odb $(ROUTER_RUN) scripts/slvt_share.tcl
 	CHECK_DB=$(TOP_DIR)/final.odb CHECK_LEFS=$(TILE_DIR)/views/$(TILE).lef $(ROUTER_RUN) scripts/slvt_share.tcl
 
+# South pins of release 1.0, where the FFE and the MLSE abut; the routed block keeps them
+TOP_SOUTH_PINS := constraints/mpic_top.south_pins.csv
+
 floorplan-top: top-final
 	CHECK_DB=$(TOP_DIR)/final.odb CHECK_LEFS=$(TILE_DIR)/views/$(TILE).lef SCAN_STITCHED=1 \
-	  CHECK_CROSSINGS=$(TILE_DIR)/pdn_crossings.csv CHECK_PIN_ORDER=$(TOP_DIR)/pin_order.csv $(ROUTER_RUN) scripts/check_floorplan.tcl
+	  CHECK_CROSSINGS=$(TILE_DIR)/pdn_crossings.csv CHECK_PIN_ORDER=$(TOP_DIR)/pin_order.csv \
+	  CHECK_SOUTH_PINS=$(TOP_SOUTH_PINS) $(ROUTER_RUN) scripts/check_floorplan.tcl
 
 # The block's drop with each tile drawing its current at its crossings, from the
 # power of the block's and the tile's sign-off runs (run them first)

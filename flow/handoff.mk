@@ -9,9 +9,11 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_TILE := $(HANDOFF)/mpic_tile
 HANDOFF_TOP := $(HANDOFF)/mpic_top
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_SHIFT_CORNERS := ss ff
 STANDALONE_SDC ?= scripts/standalone_sdc.tcl
 
-.PHONY: handoff handoff-tile handoff-top handoff-tile-views handoff-top-views handoff-tile-sdc handoff-top-sdc handoff-top-arcs
+.PHONY: handoff handoff-tile handoff-top handoff-tile-views handoff-top-views handoff-tile-sdc handoff-top-sdc \
+  handoff-tile-arcs handoff-top-arcs
 
 handoff: handoff-tile handoff-top
 
@@ -21,6 +23,16 @@ handoff_sdc = @for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
   SDC_LEVEL=$(1) $(2) SDC_MODE=$$mode SDC_CORNER=$$corner SDC_OUT_DIR=$(HANDOFF)/$(1) ROUTER_HOOKS=$(ROUTER_HOOKS) \
   $(ROUTER_RUN) $(STANDALONE_SDC) > $$log 2>&1 || { tail -n 5 $$log; echo "$@: FAIL, $(1) $$mode $$corner"; exit 1; }; \
   done; done
+
+# A level's Liberty model against flat timing, 5 ps an arc, one session a corner; $(1) level,
+# $(2) mode, $(3) corners, $(4) its own settings
+handoff_arcs = @for corner in $(3); do \
+  log=$(HANDOFF_LOGS)/arcs_$(if $(filter mpic_top,$(1)),,$(1)_)$(if $(filter func,$(2)),,$(2)_)$$corner.log; \
+  echo "$(1) $(2) model against flat timing at $$corner: $$log"; \
+  ARCS_LEVEL=$(1) ARCS_MODE=$(2) ARCS_CORNER=$$corner $(4) ARCS_OUT=$(HANDOFF_LOGS) ROUTER_HOOKS=$(ROUTER_HOOKS) \
+  $(ROUTER_RUN) scripts/compare_arcs.tcl > $$log 2>&1 || { tail -n 60 $$log; echo "$@: FAIL, $(1) $(2) at $$corner"; exit 1; }; \
+  grep '^ARCS ' $$log || exit 1; \
+  done
 
 # ------------------------------------------------------------------
 # mpic_tile
@@ -32,6 +44,7 @@ HANDOFF_TILE_SPEF := $(TOP_FLAT_DIR)/mpic_tile.spef
 HANDOFF_TILE_VIEWS := mpic_tile.gds=$(TILE_DIR)/final.gds mpic_tile.lef=$(TILE_DIR)/views/mpic_tile.lef \
   mpic_tile.v=$(TILE_DIR)/final.v \
   $(foreach corner,$(HANDOFF_CORNERS),mpic_tile_$(corner).lib=$(TILE_DIR)/views/mpic_tile_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_SHIFT_CORNERS),mpic_tile_shift_$(corner).lib=$(TILE_DIR)/views/mpic_tile_shift_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),mpic_tile_$(corner).spef=$(HANDOFF_TILE_SPEF))
 
 handoff-tile-views:
@@ -47,7 +60,12 @@ handoff-tile-sdc: handoff-tile-views
 	$(call need_file,$@,$(STANDALONE_SDC),stand-alone SDC script)
 	$(call handoff_sdc,mpic_tile,SDC_BUILD=$(TILE_DIR) SDC_SPEF=$(HANDOFF_TILE_SPEF))
 
-handoff-tile: handoff-tile-sdc
+# The tile's shift views against the routed tile with the parasitics handed off
+handoff-tile-arcs: handoff-tile-views
+	$(call handoff_arcs,mpic_tile,shift,$(HANDOFF_SHIFT_CORNERS),ARCS_VIEWS=$(TILE_DIR)/views \
+	  ARCS_TILE_BUILD=$(TILE_DIR) ARCS_TILE_SPEF=$(HANDOFF_TILE_SPEF))
+
+handoff-tile: handoff-tile-sdc handoff-tile-arcs
 	python3 scripts/handoff.py manifest --level mpic_tile --out $(HANDOFF_TILE) --database $(TILE_DIR)/final.odb \
 	  $(HANDOFF_TILE_VIEWS) 'mpic_tile.*.sdc=$(STANDALONE_SDC)'
 
@@ -55,13 +73,19 @@ handoff-tile: handoff-tile-sdc
 # mpic_top
 # ------------------------------------------------------------------
 
-# The block's Liberty comes at SS and FF, and at TT where the flow wrote one.
+# The block's Liberty comes at SS and FF, and at TT where the flow wrote one, and in shift at SS
+# and FF.
 HANDOFF_TOP_LIB_CORNERS := ss ff $(if $(wildcard $(TOP_DIR)/views/mpic_top_tt.lib),tt)
 HANDOFF_TOP_VIEWS := mpic_top.gds=$(TOP_DIR)/final.gds mpic_top.lef=$(TOP_DIR)/views/mpic_top.lef \
   mpic_top.v=$(TOP_DIR)/final.v \
   $(foreach corner,$(HANDOFF_TOP_LIB_CORNERS),mpic_top_$(corner).lib=$(TOP_DIR)/views/mpic_top_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_SHIFT_CORNERS),mpic_top_shift_$(corner).lib=$(TOP_DIR)/views/mpic_top_shift_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),mpic_top_$(corner).spef=$(TOP_DIR)/final.spef)
 HANDOFF_PIN_ORDER := $(TOP_DIR)/pin_order.csv
+
+# The M1 and M2 rails of the band's bottom row and the strip's top row lie on the outline, as the
+# cells' own rails do, and reach half their width past it.
+TOP_RAIL_OVERHANG := 0.009
 
 # The pin-order file goes out only once every block pin of the routed
 # database matches it, with the block's other floorplan checks.
@@ -69,13 +93,14 @@ handoff-top-views:
 	@mkdir -p $(HANDOFF_LOGS)
 	python3 scripts/handoff.py gather --level mpic_top --out $(HANDOFF_TOP) --database $(TOP_DIR)/final.odb \
 	  --built-on $(TILE_DIR)/final.odb $(HANDOFF_TOP_VIEWS)
-	python3 scripts/supply_pins.py --lef $(HANDOFF_TOP)/mpic_top.lef --macro mpic_top --def $(TOP_DIR)/final.def --layer M7
+	python3 scripts/supply_pins.py --lef $(HANDOFF_TOP)/mpic_top.lef --macro mpic_top --def $(TOP_DIR)/final.def --layer M7 \
+	  --rail-overhang $(TOP_RAIL_OVERHANG)
 	$(call run_step,READ_LEFS=$(HANDOFF_TOP)/mpic_top.lef openroad -no_splash -exit scripts/read_abstracts.tcl,$(HANDOFF_LOGS)/mpic_top_lef.log,top abstract read,$(HANDOFF_LOGS))
 	@grep '^read_abstracts:' $(HANDOFF_LOGS)/mpic_top_lef.log
 	$(call need_file,$@,$(HANDOFF_PIN_ORDER),pin-order file)
 	$(call need_file,$@,$(TILE_DIR)/pdn_crossings.csv,tile crossing list)
 	$(call run_step,CHECK_DB=$(TOP_DIR)/final.odb SCAN_STITCHED=1 CHECK_CROSSINGS=$(TILE_DIR)/pdn_crossings.csv \
-	  CHECK_PIN_ORDER=$(HANDOFF_PIN_ORDER) $(ROUTER_RUN) scripts/check_floorplan.tcl,$(HANDOFF_LOGS)/mpic_top_floorplan.log,top pin order,$(HANDOFF_LOGS))
+	  CHECK_PIN_ORDER=$(HANDOFF_PIN_ORDER) CHECK_SOUTH_PINS=$(TOP_SOUTH_PINS) $(ROUTER_RUN) scripts/check_floorplan.tcl,$(HANDOFF_LOGS)/mpic_top_floorplan.log,top pin order,$(HANDOFF_LOGS))
 	@grep -E '^FAIL|^FLOORPLAN|pins/order' $(HANDOFF_LOGS)/mpic_top_floorplan.log
 	cp $(HANDOFF_PIN_ORDER) $(HANDOFF_TOP)/mpic_top.pin_order.csv
 
@@ -83,13 +108,12 @@ handoff-top-sdc: handoff-top-views
 	$(call need_file,$@,$(STANDALONE_SDC),stand-alone SDC script)
 	$(call handoff_sdc,mpic_top,SDC_BUILD=$(TOP_DIR) SDC_TILE_VIEWS=$(TOP_TILE_VIEWS))
 
-# The block's model against flat timing, 5 ps an arc
+# The block's models against flat timing of the block with its sixteen tiles, in both modes
+HANDOFF_TOP_ARCS_ENV := ARCS_VIEWS=$(TOP_DIR)/views ARCS_TOP_BUILD=$(TOP_DIR) ARCS_TILE_BUILD=$(TILE_DIR) \
+  ARCS_TILE_SPEF=$(HANDOFF_TILE_SPEF)
 handoff-top-arcs: handoff-top-views
-	@for corner in $(HANDOFF_TOP_LIB_CORNERS); do log=$(HANDOFF_LOGS)/arcs_$$corner.log; \
-	  echo "block model against flat timing at $$corner: $$log"; \
-	  ARCS_CORNER=$$corner ARCS_VIEWS=$(TOP_DIR)/views ARCS_TOP_BUILD=$(TOP_DIR) ARCS_TILE_BUILD=$(TILE_DIR) \
-	  ARCS_TILE_SPEF=$(HANDOFF_TILE_SPEF) ARCS_OUT=$(HANDOFF_LOGS) ROUTER_HOOKS=$(ROUTER_HOOKS) \
-	  $(ROUTER_RUN) scripts/compare_arcs.tcl > $$log 2>&1 || { tail -n 60 $$log; echo "$@: FAIL at $$corner"; exit 1; }; done
+	$(call handoff_arcs,mpic_top,func,$(HANDOFF_TOP_LIB_CORNERS),$(HANDOFF_TOP_ARCS_ENV))
+	$(call handoff_arcs,mpic_top,shift,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_TOP_ARCS_ENV))
 
 handoff-top: handoff-top-sdc handoff-top-arcs
 	python3 scripts/handoff.py manifest --level mpic_top --out $(HANDOFF_TOP) --database $(TOP_DIR)/final.odb \

@@ -175,6 +175,75 @@ if {[info exists ::env(CHECK_PIN_ORDER)]} {
     [expr {$faults eq {} ? "$matched signal pins match [file tail $order_file] by edge, layer and x" : [join $faults {; }]}]
 }
 
+# south pins against the interface of an earlier release
+# The FFE and the MLSE abut the south edge at these pins, so the routed block
+# must keep every one at the listed layer and x.
+if {[info exists ::env(CHECK_SOUTH_PINS)]} {
+  set interface_file $::env(CHECK_SOUTH_PINS)
+  set interface {}
+  set unread {}
+  if {![file readable $interface_file]} {
+    lappend unread "no file $interface_file"
+  } else {
+    set stream [open $interface_file]
+    set line_number 0
+    set header_seen 0
+    while {[gets $stream line] >= 0} {
+      incr line_number
+      if {[string index $line 0] eq "#" || $line eq ""} continue
+      if {!$header_seen} {
+        if {$line ne "port,layer,x_um"} {
+          lappend unread "header '$line'"
+        }
+        set header_seen 1
+        continue
+      }
+      lassign [split $line ,] port layer x
+      if {$port eq "" || $layer eq "" || ![string is double -strict $x]} {
+        lappend unread "line $line_number"
+      } elseif {[dict exists $interface $port]} {
+        lappend unread "line $line_number repeats $port"
+      } else {
+        dict set interface $port [list $layer [expr {round($x * $dbu)}]]
+      }
+    }
+    close $stream
+  }
+  set moved {}
+  set kept 0
+  dict for {port place} $interface {
+    lassign $place layer x
+    if {![dict exists $pin_places $port] || [dict get $pin_places $port] eq {}} {
+      lappend moved "$port (absent)"
+      continue
+    }
+    lassign [dict get $pin_places $port] block_edge block_layer block_x
+    if {$block_edge ne "S" || $block_layer ne $layer || abs($block_x - $x) > 0.5} {
+      lappend moved [format "%s at %s %s %.4f, was %s %.4f" $port $block_edge $block_layer [um $block_x] $layer [um $x]]
+    } else {
+      incr kept
+    }
+  }
+  set added {}
+  dict for {name place} $pin_places {
+    if {$place ne {} && [lindex $place 0] eq "S" && ![dict exists $interface $name]} {
+      lappend added $name
+    }
+  }
+  set faults {}
+  if {$unread ne {}} {
+    lappend faults "unread: [some $unread]"
+  }
+  if {$moved ne {}} {
+    lappend faults "[llength $moved] moved: [some $moved]"
+  }
+  if {$added ne {}} {
+    lappend faults "[llength $added] new south pins: [some $added]"
+  }
+  result pins/south_interface [expr {$faults eq {} && $kept > 0}] \
+    [expr {$faults eq {} ? "$kept south pins where [file tail $interface_file] has them" : [join $faults {; }]}]
+}
+
 # routing layers of the flow's settings
 set highest $top_routing_layer($design)
 set highest_level [[$tech findLayer $highest] getRoutingLevel]

@@ -42,12 +42,32 @@ def lef_macro(path, macro):
     return (float(size[1]), float(size[2])), pins
 
 
+def lef_shapes(path, macro):
+    """Every rectangle of one macro, pins and obstructions: [(layer, x0, y0, x1, y1)]."""
+    text = Path(path).read_text()
+    body = re.search(rf"^MACRO\s+{re.escape(macro)}\s*$(.*?)^END\s+{re.escape(macro)}\s*$", text, re.S | re.M)
+    shapes = []
+    layer = None
+    for line in body[1].splitlines():
+        words = line.replace(";", " ").split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"]:
+            try:
+                shapes.append((layer, *(float(word) for word in words[1:5])))
+            except ValueError:
+                sys.exit(f"supply_pins: FAIL, unread shape in {path}: {line.strip()}")
+    return shapes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--macro", required=True)
     parser.add_argument("--def", dest="layout", required=True, help="the routed DEF the abstract was written from")
     parser.add_argument("--layer", required=True, help="layer of the supply straps")
+    parser.add_argument("--rail-overhang", type=float, default=0.0,
+                        help="how far M1 and M2 rails on the outline may reach past it (um)")
     options = parser.parse_args()
     for path in (options.lef, options.layout):
         if not Path(path).is_file():
@@ -75,20 +95,27 @@ def main():
             x, low, high = bare[0]
             faults.append(f"{len(bare)} {options.layer} straps of {net} are no pin shape, first at x {x:.3f} um "
                           f"from {low:.3f} to {high:.3f} um")
-        for layer, layer_rects in shapes.items():
-            for x0, y0, x1, y1 in layer_rects:
-                reach = max(-x0, -y0, x1 - width, y1 - height)
-                if reach > 1e-6:
-                    count, most = beyond.get(layer, (0, 0.0))
-                    beyond[layer] = (count + 1, max(most, reach))
         centres = sorted({round(x, 3) for x, _, _ in straps[net]})
         summary.append(f"{net} (USE {use}) {len(centres)} {options.layer} straps from x {centres[0]:.3f} "
                        f"to {centres[-1]:.3f} um" if centres else f"{net} no straps")
 
+    # Nothing of the abstract may lie past the outline, but the cells' M1 and M2 rails on the
+    # outline rows, which reach half their width past it.
+    rails = {}
+    for layer, x0, y0, x1, y1 in lef_shapes(options.lef, options.macro):
+        reach = max(-x0, -y0, x1 - width, y1 - height)
+        if reach <= 1e-6:
+            continue
+        group = rails if layer in ("M1", "M2") and reach <= options.rail_overhang + 1e-6 else beyond
+        count, most = group.get(layer, (0, 0.0))
+        group[layer] = (count + 1, max(most, reach))
     print(f"supply_pins: {options.macro} in {options.lef}: " + ", ".join(summary))
+    if rails:
+        reaches = ", ".join(f"{count} on {layer} by up to {most:.3f} um" for layer, (count, most) in sorted(rails.items()))
+        print(f"supply_pins: NOTE rails on the outline rows reach past the {width:g} x {height:g} um outline: {reaches}")
     if beyond:
         reaches = ", ".join(f"{count} on {layer} by up to {most:.3f} um" for layer, (count, most) in sorted(beyond.items()))
-        print(f"supply_pins: NOTE supply pin shapes reach beyond the {width:g} x {height:g} um outline: {reaches}")
+        faults.append(f"shapes past the {width:g} x {height:g} um outline: {reaches}")
     if faults:
         print("supply_pins: FAIL, " + "; ".join(faults))
         sys.exit(1)

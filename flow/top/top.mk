@@ -30,8 +30,9 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-eco: $(TOP_DIR)/5_2_eco.odb
 top-final: $(TOP_DIR)/final.gds
+TOP_SHIFT_VIEW_LIBS := $(TOP_DIR)/views/mpic_top_shift_ss.lib $(TOP_DIR)/views/mpic_top_shift_ff.lib
 top-views: $(TOP_DIR)/views/mpic_top.lef $(TOP_DIR)/views/mpic_top_ss.lib $(TOP_DIR)/views/mpic_top_ff.lib \
-  $(TOP_DIR)/views/mpic_top_tt.lib
+  $(TOP_DIR)/views/mpic_top_tt.lib $(TOP_SHIFT_VIEW_LIBS)
 
 # The tile stays in the design as a black box with its slow view; only the top level is built.
 $(TOP_DIR)/synth.v: $(TOP_FILES) $(TOP_FUNC_SDC) designs/$(TOP).json $(SYNTH_SCRIPT) flow/common/platform.tcl \
@@ -107,6 +108,12 @@ $(TOP_DIR)/views/mpic_top_ff.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(T
 $(TOP_DIR)/views/mpic_top_tt.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_TILE_VIEWS)/mpic_tile_tt.lib \
     flow/top/views.tcl $(TOP_SETUP)
 	$(call run_step,VIEW_CORNER=TT $(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/views.tcl,$(TOP_DIR)/views_tt.log,top tt view,$(TOP_DIR))
+
+# Shift views at SS and FF. The tiles stand in them with their functional views, as in the
+# flow's shift scenes: the block's case analysis holds each tile's scan_en at 1.
+$(TOP_SHIFT_VIEW_LIBS): $(TOP_DIR)/views/mpic_top_shift_%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef \
+    $(TOP_TILE_VIEWS)/mpic_tile_%.lib $(TOP_SHIFT_SDC) flow/top/views.tcl $(TOP_SETUP)
+	$(call run_step,VIEW_MODE=shift VIEW_CORNER=$* $(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/views.tcl,$(TOP_DIR)/views_shift_$*.log,top shift $* view,$(TOP_DIR))
 
 # Flat timing with all sixteen tiles, each level's final netlist and parasitics, one corner a
 # session; the estimate loop's table comes with each corner.
