@@ -108,6 +108,11 @@ if {![dict exists $tile_report figures power_mw]} {
   fail "$::env(IR_TILE_REPORT) has no power_mw figure"
 }
 set tile_watts [expr {[dict get $tile_report figures power_mw] / 1000.0}]
+if {![dict exists $tile_report figures ir_drop_pct]} {
+  fail "$::env(IR_TILE_REPORT) has no ir_drop_pct figure"
+}
+set tile_own_pct [dict get $tile_report figures ir_drop_pct]
+set tile_sum_limit 2.0
 
 # The tile's crossings, per net
 set crossings {VDD {} VSS {}}
@@ -139,6 +144,7 @@ foreach inst [$block getInsts] {
       $sink setPlacementStatus FIRM
       [$sink findITerm $net] connect $net_object
       dict set sink_watts sink_${sinks} [expr {$tile_watts / [llength [dict get $crossings $net]]}]
+      dict set sink_tile sink_${sinks} [string map {\\ {}} [$inst getName]]
       incr sinks
     }
   }
@@ -192,6 +198,8 @@ foreach net {VDD VSS} {
 }
 
 set results {}
+set tile_worst {VDD {} VSS {}}
+set middle [um [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]]
 foreach net {VDD VSS} {
   set net_object [$block findNet $net]
   foreach other {VDD VSS} {
@@ -218,18 +226,27 @@ foreach net {VDD VSS} {
   set voltages $::env(IR_OUT)/$net.voltage.csv
   analyze_power_grid -net $net -voltage_file $voltages -enable_em -em_outfile $::env(IR_OUT)/$net.current.csv
 
-  # Worst node of the block's own cells and of the crossing sinks
+  # Worst node of the band's cells, of the strip's cells and of the crossing sinks, and the worst
+  # crossing of each tile
   set file [open $voltages]
   gets $file
-  set worst [dict create cells {0 {}} sinks {0 {}}]
+  set worst [dict create band {0 {}} strip {0 {}} sinks {0 {}}]
   set rows 0
   while {[gets $file line] >= 0} {
     lassign [split $line ,] name terminal layer x y voltage
-    if {![string is double -strict $voltage]} {
+    if {![string is double -strict $voltage] || ![string is double -strict $y]} {
       fail "$voltages: unparsed line: $line"
     }
     set drop [expr {$net eq "VDD" ? $volts - $voltage : $voltage}]
-    set kind [expr {[string match sink_* $name] ? "sinks" : "cells"}]
+    if {[string match sink_* $name]} {
+      set kind sinks
+      set tile [dict get $sink_tile $name]
+      if {![dict exists $tile_worst $net $tile] || $drop > [dict get $tile_worst $net $tile]} {
+        dict set tile_worst $net $tile $drop
+      }
+    } else {
+      set kind [expr {$y < $middle ? "band" : "strip"}]
+    }
     if {$drop > [lindex [dict get $worst $kind] 0]} {
       dict set worst $kind [list $drop "$name ($x, $y)"]
     }
@@ -239,8 +256,11 @@ foreach net {VDD VSS} {
   if {$rows == 0} {
     fail "$voltages is empty"
   }
-  foreach kind {cells sinks} {
+  foreach kind {band strip sinks} {
     lassign [dict get $worst $kind] drop where
+    if {$where eq ""} {
+      fail "$voltages: no node of the $kind"
+    }
     lappend results [list $net $kind [expr {100.0 * $drop / $volts}] [expr {1000.0 * $drop}] $where]
   }
 }
@@ -258,6 +278,34 @@ foreach result $results {
     set verdict FAIL
   }
 }
+
+# Each tile: the block's worst drop at its crossings and the tile's own worst drop, together
+# within the chip's budget
+puts $out ""
+puts $out "Each tile: the block's drop at its crossings plus the tile's own $tile_own_pct% (limit $tile_sum_limit%)"
+set line [format "%-28s %8s %8s %8s %8s" tile VDD_pct VSS_pct own_pct sum_pct]
+puts $out $line
+puts $line
+set tiles_listed 0
+foreach tile [lsort -dictionary [dict keys [dict get $tile_worst VDD]]] {
+  if {![dict exists $tile_worst VSS $tile]} {
+    fail "no VSS crossing of $tile in the drop map"
+  }
+  set vdd [expr {100.0 * [dict get $tile_worst VDD $tile] / $volts}]
+  set vss [expr {100.0 * [dict get $tile_worst VSS $tile] / $volts}]
+  set sum [expr {max($vdd, $vss) + $tile_own_pct}]
+  set line [format "%-28s %8.3f %8.3f %8.3f %8.3f" $tile $vdd $vss $tile_own_pct $sum]
+  puts $out $line
+  puts $line
+  if {$sum > $tile_sum_limit} {
+    set verdict FAIL
+  }
+  incr tiles_listed
+}
+if {$tiles_listed != 16} {
+  fail "$tiles_listed tiles in the drop map, 16 expected"
+}
+puts $out "TOP IR $verdict"
 close $out
 puts "TOP IR $verdict"
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -147,6 +147,13 @@ proc south_stub_report {def_file} {
   lappend lines [format "%-28s %10d" "south stub nets" [dict size $track]]
   lappend lines [format "%-28s %10d" "  routed" [dict size $checked]]
   lappend lines [format "%-28s %10d" "  with a jog" [dict size $jogged]]
+  set jogs_by_layer {M3 0 M5 0}
+  foreach name [dict keys $jogged] {
+    dict incr jogs_by_layer [lindex [dict get $track $name] 0]
+  }
+  dict for {layer count} $jogs_by_layer {
+    lappend lines [format "%-28s %10d" "    $layer stubs" $count]
+  }
   lappend lines [format "%-28s %10d" "  leaving the track at a pin" [dict size [dict remove $entered {*}[dict keys $jogged]]]]
   lappend lines [format "%-28s %10.3f" "  longest M2 (um)" [microns $longest_m2]]
   foreach name [lrange [dict keys $jogged] 0 9] {
