@@ -10,6 +10,10 @@ LANES = 4
 TILES_PER_LANE = 4
 SYMBOLS_PER_TILE = 25
 GRID = 0.432
+# Clearance of a north pin from an M7 supply strap, as the power grid keeps its stacks, and the
+# largest shift of a strap by the grid's snapping
+M7_CLEARANCE = 0.35
+M7_SNAP = 0.05
 
 # West to east: the two valids, then each symbol's sample, corrected sample and decision, most
 # significant bit first.
@@ -120,23 +124,42 @@ def main():
         sys.exit(f"pin_order: {len(rows)} south pins")
 
     # North edge, on M5: APB, clocks, resets, scan enable and the top's own chains on both sides of
-    # the centre channel, clk_core first east of it; each tile chain's scan_in above the tile's first chain input and
-    # its scan_out above the tile's last chain output. A pin that would come within two tracks of
-    # another, or over a channel or end margin, where the supply straps drop to the rails, moves
-    # east to the next free track.
+    # the centre channel, clk_core first east of it; each tile chain's scan_in above the tile's first
+    # chain input and its scan_out above the tile's last chain output. A pin keeps two tracks from
+    # every other pin, stays off the channels and end margins, and keeps 0.35 um from the edges of
+    # every M7 supply pair (with the grid's snap allowed for): the power grid removes the stacks of
+    # the strip's second rail beside a north pin, and a rail without them is fed only from the next
+    # pairs, 20 um apart (the block's drop check read 1.360% there in run T11). A pin that would
+    # break a rule moves on to the next free track away from the centre channel (tile chains: east).
     die_width = 2 * args.end_margin + 16 * args.tile_width + 15 * args.channel
     track = 0.048
+    pin_width = 0.024
     taken = []
     gaps = [(0.0, args.end_margin)]
     for gap in range(1, 16):
         gaps.append((args.end_margin + gap * pitch - args.channel, args.end_margin + gap * pitch))
     gaps.append((die_width - args.end_margin, die_width))
 
-    def free_track(x):
+    # M7 pairs as the power grid draws them: two in each channel and end margin, and three over each
+    # tile at a quarter, a half and three quarters of the pitch from the channel's centre.
+    m7_width, m7_spacing = 0.544, 0.32
+    pair_width = 2 * m7_width + m7_spacing
+    first_channel_centre = args.end_margin - args.channel / 2
+    pair_centres = [first_channel_centre + shift * (pair_width + m7_spacing) / 2 for shift in (-1, 1)]
+    pair_centres += [first_channel_centre + quarter * pitch / 4 for quarter in (1, 2, 3)]
+    keep_out = pair_width / 2 + M7_CLEARANCE + M7_SNAP + pin_width / 2
+    pairs = sorted(centre + index * pitch for index in range(LANES * TILES_PER_LANE + 1)
+                   for centre in pair_centres if 0 < centre + index * pitch < die_width)
+
+    def blocked(x):
+        return any(abs(x - other) < 2 * track - 1e-6 for other in taken) or \
+            any(start - 0.2 < x < end + 0.2 for start, end in gaps) or \
+            any(abs(x - centre) < keep_out for centre in pairs)
+
+    def free_track(x, direction=1):
         x = round((x - 0.012) / track) * track + 0.012
-        while any(abs(x - other) < 2 * track - 1e-6 for other in taken) or \
-                any(start - 0.2 < x < end + 0.2 for start, end in gaps):
-            x += track
+        while blocked(x):
+            x += direction * track
         taken.append(x)
         return x
 
@@ -149,18 +172,29 @@ def main():
     centre_ports += [f"scan_out[{chain}]" for chain in range(16, 20)]
     clock_index = centre_ports.index("clk_core")
     west_edge, east_edge = gaps[8]
-    for position, port in enumerate(centre_ports):
-        if position < clock_index:
-            x = west_edge - 0.3 - (clock_index - 1 - position) * args.north_pitch
-        else:
-            x = east_edge + 0.3 + (position - clock_index) * args.north_pitch
-        rows.append([port, "N", "M5", f"{free_track(x):.4f}", "", ""])
+    # West of the centre channel the pins are laid from the channel outwards, each at least one
+    # pitch beyond the last; east of it likewise.
+    x = west_edge - 0.3 + args.north_pitch
+    west = []
+    for port in reversed(centre_ports[:clock_index]):
+        x = free_track(x - args.north_pitch, -1)
+        west.append([port, "N", "M5", f"{x:.4f}", "", ""])
+    rows += reversed(west)
+    x = east_edge + 0.3 - args.north_pitch
+    for port in centre_ports[clock_index:]:
+        x = free_track(x + args.north_pitch, 1)
+        rows.append([port, "N", "M5", f"{x:.4f}", "", ""])
 
     for chain in range(LANES * TILES_PER_LANE):
         origin = args.end_margin + chain * pitch
         for port, tile_pin in ((f"scan_in[{chain}]", "scan_in[0]"), (f"scan_out[{chain}]", "scan_out[3]")):
             x = free_track(origin + tile_pins[tile_pin][1])
             rows.append([port, "N", "M5", f"{x:.4f}", "", ""])
+
+    # every north pin clear of the pairs, as above
+    for row in rows:
+        if row[1] == "N" and any(abs(float(row[3]) - centre) < keep_out for centre in pairs):
+            sys.exit(f"pin_order: {row[0]} at {row[3]} um within {M7_CLEARANCE} um of an M7 pair")
 
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
     with open(args.output, "w", newline="") as handle:

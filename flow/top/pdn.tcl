@@ -167,4 +167,236 @@ foreach net_name {VDD VSS} {
 puts "pdn: $removed shapes of the band's stacks under the quarter pairs removed"
 puts "pdn: $removed_north shapes of stacks beside north pins removed"
 
+# Stacks on the rails that lie on the outline
+# The band's bottom VSS rail lies on y = 0 and the strip's top VDD rail on the die's top edge. The
+# grid centres their stacks on the rail, so each stack, and the M7 strap and pin over its top via,
+# reached 0.027 um past the outline (release 1.0: 129 straps). Each such stack moves inward as a
+# whole, by its largest overhang, so that its layers keep the rectangles that the grid drew, and
+# the M7 straps and pins end on the outline. The first via's M2 shape then stands beside the rail,
+# so the rail's M2 widens inward to take it over the whole die width: M2 allows rectangles alone,
+# and a landing under each via made a T with the rail (423 router faults in run T13).
+proc via_of {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return $via
+}
+proc via_layer_box {via layer_name} {
+  foreach shape [$via getBoxes] {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
+      return [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  error "pdn: via [$via getName] has no $layer_name shape"
+}
+proc stack_shape {box} {
+  if {[$box isVia]} {
+    return [expr {[[[via_of $box] getBottomLayer] getName] ne "M1"}]
+  }
+  return [expr {[[$box getTechLayer] getName] in {M3 M4 M5 M6}}]
+}
+set die_bottom [[$block getDieArea] yMin]
+set tech [ord::get_db_tech]
+set moved 0
+set cut_straps 0
+set widened_rails 0
+foreach {edge net_name} {bottom VSS top VDD} {
+  set net [$block findNet $net_name]
+  set shift 0
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![stack_shape $box]} continue
+      if {$edge eq "bottom" && [$box yMin] < $die_bottom} {
+        set shift [expr {max($shift, $die_bottom - [$box yMin])}]
+      } elseif {$edge eq "top" && [$box yMax] > $die_top} {
+        set shift [expr {min($shift, $die_top - [$box yMax])}]
+      }
+    }
+  }
+  if {$shift == 0} {
+    error "pdn: no stack reaches past the $edge edge on $net_name"
+  }
+  # a stack's shapes lie within its overhang of the edge
+  set reach [expr {2 * abs($shift) + [dbu 0.01]}]
+  set rail_edge {}
+  foreach wire [$net getSWires] {
+    set stack {}
+    set rail {}
+    foreach box [$wire getWires] {
+      set near [expr {$edge eq "bottom" ? [$box yMin] < $die_bottom + $reach : [$box yMax] > $die_top - $reach}]
+      if {[stack_shape $box] && $near} {
+        lappend stack $box
+      } elseif {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && ([$box yMin] < $die_bottom || [$box yMax] > $die_top)} {
+        lappend stack $box
+      } elseif {![$box isVia] && [[$box getTechLayer] getName] eq "M2" && $near && [$box getDX] > [dbu 100]} {
+        lappend rail $box
+      }
+    }
+    foreach box $stack {
+      set type [$box getWireShapeType]
+      if {[$box isVia]} {
+        set via [via_of $box]
+        lassign [$box getViaXY] x y
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $wire $via $x [expr {$y + $shift}] $type
+        incr moved
+        if {[[$via getBottomLayer] getName] eq "M2"} {
+          lassign [via_layer_box $via M2] bx0 by0 bx1 by1
+          lappend rail_edge [expr {$edge eq "bottom" ? $y + $shift + $by1 : $y + $shift + $by0}]
+        }
+      } else {
+        set layer [$box getTechLayer]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        odb::dbSBox_destroy $box
+        if {[$layer getName] eq "M7"} {
+          odb::dbSBox_create $wire $layer $x0 [expr {max($y0, $die_bottom)}] $x1 [expr {min($y1, $die_top)}] $type
+          incr cut_straps
+        } else {
+          odb::dbSBox_create $wire $layer $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}] $type
+          incr moved
+        }
+      }
+    }
+    dict lappend rails_on_edge $edge {*}[lmap box $rail { list $wire $box }]
+  }
+  # the rail's M2, widened inward to the first vias' M2 shapes
+  if {![llength $rail_edge]} {
+    error "pdn: no M2 via moved on the $edge edge"
+  }
+  set inner [expr {$edge eq "bottom" ? [tcl::mathfunc::max {*}$rail_edge] : [tcl::mathfunc::min {*}$rail_edge]}]
+  foreach pair [dict get $rails_on_edge $edge] {
+    lassign $pair wire box
+    set type [$box getWireShapeType]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    odb::dbSBox_destroy $box
+    if {$edge eq "bottom"} {
+      odb::dbSBox_create $wire [$tech findLayer M2] $x0 $y0 $x1 [expr {max($y1, $inner)}] $type
+    } else {
+      odb::dbSBox_create $wire [$tech findLayer M2] $x0 [expr {min($y0, $inner)}] $x1 $y1 $type
+    }
+    incr widened_rails
+  }
+  puts "pdn: $edge edge, $net_name stacks moved [format %.3f [microns $shift]] um inward, rail M2 widened to\
+    [format %.3f [microns $inner]] um"
+}
+
+# The supply pins follow the straps, cut back to the outline.
+set cut_pins 0
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  foreach bpin [$bterm getBPins] {
+    set shapes {}
+    set past 0
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] < $die_bottom || [$box yMax] > $die_top} {
+        incr past
+      }
+      lappend shapes [list [$box getTechLayer] [$box xMin] [expr {max([$box yMin], $die_bottom)}] \
+        [$box xMax] [expr {min([$box yMax], $die_top)}]]
+    }
+    if {!$past} continue
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+      odb::dbBox_create $bpin {*}$shape
+    }
+    $bpin setPlacementStatus $status
+    incr cut_pins $past
+  }
+}
+puts "pdn: $moved shapes of the outline rails' stacks moved inward, $widened_rails rails widened,\
+  $cut_straps M7 straps and $cut_pins pin shapes cut back to the outline"
+
+# Nothing of the grid above the rails may lie past the outline.
+set outside 0
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box yMin] >= $die_bottom && [$box yMax] <= $die_top} continue
+      if {[$box isVia]} {
+        if {[[[via_of $box] getBottomLayer] getName] eq "M1"} continue
+      } elseif {[[$box getTechLayer] getName] in {M1 M2}} {
+        if {[$box yMin] >= $die_bottom - [dbu 0.009] && [$box yMax] <= $die_top + [dbu 0.009]} continue
+      }
+      incr outside
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] < $die_bottom || [$box yMax] > $die_top} {
+        incr outside
+      }
+    }
+  }
+}
+if {$outside} {
+  error "pdn: $outside supply shapes lie past the outline"
+}
+
+# Stacks kept on each rail
+# A rail's stack is its via from M2 up to M3 at an M7 strap of its net. Every rail of the strip and
+# the tiles' edges keeps one at each strap of its net; the band's rails keep one at each strap but
+# under the quarter pairs.
+set straps {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      dict lappend straps $net_name [list [microns [$box xMin]] [microns [$box xMax]]]
+    }
+  }
+}
+set rails {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [[[via_of $box] getBottomLayer] getName] ne "M2"} continue
+      set y [microns [expr {round(([$box yMin] + [$box yMax]) / 2.0 / [dbu $row_height]) * [dbu $row_height]}]]
+      dict lappend rails "$net_name [format %.3f $y]" [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+}
+set short_rails 0
+set rail_lines {}
+set rail_y {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set rail_y [$box yMin] 1
+  dict set rail_y [$box yMax] 1
+}
+foreach y_dbu [lsort -integer [dict keys $rail_y]] {
+  set y [microns $y_dbu]
+  set index [expr {round($y / $row_height)}]
+  set net_name [expr {$index % 2 ? "VDD" : "VSS"}]
+  set key "$net_name [format %.3f $y]"
+  set stacks [expr {[dict exists $rails $key] ? [llength [dict get $rails $key]] : 0}]
+  set expected 0
+  foreach strap [dict get $straps $net_name] {
+    lassign $strap x0 x1
+    if {$y < $band_top + 0.05 && [in_quarter_pair [expr {($x0 + $x1) / 2}]]} continue
+    incr expected
+  }
+  set where [expr {$y < $band_top + 0.05 ? "band" : "strip"}]
+  lappend rail_lines [format "pdn: rail %-6s %-3s y = %8.3f um: %3d stacks of %3d" $where $net_name $y $stacks $expected]
+  if {$stacks != $expected} {
+    incr short_rails
+  }
+}
+set report [open $build_dir/pdn_rails.rpt w]
+puts $report "Stacks from M2 to M7 on each rail of the band and the strip"
+foreach line $rail_lines {
+  puts $line
+  puts $report $line
+}
+close $report
+if {$short_rails} {
+  error "pdn: $short_rails rails lack stacks at M7 straps of their net"
+}
+puts "pdn: every rail of the band and the strip keeps its stacks ([llength $rail_lines] rails)"
+
 save_stage 2_pdn

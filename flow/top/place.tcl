@@ -13,8 +13,8 @@ aim_at_signoff_by_tables
 set_opt_config -keep_port_buffers 1
 
 # global placement
-# The band and the strip are thin, so a low target density keeps the port buffers in one or two
-# rows beside their pins and leaves room around the hubs.
+# The band and the strip are thin, so a low target density leaves room around the hubs.
+pad_port_buffers
 global_placement -timing_driven -density 0.5
 save_stage 3_1_global
 
@@ -50,7 +50,9 @@ repair_timing -setup
 save_stage 3_2_repair
 
 # Legal placement. Repair buffers that landed over a tile move to the nearest row here, so
-# timing is repaired once more on the legal placement.
+# timing is repaired once more on the legal placement. The band's bottom row lies under the
+# pins and its top row under the tiles' pins, so the port buffers go to the nine between.
+spread_port_buffers 0.27 2.43
 join_regions
 detailed_placement
 estimate_parasitics -placement

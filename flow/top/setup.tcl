@@ -115,6 +115,90 @@ proc open_stage {name {tree built}} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   aim_at_signoff_by_tables
   set_opt_config -keep_port_buffers 1
+  pad_port_buffers
+}
+
+# A free site east of each south port's buffer
+# With the buffers dealt over the band's rows below, each buffer keeps one free site on its east
+# side, so that the legalizer leaves gaps among them (run T18 against T17 without: 3,610 jogs
+# against 3,591 and 3.3 ps more hold at FF, on one placement each).
+set port_buffer_padding {0 1}
+if {[info exists ::env(TOP_PORT_BUFFER_PADDING)] && $::env(TOP_PORT_BUFFER_PADDING) ne ""} {
+  set port_buffer_padding $::env(TOP_PORT_BUFFER_PADDING)
+}
+proc south_port_buffers {} {
+  set buffers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set south 0
+    foreach bpin [$bterm getBPins] {
+      if {[[$bpin getBBox] yMax] < [dbu 1.0]} {
+        set south 1
+      }
+    }
+    if {!$south} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        lappend buffers [$inst getName]
+      }
+    }
+  }
+  return [lsort -unique $buffers]
+}
+proc pad_port_buffers {} {
+  lassign $::port_buffer_padding left right
+  if {$left == 0 && $right == 0} return
+  set buffers [south_port_buffers]
+  set_placement_padding -instances [get_cells $buffers] -left $left -right $right
+  puts "padding: [llength $buffers] south port buffers, $left site(s) left and $right right"
+}
+
+# South port buffers spread over the band's rows
+# Placed by the placer alone, the output buffers, which draw nearly twice the
+# input buffers' power, gathered in the three rows above the pins and the input
+# buffers in the three below the tiles: the rail between two of those rows
+# carried twice the band's mean current (run T14). Each class is dealt out in
+# turn, west to east, over the rows that hold buffers, before the placement is
+# made legal, and the classes start on different rows.
+proc spread_port_buffers {first_row last_row} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set y [[$row getBBox] yMin]
+    if {$y >= [dbu $first_row] && $y <= [dbu $last_row]} {
+      dict set rows $y [$row getOrient]
+    }
+  }
+  set ys [lsort -integer [dict keys $rows]]
+  set classes {INPUT {} OUTPUT {}}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box yMax] >= [dbu 1.0]} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      dict lappend classes [$bterm getIoType] [list [$box xCenter] $inst]
+    }
+  }
+  set phase 0
+  set moved 0
+  foreach {class buffers} $classes {
+    set index $phase
+    foreach entry [lsort -integer -index 0 $buffers] {
+      set inst [lindex $entry 1]
+      set y [lindex $ys [expr {$index % [llength $ys]}]]
+      $inst setOrient [dict get $rows $y]
+      $inst setLocation [lindex [$inst getLocation] 0] $y
+      incr index
+      incr moved
+    }
+    set phase [expr {[llength $ys] / 2}]
+  }
+  puts "spread: $moved south port buffers dealt over [llength $ys] rows"
 }
 
 # Setup repair, then hold repair with RVT buffers alone, and a legal placement. The tiles' partial
