@@ -108,6 +108,40 @@ foreach {label from to} {
   }
 }
 puts $out ""
+
+# North edge: APB against 2,250 ps outside in pclk, and the scan ports against the south
+# edge's budgets
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+puts $out "North edge (budget: APB 2,250 ps in pclk, scan ports as the south edge)"
+puts $out [format "%-8s %-6s %9s  %s" group check slack_ps "startpoint -> endpoint"]
+foreach {label from to} [list \
+  apb_in {psel penable pwrite paddr* pwdata*} {} \
+  apb_out {} {prdata* pready pslverr} \
+  scan_in $core_scan_in {} \
+  scan_out {} $core_scan_out \
+  scan_in19 {scan_in[19]} {} \
+  scan_out19 {} {scan_out[19]}] {
+  foreach side {max min} {
+    if {$from ne {}} {
+      set paths [find_timing_paths -path_delay $side -from [get_ports $from] -group_path_count 1 -sort_by_slack]
+    } else {
+      set paths [find_timing_paths -path_delay $side -to [get_ports $to] -group_path_count 1 -sort_by_slack]
+    }
+    if {![llength $paths]} {
+      error "flat: no $side path for $label"
+    }
+    foreach path $paths {
+      puts $out [format "%-8s %-6s %9.1f  %s -> %s" $label [expr {$side eq "max" ? "setup" : "hold"}] \
+        [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+    }
+  }
+}
+puts $out ""
 close $out
 
 source flow/top/estimate_loop.tcl
