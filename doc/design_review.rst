@@ -5,8 +5,10 @@ Tartan-MPIC design review
 This table records every fault found in the design, each with its failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Rows R1 to R8 come from the review of the plan before any design
-work, rows S1 to S4 from a second review of the specification, and rows L1 to
-L7 from the closure of the layout (runs/top_closure.rst). Test
+work, rows S1 to S4 from a second review of the specification, rows L1 to
+L7 from the closure of the layout (runs/top_closure.rst), rows N1 to N5 from
+the review of the plan for release 1.1 (the block's supply along its edges),
+and rows N6 to N9 from the work on that release (runs/supply_edges.rst). Test
 names are runs of the top testbench unless marked otherwise.
 
 .. list-table::
@@ -203,3 +205,109 @@ names are runs of the top testbench unless marked otherwise.
      - Placement repairs with the enable free, and an ECO on the routed block
        mends what remains with 20% of each limit in hand.
      - the sign-off command's electrical check in both modes
+   * - N1
+     - The grid removes the stacks of the strip's second rail within 0.35 um
+       of a north pin. The top scan_out pins stood 0.048 um from each tile's
+       third quarter pair and the APB pins covered the pairs of tiles 7 and
+       8, so that VSS rail at y = 146.88 um kept 65 of its 82 stacks and ran
+       19.656 um between some of them, the span that fails in the band (T11:
+       1.360% VSS at a clock buffer there).
+     - high
+     - The pin-order generator places every north pin 0.35 um clear of every
+       M7 pair (with 0.05 um for the grid's snap), laying the centre group
+       outwards from the centre channel. The grid script counts the stacks of
+       each rail of the band and the strip against the straps of its net and
+       stops on a rail that lacks one (seen failing on 1.0's pins: 2 rails).
+     - pdn_rails.rpt of each top run (57 rails); the strip's worst cell in
+       ``make top-ir``
+   * - N2
+     - A pin gap at tile steps 14 to 18 or 62 to 66 moves 186 south pins a
+       tile by 2.16 um, under the FFE and the MLSE, which abut at 1.0's x on
+       both copies on the die.
+     - high
+     - The south pins stay where 1.0 put them; the band's current is spread
+       over its rows instead, which was enough (row N7). The floorplan
+       check compares every south pin of the routed block with 1.0's
+       (constraints/mpic_top.south_pins.csv).
+     - pins/south_interface in ``make floorplan-top`` and the hand-off (seen
+       failing on one pin moved by a track)
+   * - N3
+     - An M4 strap in the band finds no free M3 tracks to drop through: the
+       M5 stubs come down through M4 to M3 at three offsets of each 0.432 um
+       step and the M3 stubs take two more, so the strap would join the rails
+       only where the stacks already do.
+     - medium
+     - The M4 strap is dropped from the plan.
+     - none needed; the stub report of each top run counts the jogs
+   * - N4
+     - The stacks on the two rails that lie on the outline (the band's bottom
+       VSS rail at y = 0 and the strip's top VDD rail at y = 147.15 um) are
+       centred on the rail, so they and the M7 straps over them reached
+       0.027 um past the outline (129 straps in 1.0). Cutting M7 at the
+       outline would drop the stacks and the only feed of those rows.
+     - medium
+     - Each such stack moves 0.027 um inward as a whole, the M7 straps and
+       supply pins end on the outline, and the rail's M2 widens inward to
+       0.036 um over the die's width to take the first via (row N6). The grid
+       script stops on any supply shape past the outline but the rails' own
+       half width.
+     - the grid script's outline check; the LEF check in the hand-off (seen
+       failing on 1.0's LEF: 129 to 225 shapes a layer on M3 to M7)
+   * - N5
+     - "No margin lost" fails on run-to-run spread: T12, a reroute of T10's
+       own database, counted 3,678 jogs against 3,677, and T11's padding moved
+       flat FF hold from +3.8 to +5.7 ps.
+     - medium
+     - Floors: top setup at SS at least +30 ps and hold at FF at least +5 ps,
+       flat setup at least +25 ps and hold at least +3 ps, no M5 stub with a
+       jog and at most 3,750 M3 stubs with one, a changed tile within its 1.0%.
+       The M5 floor is not met (row N8).
+     - each run record in runs/supply_edges.rst states these figures against
+       the floors
+   * - N6
+     - The plan's longer landings, an M2 and M4 shape under each moved via,
+       break the rule that M2 and M4 hold rectangles alone: the landing and
+       the rail form a T, and vias moved by their own overhangs leave notches.
+       The first trial (T13) had 423 such router faults and 82 supply pins
+       whose shapes still reached past the outline.
+     - medium
+     - The stack moves as a whole, so that its layers keep the rectangles that
+       the grid drew, the rail's M2 widens over the whole width, and the pins
+       are cut with the straps. That costs the first M2 track above the
+       outline rails (y = 0.045 um and 147.105 um) over the whole width.
+     - router faults of each top run (0 since T15)
+   * - N7
+     - With padding alone the band stayed over 1.0% (T14: 1.029% VDD, 1.059%
+       VSS): the placer put the output buffers, which draw nearly twice an input
+       buffer's power, in the three rows over the pins and the input buffers in
+       the three under the tiles, so that one rail carried twice the band's
+       mean current. Padding a site on both sides brought the jogs to 4,005
+       (T13), over the floor.
+     - high
+     - Before legalization the south port buffers are dealt out west to east
+       over the band's nine inner rows, the output and the input buffers each
+       in turn from different rows, each with a free site to its east (T19:
+       0.564% VDD, 0.627% VSS on the band, I07).
+     - ``make top-ir``
+   * - N8
+     - The floor of no M5 stub with a jog rests on reading 1.0's 3,677 jogs as
+       M3 stubs. Split by layer, 1.0 had 1,304 M3 and 2,373 M5 stubs with a
+       jog (C02): most M5 stubs step onto M4 beside the buffer to reach its
+       pin.
+     - medium
+     - None in this release. The jog report splits the stubs by layer, and each
+       run is held to at most 3,750 stubs with a jog in all, 1.0's figure with
+       its spread; the M5 floor stays open in signoff/pending (south-stubs).
+     - the stub report of the top's route and final reports
+   * - N9
+     - The M1 and M2 rails of the band's bottom row and the strip's top row lie
+       on the outline and reach half their width, 0.009 um, past it, as the
+       cells' own rails do, so not everything of the block lies inside the
+       outline.
+     - low
+     - None: the cells' rails are the kit's, and leaving those two rows empty
+       would take a tenth of the band's rows. The LEF check allows exactly that
+       half width on M1 and M2 and notes it; the integration notes tell the
+       neighbours.
+     - the LEF check in the hand-off
+

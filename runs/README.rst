@@ -422,3 +422,163 @@ named in the last column gives the report lines, the diagnosis and the fix.
      - 0
      - 77,031
      - clean_run.rst
+   * - T13
+     - top
+     - north pins clear of the M7 pairs, outline stacks moved via by via, port buffers padded on both sides, not kept: 655 router faults, 4,005 jogs
+     - +15.7
+     - 0
+     - +2.6
+     - 0
+     - 655 (router)
+     - 77,040
+     - supply_edges.rst
+   * - T14
+     - top
+     - as T13, padded on the east side only, not kept: 655 router faults
+     - +47.0
+     - 0
+     - +4.9
+     - 0
+     - 655 (router)
+     - 76,985
+     - supply_edges.rst
+   * - I04
+     - top
+     - own drop check of T14: FAIL (band 1.029% VDD, 1.059% VSS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - supply_edges.rst
+   * - T15
+     - top
+     - as T14, the outline stacks moved as a whole and the rails' M2 widened (routing stage; database rebuilt as T16)
+     - +40.3
+     - 0
+     - +7.9
+     - 0
+     - 0 (router)
+     - n/a
+     - supply_edges.rst
+   * - T16
+     - top
+     - as T15, padded on both sides, not kept: 3,951 jogs
+     - +43.1
+     - 0
+     - +0.2
+     - 0
+     - 0 (router)
+     - 77,097
+     - supply_edges.rst
+   * - T17
+     - top
+     - as T15 without padding, port buffers dealt over the band's rows
+     - +29.2
+     - 0
+     - +3.5
+     - 0
+     - 0 (router)
+     - 77,011
+     - supply_edges.rst
+   * - I05
+     - top
+     - own drop check of T17: PASS (band 0.572% VDD, 0.631% VSS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - supply_edges.rst
+   * - X04
+     - top
+     - flat timing of T17 with R02, SS and FF
+     - +29.2
+     - 0
+     - +3.7
+     - n/a
+     - n/a
+     - n/a
+     - supply_edges.rst
+   * - T18
+     - top
+     - as T17, padded on the east side, 7 threads
+     - +39.2
+     - 0
+     - +6.8
+     - 0
+     - 0 (router)
+     - 76,934
+     - supply_edges.rst
+   * - I06
+     - top
+     - own drop check of T18: PASS (band 0.564% VDD, 0.627% VSS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - supply_edges.rst
+   * - X05
+     - top
+     - flat timing of T18 with R02, SS and FF
+     - +39.2
+     - 0
+     - +6.7
+     - n/a
+     - n/a
+     - n/a
+     - supply_edges.rst
+   * - T19
+     - top
+     - T18's flow on 8 threads (commit 2e48b92): the same database as T18
+     - +39.2
+     - 0
+     - +6.8
+     - 0
+     - 0 (router)
+     - 76,934
+     - supply_edges.rst
+   * - X06
+     - top
+     - flat timing of T19 with R02, SS and FF
+     - +39.2
+     - 0
+     - +6.7
+     - n/a
+     - n/a
+     - n/a
+     - supply_edges.rst
+   * - G12
+     - top
+     - whole sign-off of T19 with --record: 28 checks pass; levels FAIL and the drop passed only because the tile's own run was not in that build folder, so the tiles drew no power (redone in G12b)
+     - +46.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 76,934
+     - supply_edges.rst
+   * - G12b
+     - top
+     - sign-off of T19, power, drop and levels with --record, the tile's run in place: 303.8 mW, levels pass, drop open (7.03% VDD, 6.74% VSS, the tool: row)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 76,934
+     - supply_edges.rst
+   * - I07
+     - top
+     - own drop check of T19 with G12b's power: PASS (band 0.564% VDD, 0.627% VSS; strip 0.511% and 0.549%; crossings 0.788% and 0.521%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - supply_edges.rst

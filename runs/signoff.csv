@@ -15,16 +15,16 @@ mpic_tile,timed_endpoints,17784
 mpic_tile,wire_length_um,127163
 mpic_top,bench_cycles,3141
 mpic_top,bench_symbols_per_cycle,400
-mpic_top,cell_area_um2,3261.91
+mpic_top,cell_area_um2,3164.97
 mpic_top,core_area_um2,97133.1
 mpic_top,die_area_um2,97133.1
 mpic_top,excepted_endpoints,1672
 mpic_top,exceptions,26
-mpic_top,hold_slack_ns,0.006518
+mpic_top,hold_slack_ns,0.00623
 mpic_top,max_delays_ns,10.941
 mpic_top,period_ns,0.941
-mpic_top,power_mw,304.308
-mpic_top,setup_slack_ns,0.043802
+mpic_top,power_mw,303.764
+mpic_top,setup_slack_ns,0.046869
 mpic_top,synth_cells,12629
 mpic_top,timed_endpoints,33118
-mpic_top,wire_length_um,298192
+mpic_top,wire_length_um,291759
