@@ -185,7 +185,8 @@ names are runs of the top testbench unless marked otherwise.
        pin.
      - low
      - The hook sets the stubs' layers. 3,677 stubs still step a track aside
-       near the buffer rows (signoff/pending, south-stubs).
+       near the buffer rows, 3,610 in release 1.1 (signoff/pending,
+       south-stubs; row N8).
      - the stub report of the top's route and final reports
    * - L6
      - The band's port buffers draw their current along the cells' thin M1 and
@@ -193,9 +194,10 @@ names are runs of the top testbench unless marked otherwise.
        may stand under the quarter pairs, over the stubs. The block's own drop
        check reads 1.099% VDD and 1.144% VSS there (T10).
      - medium
-     - None yet: padding the buffers fixed the band but moved the peak to the
-       strip's top row (T11). Pin gaps under the quarter pairs in the tile
-       would let the band take stacks there (signoff/pending, top-ir).
+     - Release 1.1 deals the port buffers out over the band's rows and keeps
+       the north pins clear of the M7 pairs (rows N1 and N7); the check passes
+       with 0.564% VDD and 0.627% VSS at worst (C03). Padding alone had fixed
+       the band but moved the peak to the strip's top row (T11).
      - make top-ir
    * - L7
      - Placement repaired electrical faults with scan_en held at 0 by case

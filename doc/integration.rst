@@ -1,7 +1,7 @@
-.. figures: C02
-   Every figure is from run C02, one make signoff of release 1.0 from a clean
+.. figures: C03
+   Every figure is from run C03, one make signoff of release 1.1 from a clean
    checkout. Its tile is bit for bit the tile of run G05, and its block the
-   block of runs T10 and G10.
+   block of runs T19 and G12.
 
 ===============================
 Tartan-MPIC integration notes
@@ -36,8 +36,9 @@ belong to the chip.
    * - north signal pins
      - 126
      - M5
-     - APB, clocks and resets between x = 316.5 um and 340.9 um, scan pins of
-       chains 0 to 15 above their tiles
+     - APB, clocks and resets between x = 314.4 um and 343.0 um, scan pins of
+       chains 0 to 15 above their tiles, every one at least 0.35 um clear of
+       the M7 supply pairs
    * - VDD, VSS
      - straps
      - M7
@@ -53,6 +54,15 @@ edge, from west to east near the centre, come scan_in[16] to scan_in[19],
 scan_en, paddr, pwdata, psel, penable, pwrite, presetn and pclk, then clk_core,
 core_rst_n, pready, pslverr, prdata and scan_out[16] to scan_out[19], with
 scan_out[7] and scan_in[8] among them.
+
+Release 1.1 moved north pins only. Every north pin now stands at least 0.35 um
+clear of the M7 supply pairs, so that the rails under the strip keep a stack at
+every pair: the centre group moved 2.112 um outwards on each side of the centre
+channel (scan_in[16] from 314.412 um in place of 316.524 um, scan_out[19] at
+342.972 um in place of 340.860 um), and scan_out[0] to scan_out[15] each moved
+1.2 um east. The south pins have not moved: every one stands where release 1.0
+put it, and the floorplan check compares them with release 1.0's list
+(constraints/mpic_top.south_pins.csv).
 
 Power
 =====
@@ -79,23 +89,117 @@ cells (Tartan-MPIC specification, section Power grid).
      - where the M7 straps cross the chip's M8 straps (1,134 VDD and 1,066 VSS
        points)
      - 1.0% of VDD
-     - 0.788% VDD and 0.649% VSS at the tiles' crossings, but 1.099% VDD and
-       1.144% VSS on the band's port buffers, over the budget (``make top-ir``)
+     - 0.788% VDD and 0.521% VSS at the tiles' crossings, 0.564% VDD and
+       0.627% VSS at worst on the band's port buffers, 0.511% and 0.549% in the
+       strip (``make top-ir``)
    * - each tile
      - where its M5 straps cross the top's M6 straps (96 crossings a net)
      - 1.0% of VDD
      - 0.990% VDD, 0.920% VSS
 
-A tile cell therefore sees at most 0.788% + 0.990% = 1.78% on VDD and 1.57% on
-VSS, against 2%. The port buffers of the band, however, read 1.099% VDD and
-1.144% VSS on the block's grid: the band's M1 and M2 rails are fed only from
-stacks at the channels and at each tile's middle, because stacks under the
-quarter pairs would stand on the stubs (see Open items). The block draws
-304.3 mW, 287.4 mW of it in the sixteen tiles. The top level's run assumes M8 straps of each net every 10.8 um from
-y = 2.7 um, with VSS half a pitch from VDD. This is an assumption of the flow.
-Once the chip's M8 grid is known, the feed points must be made again from it
-(scripts/power_sources.py) and the top's drop run repeated, since a sparser grid
-raises the block's drop.
+A tile cell sees the top's drop at its tile's crossings and the tile's own drop
+on top of it. ``make top-ir`` adds the two for each tile, against the chip's 2%
+(the tile's own figure is the worst of its sign-off run, 0.990%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Top VDD (%)
+     - Top VSS (%)
+     - Tile's own (%)
+     - Sum (%)
+   * - g_lane[0].g_tile[0].u_tile
+     - 0.784
+     - 0.521
+     - 0.990
+     - 1.774
+   * - g_lane[0].g_tile[1].u_tile
+     - 0.788
+     - 0.518
+     - 0.990
+     - 1.778
+   * - g_lane[0].g_tile[2].u_tile
+     - 0.786
+     - 0.517
+     - 0.990
+     - 1.777
+   * - g_lane[0].g_tile[3].u_tile
+     - 0.785
+     - 0.517
+     - 0.990
+     - 1.776
+   * - g_lane[1].g_tile[0].u_tile
+     - 0.785
+     - 0.521
+     - 0.990
+     - 1.775
+   * - g_lane[1].g_tile[1].u_tile
+     - 0.788
+     - 0.518
+     - 0.990
+     - 1.778
+   * - g_lane[1].g_tile[2].u_tile
+     - 0.786
+     - 0.517
+     - 0.990
+     - 1.777
+   * - g_lane[1].g_tile[3].u_tile
+     - 0.785
+     - 0.517
+     - 0.990
+     - 1.776
+   * - g_lane[2].g_tile[0].u_tile
+     - 0.786
+     - 0.521
+     - 0.990
+     - 1.776
+   * - g_lane[2].g_tile[1].u_tile
+     - 0.788
+     - 0.518
+     - 0.990
+     - 1.778
+   * - g_lane[2].g_tile[2].u_tile
+     - 0.786
+     - 0.517
+     - 0.990
+     - 1.777
+   * - g_lane[2].g_tile[3].u_tile
+     - 0.785
+     - 0.517
+     - 0.990
+     - 1.776
+   * - g_lane[3].g_tile[0].u_tile
+     - 0.785
+     - 0.521
+     - 0.990
+     - 1.775
+   * - g_lane[3].g_tile[1].u_tile
+     - 0.788
+     - 0.518
+     - 0.990
+     - 1.778
+   * - g_lane[3].g_tile[2].u_tile
+     - 0.786
+     - 0.517
+     - 0.990
+     - 1.777
+   * - g_lane[3].g_tile[3].u_tile
+     - 0.785
+     - 0.517
+     - 0.990
+     - 1.775
+
+The band's port buffers draw their supply along the cells' M1 and M2 rails from
+stacks at the channels and at each tile's middle, 19.656 um apart, since stacks
+under the quarter pairs would stand on the stubs. Release 1.1 deals the buffers
+out over the band's nine inner rows, so that no rail carries more than its
+share, and keeps every north pin clear of the M7 pairs, so that the strip's
+rails keep a stack at every pair. The block draws 303.8 mW, 287.4 mW of it in the sixteen tiles. The top level's
+run assumes M8 straps of each net every 10.8 um from y = 2.7 um, with VSS half a
+pitch from VDD. This is an assumption of the flow. Once the chip's M8 grid is
+known, the feed points must be made again from it (scripts/power_sources.py)
+and the top's drop run repeated, since a sparser grid raises the block's drop.
 
 Clocks
 ======
@@ -130,28 +234,30 @@ modes, so the arrivals are too. The skew limit is 5% of the period, which is
      - pclk arrival (ps)
      - pclk port-register skew (ps)
    * - SS
-     - 454.1
-     - 6.9
-     - 127.8
-     - 5.1
+     - 454.2
+     - 16.2
+     - 133.8
+     - 4.4
    * - TT
-     - 338.8
-     - 8.3
-     - 94.2
-     - 5.1
+     - 339.3
+     - 12.4
+     - 97.6
+     - 3.7
    * - FF
-     - 273.9
-     - 9.4
-     - 75.8
-     - 5.9
+     - 274.3
+     - 10.5
+     - 77.8
+     - 4.3
 
 The arrivals are the sign-off command's reference for the port budgets and the
 skews its spread of the port registers about that reference. Over all of the
-top's 3,166 clk_core registers the arrival runs from 435.9 ps to 454.0 ps at SS
-and from 258.0 ps to 275.2 ps at FF. The sixteen tile clock pins are reached at
-170.9 ps to 181.5 ps at SS and 106.3 ps to 117.4 ps at FF, and the tile's own
-tree adds 245.6 ps at SS, 182.2 ps at TT and 147.6 ps at FF, which sets the
-tiles' registers about 5 ps ahead of the top's at FF.
+top's 3,166 clk_core registers the arrival runs from 416.2 ps to 463.0 ps at SS
+and from 250.8 ps to 274.0 ps at FF, in the flow's reading. Each lane's
+registers lie within 18.4 ps of one another, and the lanes' register taps are
+balanced to within half a tap buffer, 25 ps. The sixteen tile clock pins are
+reached at 173.6 ps to 183.1 ps at SS and 108.9 ps to 118.2 ps at FF, and the
+tile's own tree adds 245.6 ps at SS, 182.2 ps at TT and 147.6 ps at FF, which
+sets the tiles' registers about 2 ps ahead of the top's mean at FF.
 
 Port budgets
 ============
@@ -175,58 +281,60 @@ come from flat timing with all sixteen tiles, setup at SS and hold at FF.
    * - ffe_sample_l{n}
      - 330
      - 581
-     - 363.4
-     - 17.0
+     - 359.0
+     - 14.2
    * - ffe_valid_l{n}
      - 330
      - 581
-     - 420.2
-     - 41.1
+     - 416.3
+     - 33.7
    * - mlse_sample_l{n}, mlse_decision_l{n}
      - 375
      - 536
-     - 300.7
-     - 3.8
+     - 305.2
+     - 7.5
    * - mlse_valid_l{n}
      - 375
      - 536
-     - 218.2
-     - 23.6
+     - 222.6
+     - 25.9
    * - APB inputs
      - 2,250
      - 2,720
-     - 806.7
-     - 7.9
+     - 808.8
+     - 6.7
    * - APB outputs
      - 2,250
      - 2,720
-     - 189.6
-     - 37.9
+     - 220.5
+     - 37.3
    * - scan_in[0] to scan_in[18]
      - 330
      - 581
-     - 362.8
-     - 23.7
+     - 439.1
+     - 28.6
    * - scan_out[0] to scan_out[18]
      - 375
      - 536
-     - 415.9
-     - 71.6
+     - 418.4
+     - 55.7
    * - scan_in[19] (pclk)
      - 330
      - 4,640
-     - 138.2
-     - 11.5
+     - 134.5
+     - 11.9
    * - scan_out[19] (pclk)
      - 375
      - 4,595
-     - 170.3
-     - 55.8
+     - 154.8
+     - 50.5
 
-Note that the MLSE results keep only 3.8 ps of hold at FF (mlse_sample_l3[471],
-from lane 3's tile 2), so the MLSE's input registers must not be clocked later
-than the block's reference clock arrival, and the APB inputs 7.9 ps
-(pwdata[4]).
+Note that the MLSE results keep 7.5 ps of hold at FF (mlse_sample_l3[271],
+from lane 3's tile 1), so the MLSE's input registers must not be clocked later
+than the block's reference clock arrival, and the APB inputs 6.7 ps
+(pwdata[18]). The figures come from ``make flat-timing`` (the South edge and
+North edge tables of its SS and FF reports).
+
 In shift every port gets 30% of the 10 ns period outside in each direction, and
 all of them are met. Both resets are asynchronous and reach only the first
 stage of their synchronizers, bounded to one clk_core period inside the block.
@@ -252,27 +360,27 @@ scan_en, so every scan_out reads 0 while scan_en is 0.
      - clk_core
      - 4,262 each (tile chains of 1,065, 1,066, 1,065 and 1,066)
      - 7.116 + 41.04c, within 0.15 um
-     - 25.2 um to 25.5 um east of its scan_in
+     - 26.4 um to 26.6 um east of its scan_in
    * - 16
      - clk_core
      - 1,055
-     - 316.524
-     - 340.284
+     - 314.412
+     - 342.396
    * - 17
      - clk_core
      - 1,055
-     - 316.716
-     - 340.476
+     - 314.604
+     - 342.588
    * - 18
      - clk_core
      - 1,056
-     - 316.908
-     - 340.668
+     - 314.796
+     - 342.780
    * - 19
      - pclk
      - 497
-     - 317.100
-     - 340.860
+     - 314.988
+     - 342.972
 
 On the north edge the pins of chains 0 to 15 alternate
 from west to east as scan_in[0], scan_out[0], scan_in[1] and so on up to
@@ -341,10 +449,15 @@ flat timing, power).
    * - LEF
      - abstract of the tile
      - abstract of the block, supply pins on M7
-   * - Liberty
+   * - Liberty, functional
      - SS, TT and FF
      - SS, TT and FF, written by the libraries' tables with no driving cell on
-       the clock port, within 1.4 ps of flat timing on 46 arcs a corner
+       the clock port, within 1.1 ps of flat timing on 46 arcs a corner
+   * - Liberty, scan shift
+     - mpic_tile_shift_ss.lib and mpic_tile_shift_ff.lib, within 0.5 ps
+       of the tile's own routed timing on 28 arcs a corner
+     - mpic_top_shift_ss.lib and mpic_top_shift_ff.lib, within 2.3 ps of
+       flat timing on 36 arcs a corner
    * - netlist
      - Verilog of the tile
      - Verilog of the block's top level, the tile as a cell
@@ -359,8 +472,17 @@ flat timing, power).
      - every block pin with its edge, layer and x
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the
-same extraction. The block model keeps no scan arcs, because func holds scan_en
-at 0; the tile's models keep theirs.
+same extraction. The functional block model keeps no scan arcs, because func
+holds scan_en at 0; the tile's functional models keep theirs. The shift views
+are written from each level's shift constraints, which hold scan_en at 1, in
+the same way as the functional views: one corner a session, by the libraries'
+tables, with no driving cell on the clock port. They carry the scan_in setup and
+hold arcs and the scan_out clock-to-output arcs, and the functional ports keep
+theirs, since a scan flop checks D whatever scan_en is. scan_en itself has no
+arc in any block view, so the chip must time scan_en switching between shift
+and capture from the block's SDC; each shift view's library comment says so.
+``make handoff`` compares a few arcs of each port group of every view with flat
+timing of the routed netlists and their parasitics, 5 ps allowed an arc.
 
 The project's constraints (constraints/LEVEL.MODE.sdc) count each port budget
 from the mean clock arrival at the level's registers, through a helper of the
@@ -384,32 +506,30 @@ floorplan check compares every pin of the routed block with it.
 
 The block's LEF carries VDD (USE POWER) on 81 and VSS (USE GROUND) on 82
 vertical M7 straps, each a supply pin shape, and the handed-over check compares
-them with the routed grid. At the block's edges 129 of these straps reach up
-to 0.027 um past the outline, and a few M1 and M2 rail ends 0.009 um.
+them with the routed grid. Every strap, stack and pin ends inside the outline.
+Only the M1 and M2 rails of the band's bottom row and the strip's top row lie on
+the outline and reach half their width, 0.009 um, past it, as the cells' own
+rails do; the check allows that half width on those two layers alone and
+reports it. A neighbour abutting the south or north edge therefore sees 0.009 um
+of the block's M1 and M2 rails, at y = 0 on VSS and at y = 147.15 um on VDD.
 
 Open items
 ==========
 
-Three items stand open on the pending list of the sign-off configuration
+Two items stand open on the pending list of the sign-off configuration
 (signoff/pending), each with its reason.
 
 The sign-off command's static drop run for the block puts each tile's whole
 current on one node near the tile's centre and spreads it from there through the
 tile's own M5 straps, a path that lies in the tile and that the tile's run judges
-from its crossings. It reads 7.03% VDD and 6.75% VSS at those nodes. The row
-stands on the pending list with a reason starting ``tool:``, and the project's own
-check, ``make top-ir`` (scripts/top_ir.tcl), stands in. It draws each tile's
-current at its 96 crossings a net and reads 0.788% VDD and 0.649% VSS there.
-
-That own check fails on the band: 1.099% VDD and 1.144% VSS at the output buffers,
-against 1.0%. Padding the buffers apart brought the band under the limit in a
-trial layout but left a clock buffer in the strip's top row at 1.360% on VSS,
-and was not kept. Stacks under the quarter pairs would need gaps in the tile's
-south pins there, as the tile leaves at its middle.
+from its crossings. It reads 7.03% VDD and 6.74% VSS at those nodes. The row stands on the
+pending list with a reason starting ``tool:``, and the project's own check,
+``make top-ir`` (scripts/top_ir.tcl), stands in. It draws each tile's current at
+its 96 crossings a net and passes (see Power).
 
 Every block pin shares its x and layer with its tile pin, and every M5 stub runs
-on its pin's layer, but 3,677 of the 14,408 south stubs step a track or two aside
-near the band's buffer rows. The pins and the neighbours' stubs are unchanged by
-it.
+on its pin's layer, but 3,610 of the 14,408 south stubs step a track or two aside
+near the band's buffer rows (1,325 M3 and 2,285 M5 stubs). The pins and the
+neighbours' stubs are unchanged by it.
 
 The M8 pitch of the top's drop run is an assumption of the flow (see Power).

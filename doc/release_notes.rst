@@ -1,8 +1,99 @@
-==================================
-Tartan-MPIC release notes, 1.0
-==================================
+==========================
+Tartan-MPIC release notes
+==========================
 
-:Release: 1.0, tagged v1.0
+Release 1.1
+===========
+
+:Release: 1.1
+:Commit: 2665a40
+:Run: C03, one ``make signoff RUN_NAME=C03`` of that commit from a clean
+      checkout with an empty build folder (runs/clean_run.rst)
+
+Release 1.1 feeds the block's I/O band and the strip's top rows from the grid
+without a change of the tile or of the south pins, brings every supply shape of
+the grid inside the outline, and adds Liberty views for scan shift. The RTL is
+that of 1.0, and the tile is bit for bit the tile of 1.0 (run G05). Every
+figure of this section comes from run C03.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Level
+     - Verdict of the sign-off command
+     - Items on the pending list
+   * - mpic_tile
+     - SIGNOFF PASS
+     - none
+   * - mpic_top
+     - SIGNOFF OPEN (28 checks pass, the drop is open)
+     - ``mpic_top:ir``, with a reason starting ``tool:``
+
+The project's own checks ran in the same run and pass: scan shift through every
+chain, the four-state reset simulation, flat timing with all sixteen tiles at SS
+and FF (setup +39.2 ps, hold +6.7 ps at FF), the floorplan, pin-order,
+south-interface and SLVT checks, the block's own drop check (``make top-ir``:
+0.564% VDD and 0.627% VSS at worst, on the band; 0.788% VDD and 0.521% VSS at
+the tiles' crossings), the hand-off views with the functional and shift models
+against flat timing, and the estimate-loop report. The block's figures: setup
++46.9 ps at SS, hold +6.2 ps at FF, port-register skew 16.2 ps at SS against
+47.05 ps, 303.8 mW, 23,533 placed cells, 5.5% SLVT.
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The south port buffers are dealt out over the band's nine inner rows before
+  legalization, each with a free site to its east. The band's worst drop falls
+  from 1.099% VDD and 1.144% VSS to 0.564% and 0.627% (``make top-ir``).
+- Every north pin stands at least 0.35 um clear of the M7 supply pairs, and the
+  grid script checks that every rail of the band and the strip keeps a stack
+  at each strap of its net. The strip's worst drop falls from 0.966% to
+  0.549% on VSS.
+- The stacks on the two rails that lie on the outline move 0.027 um inward, and
+  the M7 straps and supply pins end on the outline. No strap, stack or pin
+  reaches past the outline any more; the M1 and M2 rails of the two outline
+  rows reach half their width, 0.009 um, past it, as the cells' rails do.
+- ``make top-ir`` reports the worst cell of the band and of the strip apart,
+  and for each tile the top's drop at its crossings plus the tile's own, against
+  2% (at most 1.778%).
+- Liberty views for scan shift, mpic_tile_shift_ss.lib, mpic_tile_shift_ff.lib,
+  mpic_top_shift_ss.lib and mpic_top_shift_ff.lib, compared by ``make handoff``
+  with flat timing in shift.
+- The floorplan check compares the routed block's south pins with release
+  1.0's, and the LEF check fails on any shape past the outline but those rails.
+- The stub report splits the stubs with a jog by layer.
+
+Interface changes
+~~~~~~~~~~~~~~~~~
+
+North pins only. The centre group of APB, clock, reset and the top's own scan
+pins moved 2.112 um outwards on both sides of the centre channel (scan_in[16]
+at 314.412 um in place of 316.524 um, scan_out[19] at 342.972 um in place of
+340.860 um), and scan_out[0] to scan_out[15] each moved 1.2 um east. The
+pin-order file of the hand-off lists the new positions. The south pins have not
+moved, so the FFE and the MLSE abut as in 1.0. The outline, the supply straps'
+x, the layers and the port budgets are unchanged.
+
+Open
+~~~~
+
+- Static drop of the block in the sign-off command: a row whose reason starts
+  ``tool:`` (7.03% VDD and 6.74% VSS at the tiles' centre nodes); the project's own check
+  stands in and passes.
+- 3,610 of the 14,408 south stubs step a track aside (row ``south-stubs``):
+  1,325 M3 and 2,285 M5 stubs. The floor of no M5 stub with a jog was not met
+  by release 1.0 either (2,373), and is listed in the design review (row N8).
+- The M8 pitch of the block's drop run is assumed until the chip's grid is
+  known.
+
+Release 1.0
+===========
+
+:Release: 1.0
 :Commit: 9d777f0
 :Run: C02, one ``make signoff RUN_NAME=C02`` of that commit from a clean
       checkout with an empty build folder (runs/clean_run.rst)
@@ -18,7 +109,7 @@ command on the block passes but the static drop, which is open; the project's
 own drop check, which stands in for it, fails on the block's I/O band.
 
 Contents
-========
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +131,7 @@ Contents
      - rtl/, constraints/, flow/, signoff/ at the commit above
 
 Verdicts
-========
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +156,7 @@ and 1.144% VSS on the band's port buffers against 1.0%, with 0.788% and 0.649% a
 the tiles' crossings.
 
 Open
-====
+~~~~
 
 Each open item stands in signoff/pending with its reason, and the integration
 notes say how it bears on the chip (section Open items).
@@ -79,7 +170,7 @@ notes say how it bears on the chip (section Open items).
   known.
 
 Changes since run G07
-=====================
+~~~~~~~~~~~~~~~~~~~~~
 
 The port-register skew (58.7 ps against 47.05 ps in G07) is met at 6.9 ps, the
 block's clk_core registers spread 18.1 ps at SS in place of 102 ps, the flow

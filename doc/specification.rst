@@ -716,9 +716,9 @@ each south port. Under a tile's 28 um of pins, 452 buffers of BUFx2 size
 the middle of its lane between tiles 1 and 2, and the register bank, the
 crossings and the reset logic near the north-centre pins, beside the clock trunk.
 The top was planned at about 10,000 cells. It measures 12,629 synthesized cells
-and 24,600 routed cells, of which 7,327 are port buffers, one on each port that
-switches, 2,182 hold buffers, 2,283 timing repairs, 390 electrical repairs, 252
-buffers of the scan_en tree and 378 clock tree cells (run C02, counted by
+and 23,533 routed cells, of which 7,327 are port buffers, one on each port that
+switches, 1,168 hold buffers, 1,784 timing repairs, 311 electrical repairs, 267
+buffers of the scan_en tree and 341 clock tree cells (run C03, counted by
 scripts/cell_classes.py). The ceiling of 20,000 applies to the synthesized count.
 
 South pins
@@ -793,6 +793,16 @@ stand on the stubs of the tile pins; the middle pair passes the band in the gap
 of the tile's south pins. The rails, 0.018 um wide, therefore run at most about
 10 um to a feed in the strip and about 7 um in the band. Fed only from the
 channels, 41 um apart, they dropped 3.5% of VDD.
+
+Two rules keep the edges fed. The north pins stand at least 0.35 um clear of
+every M7 pair, because the grid leaves out the stacks of the strip's second rail
+beside a north pin, and every rail of the band and the strip must keep a stack at
+each strap of its net. The band's port buffers are spread evenly over its nine
+inner rows, because a band rail's drop grows with the current that it carries
+between two stacks; the output buffers draw about twice an input buffer's power.
+The stacks of the two rails that lie on the outline (VSS at y = 0 and VDD at the
+top edge) stand 0.027 um inside it, so that no strap, stack or pin of the grid
+lies past the outline.
 
 The sign-off command's drop run puts a tile's whole current on one node near
 the tile's centre, from where it spreads through the tile's own M5 straps to the

@@ -582,3 +582,13 @@ named in the last column gives the report lines, the diagnosis and the fix.
      - n/a
      - n/a
      - supply_edges.rst
+   * - C03
+     - both
+     - make signoff of commit 2665a40 (release 1.1) from a clean checkout: tile PASS, top OPEN (drop, tool: row), every own check PASS
+     - +46.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 76,934
+     - clean_run.rst

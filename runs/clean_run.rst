@@ -1,10 +1,81 @@
-Clean sign-off runs (C01, C02)
-==============================
+Clean sign-off runs (C01 to C03)
+================================
 
 Each is one ``make signoff RUN_NAME=...`` in a fresh clone of the repository,
-with build/ a link to an empty folder, on 15 cores. C02 ran alone; C01
+with build/ a link to an empty folder, on 15 cores. C02 and C03 ran alone; C01
 shared the machine with a trial of CI for its last half hour. The Makefile's summary,
 build/signoff_summary.txt, is copied to runs/excerpts/ for each.
+
+C03: release 1.1
+----------------
+
+Commit 2665a40, started 01:37 UTC, finished 02:38 UTC (61 minutes).
+The summary (runs/excerpts/C03_summary.txt)::
+
+  Sign-off of commit 2665a40, started 2026-12-22 01:37 UTC
+  tile layout              pass, 3 min
+  top layout               pass, 7 min
+  mpic_tile sign-off       SIGNOFF PASS mpic_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, 9 min
+  own checks               pass, 1 min
+  mpic_top sign-off        SIGNOFF OPEN mpic_top (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, 46 min
+  top drop (own)           pass, 2 min
+  hand-off views           pass, 2 min
+  estimate-loop report     pass, 0 min
+    scan-sim-tile: PASS (chain trace pass, shift simulation pass) in 3 s
+    scan-sim-top: top netlist from build/mpic_top/final.v, tiles from build/mpic_tile/final.v
+    scan-sim-top: PASS (chain trace pass, shift simulation pass) in 9 s
+    reset-sim mpic_tile: PASS in 0 s
+    reset-sim mpic_top: PASS in 2 s
+    reset-sim: PASS
+    FLAT PASS SS: setup WNS 39.2 ps, hold WNS 14.4 ps
+    FLAT PASS FF: setup WNS 299.5 ps, hold WNS 6.7 ps
+    FLOORPLAN PASS mpic_top: 21 checks
+    FLOORPLAN PASS mpic_tile: 12 checks
+    SLVT PASS mpic_tile: 411 of 20163 cells, 2.0% (at most 25%)
+    SLVT PASS mpic_top: 1290 of 23533 cells, 5.5% (at most 25%)
+    TOP IR PASS
+    ARCS PASS mpic_tile shift SS: 28 arcs, 0 over 5.0 ps, largest difference 0.5 ps
+    ARCS PASS mpic_tile shift FF: 28 arcs, 0 over 5.0 ps, largest difference 0.2 ps
+    ARCS PASS mpic_top func SS: 46 arcs, 0 over 5.0 ps, largest difference 1.1 ps
+    ARCS PASS mpic_top func FF: 46 arcs, 0 over 5.0 ps, largest difference 0.6 ps
+    ARCS PASS mpic_top func TT: 46 arcs, 0 over 5.0 ps, largest difference 0.8 ps
+    ARCS PASS mpic_top shift SS: 36 arcs, 0 over 5.0 ps, largest difference 2.3 ps
+    ARCS PASS mpic_top shift FF: 36 arcs, 0 over 5.0 ps, largest difference 1.4 ps
+  finished 2026-12-22 02:38 UTC
+
+The tile's final DEF is bit for bit the one of run G05 (sha256 622dae1f...),
+and the block's the one of runs T18 and T19 (sha256 87a2d293...), so the
+command's record check compared C03 with the figures that G05, G12 and G12b
+wrote to runs/signoff.csv and found them within 2%.
+
+mpic_tile ends SIGNOFF PASS. mpic_top ends SIGNOFF OPEN: 28 checks pass and
+the static drop is open under its 'tool:' row (7.03% VDD, 6.74% VSS at the
+tiles' centre nodes). The figures of the block: setup +46.9 ps at SS, hold
++6.2 ps at FF, port-register skew 16.2 ps at SS (12.4 ps at TT, 10.5 ps at FF)
+against 47.05 ps, clock slew 23.9 ps, 303.8 mW (287.4 mW in the tiles), 12,629
+synthesized and 23,533 placed cells, 291,759 um of signal wire, no DRC fault
+beyond a stock block's, LVS clean (runs/excerpts/C03_top_signoff.txt).
+
+Every own check passes: scan shift through all 4 tile and 20 block chains, the
+four-state reset simulation of both levels, flat timing (SS setup +39.2 ps, hold
++14.4 ps; FF setup +299.5 ps, hold +6.7 ps), the floorplan checks of both levels
+with the pin order and the south interface (21 and 12 checks), the SLVT share
+(2.0% and 5.5%), the block's own drop check and the hand-off, whose models meet
+flat timing within 1.1 ps (functional, 46 arcs a corner), 0.5 ps (tile in shift,
+28 arcs) and 2.3 ps (block in shift, 36 arcs). The block's own drop check
+(runs/excerpts/top_ir.txt)::
+
+  VDD  band      0.564     3.95  FILLER_3_10456 (564.6780, 0.8100)
+  VDD  strip     0.511     3.58  clkbuf_1_0__f__04977_ (588.4380, 140.6700)
+  VDD  sinks     0.788     5.51  sink_2565 (549.0840, 105.8400)
+  VSS  band      0.627     4.39  output4229 (54.6750, 0.5400)
+  VSS  strip     0.549     3.84  clkbuf_6_0__f_clk_core_lane1 (232.1730, 145.2600)
+  VSS  sinks     0.521     3.65  sink_2430 (521.1960, 73.8240)
+
+with each tile's crossings plus its own 0.990% at 1.774% to 1.778% against 2%.
+``make signoff`` still ends with "not signed off" and an error, because the
+block's verdict is SIGNOFF OPEN while the command's drop check is open under its
+'tool:' row. doc/estimate_loop.rst is the one that C03 wrote.
 
 C02: release 1.0
 ----------------
