@@ -592,3 +592,13 @@ named in the last column gives the report lines, the diagnosis and the fix.
      - 0
      - 76,934
      - clean_run.rst
+   * - T20
+     - top
+     - T19 with each south port buffer started with its input pin under its port's track, not kept: 4,144 jogs (1,856 M3, 2,288 M5)
+     - +33.8
+     - 0
+     - +4.0
+     - 0
+     - 0 (router)
+     - n/a
+     - supply_edges.rst

@@ -243,3 +243,17 @@ lanes' register taps are balanced to within half a tap buffer (25 ps), and
 T19's lanes came out 25 ps apart at the tree stage (440.4, 425.7, 415.3 and
 438.7 ps at SS), where T10's were within 9 ps. The block's clk_core registers
 spread 46.7 ps at SS after routing (18.1 ps in C02).
+
+After the release run, a fourth attempt on the jogs, T20, started each south
+port buffer with its input pin under its port's track (T19's flow otherwise,
+6 threads) before legalization. The legalizer still moved most of them, and
+more M3 stubs jogged::
+
+  south stub nets                   14408
+    with a jog                       4144
+      M3 stubs                       1856
+      M5 stubs                       2288
+
+T20 was not kept. Its flow setup and hold were +33.8 ps and +4.0 ps at the
+routing stage, its router clean.
+
