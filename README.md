@@ -132,8 +132,8 @@ It runs the sign-off command's function checks on both levels (design,
 testbench, coverage and mutants), the tile's flow through
 placement with the equivalence check of its netlist, the early sign-off of both
 levels, and the floorplan and SLVT checks on the placed tile. A trial of
-`.ci/run` on a clean copy of commit 2e48b92 took 13.9 minutes on 15 cores beside
-a sign-off run (14.8 minutes alone on commit 1da1d5f of release 1.0).
+`.ci/run` on a clean copy of commit 1052d07 took 14.1 minutes on 15 cores beside
+a layout run (13.9 minutes on 2e48b92 beside a sign-off run).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and views and
 runs the whole sign-off: the tile's flow, then the tile's sign-off beside the
