@@ -34,9 +34,25 @@ TOP_SHIFT_VIEW_LIBS := $(TOP_DIR)/views/mpic_top_shift_ss.lib $(TOP_DIR)/views/m
 top-views: $(TOP_DIR)/views/mpic_top.lef $(TOP_DIR)/views/mpic_top_ss.lib $(TOP_DIR)/views/mpic_top_ff.lib \
   $(TOP_DIR)/views/mpic_top_tt.lib $(TOP_SHIFT_VIEW_LIBS)
 
+# Built files of the tile count by their content too, so that a tile rebuilt the same, or
+# changed only inside its outline, leaves the top's stages standing.
+# $(call built_signature,NAME,FILES) makes the files first.
+define built_signature_rule
+$(SIGNATURES)/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+built_signature = $(eval $(call built_signature_rule,$(1),$(2)))$(SIGNATURES)/$(1).md5
+
+TOP_TILE_SS_LIB := $(call built_signature,top-tile-ss-lib,$(TOP_TILE_VIEWS)/mpic_tile_ss.lib)
+TOP_TILE_VIEWS_USED := $(call built_signature,top-tile-views,$(TOP_TILE_VIEW_FILES))
+TOP_TILE_CROSSINGS := $(call built_signature,top-tile-crossings,$(TOP_TILE_DIR)/pdn_crossings.csv)
+TOP_TILE_TIMING := $(call built_signature,top-tile-timing,$(TOP_TILE_VIEWS)/mpic_tile_ss.lib $(TOP_TILE_VIEWS)/mpic_tile_ff.lib)
+
 # The tile stays in the design as a black box with its slow view; only the top level is built.
-$(TOP_DIR)/synth.v: $(TOP_FILES) $(TOP_FUNC_SDC) designs/$(TOP).json $(SYNTH_SCRIPT) flow/common/platform.tcl \
-                    $(TOP_TILE_VIEWS)/mpic_tile_ss.lib
+$(TOP_DIR)/synth.v: $(call signature,top-synth,$(TOP_FILES) $(TOP_FUNC_SDC) designs/$(TOP).json $(SYNTH_SCRIPT) \
+                      flow/common/platform.tcl tools/tools.mk) $(TOP_TILE_SS_LIB)
 	$(call run_step,SYNTH_TOP=$(TOP) SYNTH_FILES="$(TOP_FILES)" SYNTH_SDC=$(TOP_FUNC_SDC) \
 	  SYNTH_BLACKBOXES=mpic_tile SYNTH_EXTRA_LIBS=$(TOP_TILE_VIEWS)/mpic_tile_ss.lib \
 	  SYNTH_OUT=$@ SYNTH_STAGES=$(TOP_DIR)/synth_stages SYNTH_STAT=$(TOP_DIR)/synth.stat \
@@ -44,45 +60,47 @@ $(TOP_DIR)/synth.v: $(TOP_FILES) $(TOP_FUNC_SDC) designs/$(TOP).json $(SYNTH_SCR
 	@cat $(TOP_DIR)/synth.stat
 
 # South pins from the tile's own pin table, in the neighbours' order
-$(TOP_DIR)/pin_order.csv: scripts/pin_order.py $(TOP_TILE_DIR)/pins.csv
+$(TOP_DIR)/pin_order.csv: $(call signature,top-pin-order,scripts/pin_order.py) \
+                          $(call built_signature,top-tile-pins,$(TOP_TILE_DIR)/pins.csv)
 	@mkdir -p $(TOP_DIR)
 	python3 scripts/pin_order.py --tile-pins $(TOP_TILE_DIR)/pins.csv -o $@
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth.v $(TOP_DIR)/pin_order.csv $(TOP_TILE_VIEW_FILES) flow/top/floorplan.tcl $(TOP_SETUP)
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth.v $(TOP_DIR)/pin_order.csv $(TOP_TILE_VIEWS_USED) \
+                            $(call signature,top-floorplan,flow/top/floorplan.tcl $(TOP_SETUP))
 	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log,top floorplan,$(TOP_DIR))
 	@grep '^floorplan:' $(TOP_DIR)/floorplan.log
 
-$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_TILE_DIR)/pdn_crossings.csv flow/top/pdn.tcl $(TOP_SETUP)
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_TILE_CROSSINGS) $(call signature,top-pdn,flow/top/pdn.tcl $(TOP_SETUP))
 	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/pdn.tcl,$(TOP_DIR)/pdn.log,top power grid,$(TOP_DIR))
 	@grep '^pdn:' $(TOP_DIR)/pdn.log
 
 $(TOP_DIR)/3_place.odb: THREADS = $(TOP_THREADS)
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb flow/top/place.tcl $(TOP_SETUP)
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(call signature,top-place,flow/top/place.tcl $(TOP_SETUP))
 	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/place.tcl,$(TOP_DIR)/place.log,top placement,$(TOP_DIR))
 	@sed -n '1,22p' $(TOP_DIR)/place.rpt
 
 # The clock trees and the repairs time every mode at the slow and the fast corner.
 TOP_TILE_LIBS := $(TOP_TILE_VIEWS)/mpic_tile_ss.lib $(TOP_TILE_VIEWS)/mpic_tile_ff.lib
-TOP_STAGE_TCL := flow/top/report.tcl $(TOP_SHIFT_SDC) $(TOP_TILE_LIBS)
+TOP_STAGE_TCL := flow/top/report.tcl $(TOP_SHIFT_SDC) $(TOP_SETUP)
 
 $(TOP_DIR)/4_cts.odb: THREADS = $(TOP_THREADS)
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/top/cts.tcl $(TOP_SETUP) $(TOP_STAGE_TCL)
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_TILE_TIMING) $(call signature,top-cts,flow/top/cts.tcl $(TOP_STAGE_TCL))
 	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/cts.tcl,$(TOP_DIR)/cts.log,top clock tree,$(TOP_DIR))
 	@sed -n '1,22p' $(TOP_DIR)/cts.rpt
 
 $(TOP_DIR)/5_route.odb: THREADS = $(TOP_THREADS)
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/top/route.tcl $(TOP_SETUP) $(TOP_STAGE_TCL)
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(TOP_TILE_TIMING) $(call signature,top-route,flow/top/route.tcl $(TOP_STAGE_TCL))
 	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/route.tcl,$(TOP_DIR)/route.log,top routing,$(TOP_DIR))
 	@cat $(TOP_DIR)/route.rpt
 
 # ECO on the routed database: the scan_en tree's last slew faults
 $(TOP_DIR)/5_2_eco.odb: THREADS = $(TOP_THREADS)
-$(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb flow/top/eco.tcl $(TOP_SETUP) $(TOP_STAGE_TCL)
+$(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_TILE_TIMING) $(call signature,top-eco,flow/top/eco.tcl $(TOP_STAGE_TCL))
 	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/eco.tcl,$(TOP_DIR)/eco.log,top eco,$(TOP_DIR))
 	@cat $(TOP_DIR)/eco.rpt
 
 $(TOP_DIR)/final.odb: THREADS = $(TOP_THREADS)
-$(TOP_DIR)/final.odb: $(TOP_DIR)/5_2_eco.odb flow/top/finish.tcl $(TOP_SETUP) $(TOP_STAGE_TCL)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_2_eco.odb $(TOP_TILE_TIMING) $(call signature,top-finish,flow/top/finish.tcl $(TOP_STAGE_TCL))
 	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/finish.tcl,$(TOP_DIR)/finish.log,top finish,$(TOP_DIR))
 	@sed -n '1,22p' $(TOP_DIR)/final.rpt
 
@@ -90,29 +108,32 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.
 
 # GDS: the DEF with the kit's cell layouts and the tile's, by KLayout
 TOP_TILE_GDS ?= $(TOP_TILE_DIR)/final.gds
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/mpic_tile.lef flow/common/gds_merge.py
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/mpic_tile.lef \
+                     $(call signature,top-gds,flow/common/gds_merge.py flow/common/platform.tcl)
 	$(call run_step,klayout -zz -r flow/common/gds_merge.py -rd lyt=$(call platform_setting,klayout_tech) \
 	  -rd lefs="$(call platform_setting,tech_lef) $(call platform_setting,cell_lefs) $(abspath $(TOP_TILE_VIEWS)/mpic_tile.lef)" \
 	  -rd cells="$(call platform_setting,cell_gds) $(abspath $(TOP_TILE_GDS))" \
 	  -rd def=$< -rd out=$@,$(TOP_DIR)/gds.log,top gds merge,$(TOP_DIR))
 
 # Views, each corner in a session of its own, with the tile's view of that corner
+TOP_VIEWS_SIGNATURE := $(call signature,top-views,flow/top/views.tcl $(TOP_SETUP))
+TOP_VIEWS_SHIFT_SIGNATURE := $(call signature,top-views-shift,flow/top/views.tcl $(TOP_SHIFT_SDC) $(TOP_SETUP))
 $(TOP_DIR)/views/mpic_top_ss.lib $(TOP_DIR)/views/mpic_top.lef &: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef \
-    $(TOP_TILE_VIEWS)/mpic_tile_ss.lib flow/top/views.tcl $(TOP_SETUP)
+    $(TOP_TILE_VIEWS)/mpic_tile_ss.lib $(TOP_VIEWS_SIGNATURE)
 	$(call run_step,VIEW_CORNER=SS $(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/views.tcl,$(TOP_DIR)/views_ss.log,top ss view,$(TOP_DIR))
 
 $(TOP_DIR)/views/mpic_top_ff.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_TILE_VIEWS)/mpic_tile_ff.lib \
-    flow/top/views.tcl $(TOP_SETUP)
+    $(TOP_VIEWS_SIGNATURE)
 	$(call run_step,VIEW_CORNER=FF $(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/views.tcl,$(TOP_DIR)/views_ff.log,top ff view,$(TOP_DIR))
 
 $(TOP_DIR)/views/mpic_top_tt.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_TILE_VIEWS)/mpic_tile_tt.lib \
-    flow/top/views.tcl $(TOP_SETUP)
+    $(TOP_VIEWS_SIGNATURE)
 	$(call run_step,VIEW_CORNER=TT $(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/views.tcl,$(TOP_DIR)/views_tt.log,top tt view,$(TOP_DIR))
 
 # Shift views at SS and FF. The tiles stand in them with their functional views, as in the
 # flow's shift scenes: the block's case analysis holds each tile's scan_en at 1.
 $(TOP_SHIFT_VIEW_LIBS): $(TOP_DIR)/views/mpic_top_shift_%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef \
-    $(TOP_TILE_VIEWS)/mpic_tile_%.lib $(TOP_SHIFT_SDC) flow/top/views.tcl $(TOP_SETUP)
+    $(TOP_TILE_VIEWS)/mpic_tile_%.lib $(TOP_VIEWS_SHIFT_SIGNATURE)
 	$(call run_step,VIEW_MODE=shift VIEW_CORNER=$* $(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/views.tcl,$(TOP_DIR)/views_shift_$*.log,top shift $* view,$(TOP_DIR))
 
 # Flat timing with all sixteen tiles, each level's final netlist and parasitics, one corner a
@@ -120,7 +141,7 @@ $(TOP_SHIFT_VIEW_LIBS): $(TOP_DIR)/views/mpic_top_shift_%.lib: $(TOP_DIR)/final.
 TOP_FLAT_DIR := $(TOP_DIR)/flat
 TOP_FLAT_ENV = FLAT_DIR=$(TOP_FLAT_DIR) FLAT_TOP_BUILD=$(TOP_DIR) FLAT_TILE_BUILD=$(TOP_TILE_DIR) FLAT_THREADS=$(THREADS) \
   ROUTER_HOOKS=$(TOP_ROUTER_HOOKS)
-TOP_FLAT_TCL := flow/top/flat_timing.tcl flow/top/estimate_loop.tcl $(TOP_FUNC_SDC)
+TOP_FLAT_TCL := $(call signature,top-flat,flow/top/flat_timing.tcl flow/top/estimate_loop.tcl $(TOP_FUNC_SDC) $(TOP_ROUTER_HOOKS))
 
 .PHONY: flat-timing
 flat-timing: $(TOP_FLAT_DIR)/flat_ss.rpt $(TOP_FLAT_DIR)/flat_ff.rpt
@@ -128,7 +149,7 @@ flat-timing: $(TOP_FLAT_DIR)/flat_ss.rpt $(TOP_FLAT_DIR)/flat_ff.rpt
 	@grep -h '^FLAT ' $(TOP_FLAT_DIR)/flat_ss.log $(TOP_FLAT_DIR)/flat_ff.log
 
 $(TOP_FLAT_DIR)/mpic_tile.spef: THREADS = $(TOP_THREADS)
-$(TOP_FLAT_DIR)/mpic_tile.spef: $(TOP_TILE_DIR)/final.odb flow/top/tile_parasitics.tcl
+$(TOP_FLAT_DIR)/mpic_tile.spef: $(TOP_TILE_DIR)/final.odb $(call signature,top-tile-parasitics,flow/top/tile_parasitics.tcl)
 	@mkdir -p $(TOP_FLAT_DIR)
 	$(call run_step,$(TOP_FLAT_ENV) $(ROUTER_RUN) flow/top/tile_parasitics.tcl,$(TOP_FLAT_DIR)/tile_parasitics.log,tile parasitics,$(TOP_DIR))
 
