@@ -17,6 +17,7 @@ CLASSES = [
     ("ties", r"TIE"),
     ("registers and clock gates", None),
     ("synthesized logic", r"^_\d+_$"),
+    ("spares", None),
 ]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REGISTER = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
@@ -70,6 +71,11 @@ def classify(cells, pins_of):
         if PHYSICAL.match(master) or master.startswith("mpic_"):
             continue
         plain = name.replace("\\", "")
+
+        # Spares have a class of their own, outside the flow's steps
+        if plain.startswith("spare_"):
+            counts["spares"] += 1
+            continue
         if name in tree:
             counts["scan_en tree"] += 1
             continue

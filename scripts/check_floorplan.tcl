@@ -659,9 +659,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 set chains [lsort -integer $chains]
+# Spare flops stay off the chains until a change uses them
 set flops {}
 foreach inst [$block getInsts] {
-  if {[is_flop [$inst getMaster]]} {
+  if {[is_flop [$inst getMaster]] && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
   }
 }

@@ -350,6 +350,9 @@ def analyse(module, library, summaries, scan_in, scan_out, scan_enable):
 
     # scan enable of every clock gate and scan flop, and the non-scan registers
     for instance in netlist.instances:
+        # Spare cells have every input tied until a change uses them
+        if instance.name.lstrip("\\").startswith("spare_"):
+            continue
         if instance.kind == "plain_sequential":
             summary.plain_sequential.append(f"{instance.name} ({instance.cell})")
         if instance.kind not in ("clock_gate", "scan_flop"):

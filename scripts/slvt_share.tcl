@@ -6,11 +6,15 @@ source [file join [file dirname [info script]] read_design.tcl]
 set block [ord::get_db_block]
 
 # Fill, decap and taps are left out, and so are the hardened tiles, which are counted at their own level.
+# Spares are all LVT and outside the logic until a change uses them.
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
     continue
   }
   incr cells

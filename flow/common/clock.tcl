@@ -32,6 +32,10 @@ proc balance_gated_branches {clock scene tolerance buffer_master} {
   set block [ord::get_db_block]
   set gate_of [dict create]
   foreach inst [$block getInsts] {
+    # A spare flop's clock is tied low, and the trace back would end on the tie
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
       set gate [register_gate $inst]
       if {$gate ne ""} {

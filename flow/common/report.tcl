@@ -6,9 +6,15 @@ proc physical_only {master} {
 
 # Cells by threshold flavour, flops and physical cells
 proc cell_mix {} {
-  set mix [dict create cells 0 flops 0 physical 0 L 0 R 0 SL 0 area 0.0 physical_area 0.0]
+  set mix [dict create cells 0 flops 0 physical 0 spares 0 L 0 R 0 SL 0 area 0.0 physical_area 0.0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+
+    # Spares are counted apart: they are not part of the logic's mix
+    if {[string match spare_* [$inst getName]]} {
+      dict incr mix spares
+      continue
+    }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[physical_only $master]} {
       dict incr mix physical
@@ -111,6 +117,9 @@ proc write_stage_report {file title path_count} {
   puts $out [format "%-28s %10d" "cells (no taps)" $cells]
   puts $out [format "%-28s %10d" "flops" [dict get $mix flops]]
   puts $out [format "%-28s %10d" "taps" [dict get $mix physical]]
+  if {[dict get $mix spares]} {
+    puts $out [format "%-28s %10d" "spare cells" [dict get $mix spares]]
+  }
   puts $out [format "%-28s %10.1f" "cell area (um2)" [dict get $mix area]]
   puts $out [format "%-28s %10.1f" "core area (um2)" $core]
   puts $out [format "%-28s %10.1f" "utilization, cells (%)" [expr {100.0 * [dict get $mix area] / $core}]]

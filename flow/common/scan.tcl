@@ -28,7 +28,7 @@ proc scan_swap {twins enable_port} {
   set swapped 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![dict exists $twins $master]} {
+    if {![dict exists $twins $master] || [string match spare_* [$inst getName]]} {
       continue
     }
     set twin [$db findMaster [dict get $twins $master]]
@@ -60,9 +60,14 @@ proc scan_swap {twins enable_port} {
   return $swapped
 }
 
+# Spare flops keep SI and SE tied low and stay out of the chains until the
+# change that uses them
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
       lappend flops $inst
     }
@@ -263,6 +268,11 @@ proc remove_dangling_drivers {} {
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
       if {![string match TIE* $master] && ![string match BUF* $master]} {
+        continue
+      }
+
+      # A spare buffer drives nothing by design
+      if {[string match spare_* [$inst getName]]} {
         continue
       }
       set outputs {}
