@@ -66,7 +66,7 @@ TILE_SETUP := flow/tile/setup.tcl $(COMMON_TCL) $(TILE_FUNC_SDC) $(TILE_SHIFT_SD
 TILE_ENV = TILE_BUILD=$(TILE_DIR) TILE_THREADS=$(THREADS) ROUTER_HOOKS=$(ROUTER_HOOKS)
 TILE_LONG_ENV = TILE_BUILD=$(TILE_DIR) TILE_THREADS=$(LONG_THREADS) ROUTER_HOOKS=$(ROUTER_HOOKS)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-equivalence tile-cts tile-route tile-final tile-views tile-clean
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-equivalence tile-cts tile-route tile-spares tile-final tile-views tile-clean
 tile-synth: $(TILE_DIR)/synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 tile-pdn: $(TILE_DIR)/3_pdn.odb
@@ -74,10 +74,12 @@ tile-place: $(TILE_DIR)/4_place.odb
 tile-equivalence: $(TILE_DIR)/equivalence.pass
 tile-cts: $(TILE_DIR)/5_cts.odb
 tile-route: $(TILE_DIR)/6_route.odb
+tile-spares: $(TILE_DIR)/6_2_spares.odb
 tile-final: $(TILE_DIR)/final.gds $(TILE_DIR)/final.v
 TILE_VIEW_LIBS := $(foreach corner,ss tt ff,$(TILE_DIR)/views/$(TILE)_$(corner).lib)
 TILE_SHIFT_VIEW_LIBS := $(foreach corner,ss ff,$(TILE_DIR)/views/$(TILE)_shift_$(corner).lib)
-tile-views: $(TILE_DIR)/views/$(TILE).lef $(TILE_DIR)/views/$(TILE).gds $(TILE_VIEW_LIBS) $(TILE_SHIFT_VIEW_LIBS)
+tile-views: $(TILE_DIR)/views/$(TILE).lef $(TILE_DIR)/views/$(TILE).gds $(TILE_VIEW_LIBS) $(TILE_SHIFT_VIEW_LIBS) \
+  $(TILE_DIR)/views_6_route/$(TILE)_ss.lib $(TILE_DIR)/views_6_route/$(TILE).lef
 
 $(TILE_DIR)/synth.v: $(call signature,tile-synth,$(TILE_FILES) $(TILE_FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/platform.tcl)
 	$(call run_step,SYNTH_TOP=$(TILE) SYNTH_FILES="$(TILE_FILES)" SYNTH_SDC=$(TILE_FUNC_SDC) \
@@ -107,8 +109,15 @@ $(TILE_DIR)/6_route.odb: $(TILE_DIR)/5_cts.odb $(call signature,tile-route,flow/
 	$(call run_step,$(TILE_LONG_ENV) $(ROUTER_LONG_RUN) flow/tile/route.tcl,$(TILE_DIR)/route.log,tile routing,$(TILE_DIR))
 	@sed -n '1,25p' $(TILE_DIR)/route.rpt
 
+# Spare cells on the routed tile, ahead of fill
+$(TILE_DIR)/6_2_spares.odb: $(TILE_DIR)/6_route.odb $(call signature,tile-spares,flow/tile/spares.tcl $(TILE_SETUP))
+	$(call run_step,$(TILE_ENV) $(ROUTER_RUN) flow/tile/spares.tcl,$(TILE_DIR)/spares.log,tile spares,$(TILE_DIR))
+	@sed -n '/^spares: .* groups, listed/,$$p' $(TILE_DIR)/spares.log
+
+$(TILE_DIR)/spares.csv: $(TILE_DIR)/6_2_spares.odb
+
 TILE_FINAL := $(addprefix $(TILE_DIR)/,final.odb final.def final.v views/$(TILE).lef)
-$(TILE_FINAL) &: $(TILE_DIR)/6_route.odb $(call signature,tile-finish,flow/tile/finish.tcl $(TILE_SETUP))
+$(TILE_FINAL) &: $(TILE_DIR)/6_2_spares.odb $(call signature,tile-finish,flow/tile/finish.tcl $(TILE_SETUP))
 	$(call run_step,$(TILE_ENV) $(ROUTER_RUN) flow/tile/finish.tcl,$(TILE_DIR)/finish.log,tile finish,$(TILE_DIR))
 
 $(TILE_DIR)/final.gds: $(TILE_DIR)/final.def $(call signature,tile-gds,flow/common/gds_merge.py flow/common/platform.tcl)
@@ -123,6 +132,18 @@ $(TILE_VIEW_LIBS): $(TILE_DIR)/views/$(TILE)_%.lib: $(TILE_DIR)/final.odb $(TILE
 
 $(TILE_SHIFT_VIEW_LIBS): $(TILE_DIR)/views/$(TILE)_shift_%.lib: $(TILE_DIR)/final.odb $(TILE_VIEWS_SIGNATURE)
 	$(call run_step,$(TILE_ENV) VIEW_MODE=shift VIEW_CORNER=$* $(ROUTER_RUN) flow/tile/views.tcl,$(TILE_DIR)/views_shift_$*.log,tile shift $* view,$(TILE_DIR))
+
+# The routed tile's slow view, from before the spare stage, with the abstract. The top's
+# synthesis and placement read these: the spare stage reroutes a few nets beside the spares'
+# pins, which moves the tile's arcs by hundredths of a picosecond, and synthesis gave another
+# netlist for that. The top's clock tree and every later step read the final views.
+TILE_ROUTED_VIEWS := $(TILE_DIR)/views_6_route
+$(TILE_ROUTED_VIEWS)/$(TILE)_ss.lib: $(TILE_DIR)/6_route.odb $(TILE_VIEWS_SIGNATURE)
+	$(call run_step,$(TILE_ENV) VIEW_STAGE=6_route VIEW_CORNER=ss $(ROUTER_RUN) flow/tile/views.tcl,$(TILE_DIR)/views_6_route_ss.log,tile routed ss view,$(TILE_DIR))
+
+$(TILE_ROUTED_VIEWS)/$(TILE).lef: $(TILE_DIR)/views/$(TILE).lef
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(TILE_DIR)/views/$(TILE).gds: $(TILE_DIR)/final.gds
 	@mkdir -p $(@D)
@@ -215,7 +236,7 @@ signoff:
 	@$(call signoff_part,top drop (own),$(MAKE) top-ir,$(BUILD)/logs/top_ir.log)
 	@$(call signoff_part,hand-off views,$(MAKE) handoff,$(BUILD)/logs/handoff.log)
 	@$(call signoff_part,estimate-loop report,$(MAKE) estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop.log)
-	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT)' $(BUILD)/logs/own_checks.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PLACES)' $(BUILD)/logs/own_checks.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^TOP IR' $(BUILD)/logs/top_ir.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^ARCS' $(BUILD)/logs/handoff.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $(SIGNOFF_SUMMARY)
@@ -245,7 +266,7 @@ power-sources-tile: tile-final
 power-sources-top: top-final
 	$(call power_sources_current,top,mpic_top)
 
-own-checks: scan-sim-tile scan-sim-top reset-sim flat-timing floorplan-top
+own-checks: scan-sim-tile scan-sim-top reset-sim flat-timing floorplan-top spare-report-tile spare-report-top tile-places
 	CHECK_DB=$(TILE_DIR)/final.odb SCAN_STITCHED=1 $(ROUTER_RUN) scripts/check_floorplan.tcl
 	CHECK_DB=$(TILE_DIR)/final.odb $(ROUTER_RUN) scripts/slvt_share.tcl
 	CHECK_DB=$(TOP_DIR)/final.odb CHECK_LEFS=$(TILE_DIR)/views/$(TILE).lef $(ROUTER_RUN) scripts/slvt_share.tcl

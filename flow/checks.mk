@@ -1,4 +1,4 @@
-# Scan shift and reset simulations of the tile and the top
+# Scan shift and reset simulations and the spare reports of the tile and the top
 # Included last by the Makefile, after tools/tools.mk and the flows' rules.
 
 CHECKS_DIR := $(BUILD)/checks
@@ -122,3 +122,45 @@ reset-sim: $(CELL_MODELS)
 	$(call reset_run,mpic_top,$(call reset_files,$(TOP_FILES)),mpic_top_reset_tb,tests/reset/mpic_top_reset_tb.sv) || status=1; \
 	[ $$status -eq 0 ] && echo "reset-sim: PASS" || echo "reset-sim: FAIL"; \
 	exit $$status
+
+# ------------------------------------------------------------------
+# Spare cells of each level's final database
+# ------------------------------------------------------------------
+
+# Like the simulations, the reports read what the flows wrote last and never
+# start a flow. A damaged copy of a database can be given on the command line.
+SPARE_DIR := $(CHECKS_DIR)/spares
+SPARE_TILE_DB ?= $(TILE_DIR)/final.odb
+SPARE_TOP_DB ?= $(TOP_DIR)/final.odb
+
+.PHONY: spare-report-tile spare-report-top
+
+# $(1) check, $(2) level, $(3) database, $(4) list of places, $(5) limit in um, $(6) groups
+define spare_report
+	@mkdir -p $(SPARE_DIR)
+	$(call need_file,$(1),$(3),$(2) database)
+	$(call need_file,$(1),$(4),$(2) spare list)
+	@SPARE_DB=$(3) SPARE_PLACES=$(4) SPARE_LEVEL=$(2) SPARE_LIMIT_UM=$(5) SPARE_GROUPS=$(6) \
+	  SPARE_OUT=$(SPARE_DIR)/mpic_$(2).rpt $(ROUTER_RUN) scripts/spare_report.tcl > $(SPARE_DIR)/mpic_$(2).log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|largest|SPARES)' $(SPARE_DIR)/mpic_$(2).log || tail -n 20 $(SPARE_DIR)/mpic_$(2).log; \
+	grep -q '^SPARES mpic_$(2) PASS' $(SPARE_DIR)/mpic_$(2).log && [ $$status -eq 0 ] || { echo "$(1): FAIL"; exit 1; }
+endef
+
+# The limits of distance are the specification's, 20 um in the tile and 30 um in the strip.
+spare-report-tile:
+	$(call spare_report,$@,tile,$(SPARE_TILE_DB),$(TILE_DIR)/spares.csv,20,16)
+
+spare-report-top:
+	$(call spare_report,$@,top,$(SPARE_TOP_DB),$(TOP_DIR)/spares.csv,30,35)
+
+# Every tile cell but the spares and fill stands where release 1.1's tile (run G05) has it.
+# The digest is compare_places.py's over that tile's final DEF, fill left out.
+TILE_RELEASE_PLACES := 4f55ddd9d8e522aab5cca26792fcf5c96f0b42622dc7a30e6f4bfd357c55a0e2
+TILE_PLACES_DEF ?= $(TILE_DIR)/final.def
+
+.PHONY: tile-places
+tile-places:
+	$(call need_file,$@,$(TILE_PLACES_DEF),tile DEF)
+	python3 scripts/compare_places.py $(TILE_PLACES_DEF) --expect-digest $(TILE_RELEASE_PLACES) \
+	  --skip-name 'spare_*' --skip-master 'FILLER*' --label "mpic_tile against release 1.1"

@@ -42,7 +42,7 @@ handoff_arcs = @for corner in $(3); do \
 # block's flat timing.
 HANDOFF_TILE_SPEF := $(TOP_FLAT_DIR)/mpic_tile.spef
 HANDOFF_TILE_VIEWS := mpic_tile.gds=$(TILE_DIR)/final.gds mpic_tile.lef=$(TILE_DIR)/views/mpic_tile.lef \
-  mpic_tile.v=$(TILE_DIR)/final.v \
+  mpic_tile.v=$(TILE_DIR)/final.v mpic_tile.spares.csv=$(TILE_DIR)/spares.csv \
   $(foreach corner,$(HANDOFF_CORNERS),mpic_tile_$(corner).lib=$(TILE_DIR)/views/mpic_tile_$(corner).lib) \
   $(foreach corner,$(HANDOFF_SHIFT_CORNERS),mpic_tile_shift_$(corner).lib=$(TILE_DIR)/views/mpic_tile_shift_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),mpic_tile_$(corner).spef=$(HANDOFF_TILE_SPEF))
@@ -51,7 +51,7 @@ handoff-tile-views:
 	@mkdir -p $(HANDOFF_LOGS)
 	$(call need_file,$@,$(HANDOFF_TILE_SPEF),tile parasitics of the flat timing)
 	python3 scripts/handoff.py gather --level mpic_tile --out $(HANDOFF_TILE) --database $(TILE_DIR)/final.odb \
-	  $(HANDOFF_TILE_VIEWS)
+	  --stage-input mpic_tile.spares.csv=$(TILE_DIR)/6_route.odb $(HANDOFF_TILE_VIEWS)
 	python3 scripts/supply_pins.py --lef $(HANDOFF_TILE)/mpic_tile.lef --macro mpic_tile --def $(TILE_DIR)/final.def --layer M5
 	$(call run_step,READ_LEFS=$(HANDOFF_TILE)/mpic_tile.lef openroad -no_splash -exit scripts/read_abstracts.tcl,$(HANDOFF_LOGS)/mpic_tile_lef.log,tile abstract read,$(HANDOFF_LOGS))
 	@grep '^read_abstracts:' $(HANDOFF_LOGS)/mpic_tile_lef.log
@@ -77,7 +77,7 @@ handoff-tile: handoff-tile-sdc handoff-tile-arcs
 # and FF.
 HANDOFF_TOP_LIB_CORNERS := ss ff $(if $(wildcard $(TOP_DIR)/views/mpic_top_tt.lib),tt)
 HANDOFF_TOP_VIEWS := mpic_top.gds=$(TOP_DIR)/final.gds mpic_top.lef=$(TOP_DIR)/views/mpic_top.lef \
-  mpic_top.v=$(TOP_DIR)/final.v \
+  mpic_top.v=$(TOP_DIR)/final.v mpic_top.spares.csv=$(TOP_DIR)/spares.csv \
   $(foreach corner,$(HANDOFF_TOP_LIB_CORNERS),mpic_top_$(corner).lib=$(TOP_DIR)/views/mpic_top_$(corner).lib) \
   $(foreach corner,$(HANDOFF_SHIFT_CORNERS),mpic_top_shift_$(corner).lib=$(TOP_DIR)/views/mpic_top_shift_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),mpic_top_$(corner).spef=$(TOP_DIR)/final.spef)
@@ -92,7 +92,7 @@ TOP_RAIL_OVERHANG := 0.009
 handoff-top-views:
 	@mkdir -p $(HANDOFF_LOGS)
 	python3 scripts/handoff.py gather --level mpic_top --out $(HANDOFF_TOP) --database $(TOP_DIR)/final.odb \
-	  --built-on $(TILE_DIR)/final.odb $(HANDOFF_TOP_VIEWS)
+	  --built-on $(TILE_DIR)/final.odb --stage-input mpic_top.spares.csv=$(TOP_DIR)/5_2_eco.odb $(HANDOFF_TOP_VIEWS)
 	python3 scripts/supply_pins.py --lef $(HANDOFF_TOP)/mpic_top.lef --macro mpic_top --def $(TOP_DIR)/final.def --layer M7 \
 	  --rail-overhang $(TOP_RAIL_OVERHANG)
 	$(call run_step,READ_LEFS=$(HANDOFF_TOP)/mpic_top.lef openroad -no_splash -exit scripts/read_abstracts.tcl,$(HANDOFF_LOGS)/mpic_top_lef.log,top abstract read,$(HANDOFF_LOGS))

@@ -19,6 +19,7 @@ VIEWS = [
     ("*.spef", "SPEF"),
     ("*.sdc", "SDC"),
     ("*pin_order.csv", "pin-order file"),
+    ("*spares.csv", "spare list"),
 ]
 
 
@@ -60,11 +61,25 @@ def gather(options):
         sys.exit(f"handoff: FAIL, {len(missing)} of {len(views)} views of {options.level} missing: "
                  "run its flow's final and view steps first")
 
-    # A view older than its database was left over from an earlier run.
+    # A view older than its database was left over from an earlier run. A view that a stage writes
+    # ahead of the database must instead be newer than that stage's own start, and no newer than
+    # the database.
+    stage_inputs = dict(pairs(options.stage_input))
     faults = []
-    for _, source in views:
-        if Path(source).stat().st_mtime < database.stat().st_mtime:
-            faults.append(f"{source} ({stamp(source)}) is older than {database} ({stamp(database)})")
+    for name, source in views:
+        start = stage_inputs.get(name)
+        if start is None:
+            if Path(source).stat().st_mtime < database.stat().st_mtime:
+                faults.append(f"{source} ({stamp(source)}) is older than {database} ({stamp(database)})")
+        elif not Path(start).is_file():
+            faults.append(f"{start} is missing")
+        elif Path(source).stat().st_mtime < Path(start).stat().st_mtime:
+            faults.append(f"{source} ({stamp(source)}) is older than {start} ({stamp(start)})")
+        elif Path(source).stat().st_mtime > database.stat().st_mtime:
+            faults.append(f"{source} ({stamp(source)}) is newer than {database} ({stamp(database)})")
+    unknown = sorted(set(stage_inputs) - {name for name, _ in views})
+    if unknown:
+        sys.exit(f"handoff: FAIL, --stage-input names no view: {', '.join(unknown)}")
     for other in options.built_on:
         if not Path(other).is_file():
             faults.append(f"{other} is missing")
@@ -127,6 +142,11 @@ def manifest(options):
                   "scan_en has no arcs in them, and their arcs hold only while scan_en is 1. Each",
                   "view's library comment tells what that leaves out. The other Liberty views time",
                   "the functional mode."]
+    if any(view_of(row[0]) == "spare list" for row in rows):
+        lines += ["",
+                  "The spare list gives the group, kind, master, place (um) and orientation of every",
+                  "spare cell, as the spare stage placed them ahead of fill. Their inputs are tied",
+                  "within each group and their outputs are open."]
     spefs = [row for row in rows if row[0].endswith(".spef")]
     if len(spefs) > 1 and len({row[2] for row in spefs}) == 1:
         corners = sorted((Path(row[0]).stem.rpartition("_")[2].upper() for row in spefs),
@@ -148,6 +168,9 @@ def main():
     parser.add_argument("--database", required=True, help="the level's final database")
     parser.add_argument("--built-on", action="append", default=[],
                         help="gather: a database that the level's own must not be older than")
+    parser.add_argument("--stage-input", action="append", default=[],
+                        help="gather: NAME=DATABASE, a view written ahead of the level's database by a stage "
+                             "that starts from DATABASE")
     parser.add_argument("views", nargs="+", help="NAME=SOURCE; in the manifest NAME may be a pattern")
     options = parser.parse_args()
     if options.step == "gather":

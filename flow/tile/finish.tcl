@@ -1,7 +1,7 @@
 # Tile finish: fill cells in every row, supplies joined, final database, netlist and abstract
 
 source flow/tile/setup.tcl
-load_stage 6_route
+load_stage 6_2_spares
 
 # Fill cells carry the rails and wells across every gap, so each n-well
 # reaches a tap

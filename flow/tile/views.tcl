@@ -8,9 +8,17 @@ if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
   set mode $::env(VIEW_MODE)
 }
 source flow/tile/setup.tcl
-read_db $build_dir/final.odb
 
+# The final database by default. The top's synthesis and placement read a slow
+# view of the routed tile from before its spare stage (VIEW_STAGE=6_route).
+set stage final
 set views_dir $build_dir/views
+if {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) ne ""} {
+  set stage $::env(VIEW_STAGE)
+  set views_dir $build_dir/views_$stage
+}
+read_db $build_dir/$stage.odb
+
 file mkdir $views_dir
 set corner [string tolower $corners]
 set ::clock_tree_built 1

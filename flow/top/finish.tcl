@@ -3,7 +3,7 @@
 set corners {SS FF}
 source flow/top/setup.tcl
 source flow/top/report.tcl
-open_stage 5_2_eco
+open_stage 5_3_spares
 
 # Fillers in every gap of the rows, of the flavour that each gap's neighbours need; decaps would
 # crowd the routed wires. Then the rows under the tiles, which take no cell.

@@ -13,14 +13,20 @@ TOP_SYNTH_EFFORT ?= high
 # The tile's build gives the pin table, the crossing plan of the supply straps and the views.
 TOP_TILE_DIR ?= $(TILE_DIR)
 TOP_TILE_VIEWS ?= $(TOP_TILE_DIR)/views
-TOP_TILE_VIEW_FILES := $(TOP_TILE_VIEWS)/mpic_tile.lef $(TOP_TILE_VIEWS)/mpic_tile_ss.lib
 TOP_ROUTER_ENV = TOP_BUILD=$(TOP_DIR) TOP_TILE_BUILD=$(TOP_TILE_DIR) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_THREADS=$(THREADS) \
+  ROUTER_HOOKS=$(TOP_ROUTER_HOOKS)
+
+# Synthesis, floorplan, power grid and placement read the routed tile's slow view from before
+# its spare stage (see the tile's rules); the clock tree and every later step the final views.
+TOP_TILE_EARLY_VIEWS ?= $(TOP_TILE_DIR)/views_6_route
+TOP_TILE_VIEW_FILES := $(TOP_TILE_EARLY_VIEWS)/mpic_tile.lef $(TOP_TILE_EARLY_VIEWS)/mpic_tile_ss.lib
+TOP_EARLY_ENV = TOP_BUILD=$(TOP_DIR) TOP_TILE_BUILD=$(TOP_TILE_DIR) TOP_TILE_VIEWS=$(TOP_TILE_EARLY_VIEWS) TOP_THREADS=$(THREADS) \
   ROUTER_HOOKS=$(TOP_ROUTER_HOOKS)
 
 # Placement, clock tree, routing and the final steps run on 8 threads, pinned so that runs repeat.
 TOP_THREADS ?= $(LONG_THREADS)
 
-.PHONY: top-synth pin-order top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-views top-clean
+.PHONY: top-synth pin-order top-floorplan top-pdn top-place top-cts top-route top-eco top-spares top-final top-views top-clean
 top-synth: $(TOP_DIR)/synth.v
 pin-order: $(TOP_DIR)/pin_order.csv
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
@@ -29,6 +35,7 @@ top-place: $(TOP_DIR)/3_place.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-eco: $(TOP_DIR)/5_2_eco.odb
+top-spares: $(TOP_DIR)/5_3_spares.odb
 top-final: $(TOP_DIR)/final.gds
 TOP_SHIFT_VIEW_LIBS := $(TOP_DIR)/views/mpic_top_shift_ss.lib $(TOP_DIR)/views/mpic_top_shift_ff.lib
 top-views: $(TOP_DIR)/views/mpic_top.lef $(TOP_DIR)/views/mpic_top_ss.lib $(TOP_DIR)/views/mpic_top_ff.lib \
@@ -45,7 +52,7 @@ $(SIGNATURES)/$(1).md5: $(2) FORCE
 endef
 built_signature = $(eval $(call built_signature_rule,$(1),$(2)))$(SIGNATURES)/$(1).md5
 
-TOP_TILE_SS_LIB := $(call built_signature,top-tile-ss-lib,$(TOP_TILE_VIEWS)/mpic_tile_ss.lib)
+TOP_TILE_SS_LIB := $(call built_signature,top-tile-ss-lib,$(TOP_TILE_EARLY_VIEWS)/mpic_tile_ss.lib)
 TOP_TILE_VIEWS_USED := $(call built_signature,top-tile-views,$(TOP_TILE_VIEW_FILES))
 TOP_TILE_CROSSINGS := $(call built_signature,top-tile-crossings,$(TOP_TILE_DIR)/pdn_crossings.csv)
 TOP_TILE_TIMING := $(call built_signature,top-tile-timing,$(TOP_TILE_VIEWS)/mpic_tile_ss.lib $(TOP_TILE_VIEWS)/mpic_tile_ff.lib)
@@ -54,7 +61,7 @@ TOP_TILE_TIMING := $(call built_signature,top-tile-timing,$(TOP_TILE_VIEWS)/mpic
 $(TOP_DIR)/synth.v: $(call signature,top-synth,$(TOP_FILES) $(TOP_FUNC_SDC) designs/$(TOP).json $(SYNTH_SCRIPT) \
                       flow/common/platform.tcl tools/tools.mk) $(TOP_TILE_SS_LIB)
 	$(call run_step,SYNTH_TOP=$(TOP) SYNTH_FILES="$(TOP_FILES)" SYNTH_SDC=$(TOP_FUNC_SDC) \
-	  SYNTH_BLACKBOXES=mpic_tile SYNTH_EXTRA_LIBS=$(TOP_TILE_VIEWS)/mpic_tile_ss.lib \
+	  SYNTH_BLACKBOXES=mpic_tile SYNTH_EXTRA_LIBS=$(TOP_TILE_EARLY_VIEWS)/mpic_tile_ss.lib \
 	  SYNTH_OUT=$@ SYNTH_STAGES=$(TOP_DIR)/synth_stages SYNTH_STAT=$(TOP_DIR)/synth.stat \
 	  SYNTH_EFFORT="$(TOP_SYNTH_EFFORT)" THREADS=$(THREADS) $(SYNTH_RUN),$(TOP_DIR)/synth.log,top synthesis,$(TOP_DIR))
 	@cat $(TOP_DIR)/synth.stat
@@ -67,16 +74,16 @@ $(TOP_DIR)/pin_order.csv: $(call signature,top-pin-order,scripts/pin_order.py) \
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth.v $(TOP_DIR)/pin_order.csv $(TOP_TILE_VIEWS_USED) \
                             $(call signature,top-floorplan,flow/top/floorplan.tcl $(TOP_SETUP))
-	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log,top floorplan,$(TOP_DIR))
+	$(call run_step,$(TOP_EARLY_ENV) $(ROUTER_RUN) flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log,top floorplan,$(TOP_DIR))
 	@grep '^floorplan:' $(TOP_DIR)/floorplan.log
 
 $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_TILE_CROSSINGS) $(call signature,top-pdn,flow/top/pdn.tcl $(TOP_SETUP))
-	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/pdn.tcl,$(TOP_DIR)/pdn.log,top power grid,$(TOP_DIR))
+	$(call run_step,$(TOP_EARLY_ENV) $(ROUTER_RUN) flow/top/pdn.tcl,$(TOP_DIR)/pdn.log,top power grid,$(TOP_DIR))
 	@grep '^pdn:' $(TOP_DIR)/pdn.log
 
 $(TOP_DIR)/3_place.odb: THREADS = $(TOP_THREADS)
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(call signature,top-place,flow/top/place.tcl $(TOP_SETUP))
-	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/place.tcl,$(TOP_DIR)/place.log,top placement,$(TOP_DIR))
+	$(call run_step,$(TOP_EARLY_ENV) $(ROUTER_RUN) flow/top/place.tcl,$(TOP_DIR)/place.log,top placement,$(TOP_DIR))
 	@sed -n '1,22p' $(TOP_DIR)/place.rpt
 
 # The clock trees and the repairs time every mode at the slow and the fast corner.
@@ -99,8 +106,16 @@ $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_TILE_TIMING) $(call signatu
 	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/eco.tcl,$(TOP_DIR)/eco.log,top eco,$(TOP_DIR))
 	@cat $(TOP_DIR)/eco.rpt
 
+# Spare cells in the strip and the band, after the last repair and ahead of fill
+$(TOP_DIR)/5_3_spares.odb: THREADS = $(TOP_THREADS)
+$(TOP_DIR)/5_3_spares.odb: $(TOP_DIR)/5_2_eco.odb $(TOP_TILE_TIMING) $(call signature,top-spares,flow/top/spares.tcl $(TOP_STAGE_TCL))
+	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/spares.tcl,$(TOP_DIR)/spares.log,top spares,$(TOP_DIR))
+	@sed -n '/^spares: .* groups, listed/,$$p' $(TOP_DIR)/spares.log
+
+$(TOP_DIR)/spares.csv: $(TOP_DIR)/5_3_spares.odb
+
 $(TOP_DIR)/final.odb: THREADS = $(TOP_THREADS)
-$(TOP_DIR)/final.odb: $(TOP_DIR)/5_2_eco.odb $(TOP_TILE_TIMING) $(call signature,top-finish,flow/top/finish.tcl $(TOP_STAGE_TCL))
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_3_spares.odb $(TOP_TILE_TIMING) $(call signature,top-finish,flow/top/finish.tcl $(TOP_STAGE_TCL))
 	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/finish.tcl,$(TOP_DIR)/finish.log,top finish,$(TOP_DIR))
 	@sed -n '1,22p' $(TOP_DIR)/final.rpt
 
