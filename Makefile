@@ -201,6 +201,7 @@ ci-floorplan: tile-place
 
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # ------------------------------------------------------------------
 # Sign-off: every level from the sources to GDS, then the command and the
