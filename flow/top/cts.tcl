@@ -250,73 +250,156 @@ proc tile_pin_arrivals {scene} {
   return $arrivals
 }
 
-# A buffer in front of a lane's register tap, in the given row of the strip
-proc delay_lane_tap {lane name row} {
-  set tap [[ord::get_db_block] findInst clk_core_lane${lane}_tap]
-  set input [$tap findITerm A]
+# A buffer in front of a tap, in the given row of the strip
+proc delay_tap {tap name row {master BUFx4_ASAP7_75t_L}} {
+  set inst [[ord::get_db_block] findInst $tap]
+  set input [$inst findITerm A]
   set feed [$input getNet]
   set delayed [new_net ${name}_net]
-  unset_dont_touch [get_cells clk_core_lane${lane}_tap]
+  unset_dont_touch [get_cells $tap]
   $input disconnect
-  set box [$tap getBBox]
+  set box [$inst getBBox]
   set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  clock_buffer $name BUFx4_ASAP7_75t_L $feed $delayed $x $row
+  clock_buffer $name $master $feed $delayed $x $row
   $input connect $delayed
-  set_dont_touch [get_cells [list clk_core_lane${lane}_tap $name]]
+  set_dont_touch [get_cells [list $tap $name]]
 }
 
-# Lane of a register: the register tap that its clock comes from
-proc register_lane {inst} {
-  set pin [$inst findITerm CLK]
-  while {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-    set driver NULL
-    foreach iterm [[$pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+proc remove_front {tap name} {
+  set block [ord::get_db_block]
+  set front [$block findInst $name]
+  set feed [[$front findITerm A] getNet]
+  set delayed [[$front findITerm Y] getNet]
+  set input [[$block findInst $tap] findITerm A]
+  $input disconnect
+  odb::dbInst_destroy $front
+  odb::dbNet_destroy $delayed
+  $input connect $feed
+}
+
+# Another cell for a fixed clock buffer, centred where the old one stood
+proc resize_clock_buffer {name master} {
+  set inst [[ord::get_db_block] findInst $name]
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  replace_cell [get_cells $name] $master
+  set site [dbu 0.054]
+  set left [expr {round(($middle - [[$inst getMaster] getWidth] / 2.0) / $site) * $site}]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $left [$box yMin]
+  $inst setPlacementStatus FIRM
+}
+
+proc mean_arrival {pins scene} {
+  set times [lmap pin $pins { pin_clock_arrival $pin clk_core $scene }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc lane_means {pins scene} {
+  return [dict map {lane lane_pins} $pins { mean_arrival $lane_pins $scene }]
+}
+
+# Tap cells by their delay at SS against BUFx12f, the fastest, on the tree of run C03: BUFx6f +1.5,
+# BUFx16f +3.7, BUFx4f +5, BUFx10 +6.4, BUFx12 +9, BUFx8 and BUFx24 +10 ps. A BUFx12f in front
+# adds 13 ps and a BUFx4 25 ps, so the pairs reach 35 ps in steps of 3 ps at most. The delay
+# does not follow the drive, so every pair is tried and the nearest kept.
+set tap_cells {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set front_cells {BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+proc match_tap {tap cells pins scene target front row} {
+  unset_dont_touch [get_cells $tap]
+  set best {}
+  foreach front_cell [linsert $::front_cells 0 {}] {
+    if {$front_cell ne {}} {
+      if {[[ord::get_db_block] findInst $front] eq "NULL"} {
+        delay_tap $tap $front $row $front_cell
+        unset_dont_touch [get_cells [list $tap $front]]
+      } else {
+        resize_clock_buffer $front $front_cell
       }
     }
-    if {$driver eq "NULL"} break
-    if {[regexp {^clk_core_lane(\d)_tap$} [$driver getName] -> lane]} {
-      return $lane
-    }
-    set pin [$driver findITerm A]
-    if {$pin eq "NULL"} {
-      set pin [$driver findITerm CLK]
+    foreach tap_cell $cells {
+      resize_clock_buffer $tap $tap_cell
+      estimate_parasitics -placement
+      set error [expr {abs([mean_arrival $pins $scene] - $target)}]
+      if {![llength $best] || $error < [lindex $best 0]} {
+        set best [list $error $front_cell $tap_cell]
+      }
     }
   }
-  return {}
+  lassign [lrange $best 1 end] front_cell tap_cell
+  if {$front_cell eq {}} {
+    remove_front $tap $front
+  } else {
+    resize_clock_buffer $front $front_cell
+    set_dont_touch [get_cells $front]
+  }
+  resize_clock_buffer $tap $tap_cell
+  set_dont_touch [get_cells $tap]
 }
 
-proc lane_register_means {scene} {
-  set times {}
+# Each lane's means before and after, and the cells on its tap
+proc tap_table {title prefix before after} {
+  set block [ord::get_db_block]
+  set lines [list $title [format "%-6s %8s %8s  %s" lane before after cells]]
+  foreach lane [lsort -integer [dict keys $after]] {
+    set cells [[[$block findInst ${prefix}${lane}_tap] getMaster] getName]
+    foreach inst [$block getInsts] {
+      if {[string match ${prefix}${lane}_balance* [$inst getName]]} {
+        lappend cells "[[$inst getMaster] getName] in front"
+      }
+    }
+    lappend lines [format "%-6d %8.1f %8.1f  %s" $lane [dict get $before $lane] [dict get $after $lane] \
+      [join $cells ", "]]
+  }
+  set spreads [lmap values [list $before $after] {
+    expr {[tcl::mathfunc::max {*}[dict values $values]] - [tcl::mathfunc::min {*}[dict values $values]]}
+  }]
+  lappend lines [format "%-6s %8.1f %8.1f" spread {*}$spreads]
+  return [join $lines "\n"]
+}
+
+# Clock pins of each lane's hub registers, grouped as the tree report groups them
+proc hub_clock_pins {scene} {
+  set pins {}
   dict for {pin time} [dict get [clock_sink_latencies clk_core] $scene] {
-    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-    set lane [register_lane $inst]
-    if {$lane ne {}} {
-      dict lappend times $lane $time
+    if {[regexp {^g_lane\[(\d+)\]\.u_hub} [get_full_name [$pin instance]] -> lane]} {
+      dict lappend pins $lane $pin
     }
   }
-  return [dict map {lane list} $times { expr {[tcl::mathop::+ {*}$list] / [llength $list]} }]
+  if {[dict size $pins] != $::lanes} {
+    error "clock: hub registers found in [dict size $pins] lanes of $::lanes"
+  }
+  return $pins
 }
 
 # The builder balances each lane's registers on their own, and lane 3's tree came out a level
-# short, its registers 50 ps ahead of the other lanes' at SS (run T08). A lane that is early by
-# more than the tolerance, half a tap buffer's delay, gets one more buffer in front of its tap.
+# short, its registers 50 ps ahead of the other lanes' at SS (run T08). A lane whose hub
+# registers are early by more than the tolerance gets the tap cell, and if need be a buffer in
+# front, that brings them nearest the latest lane. Whole buffers of 25 ps, with a tolerance as
+# wide, left lane 2 19 ps early (run C03). The balance runs once the tile pins have left the lanes'
+# trees, because that alone moved the hubs of lanes 1 and 2 20 ps earlier and those of lanes 0
+# and 3 13 to 15 ps.
 proc balance_lane_taps {scene tolerance rounds} {
+  set pins [hub_clock_pins $scene]
+  set before [lane_means $pins $scene]
+  set means $before
   for {set round 0} {$round < $rounds} {incr round} {
-    set means [lane_register_means $scene]
     set latest [tcl::mathfunc::max {*}[dict values $means]]
-    puts "clock: lane register means at $scene [dict map {lane mean} $means { format %.1f $mean }] ps"
-    set added 0
+    set changed 0
     dict for {lane mean} $means {
       if {$mean >= $latest - $tolerance} continue
-      delay_lane_tap $lane clk_core_lane${lane}_balance$round [expr {$::trunk_row - 1 - $round}]
-      incr added
+      match_tap clk_core_lane${lane}_tap $::tap_cells [dict get $pins $lane] $scene $latest \
+        clk_core_lane${lane}_balance$round [expr {$::trunk_row - 1 - $round}]
+      incr changed
     }
-    if {!$added} break
     estimate_parasitics -placement
+    set means [lane_means $pins $scene]
+    if {!$changed} break
   }
+  return [tap_table "Lane register taps, hub registers' mean clock arrival at $scene (ps)" clk_core_lane \
+    $before $means]
 }
 
 # While the latest tile pin is late for the registers, one more buffer goes in front of every
@@ -328,10 +411,36 @@ proc delay_register_taps {scene corner lead tolerance rounds} {
     puts [format "clock: latest tile pin %.1f ps at %s against %.1f" $latest $scene $target]
     if {$latest <= $target + $tolerance} break
     for {set lane 0} {$lane < 4} {incr lane} {
-      delay_lane_tap $lane clk_core_lane${lane}_delay$round [expr {$::trunk_row + 3 + $round}]
+      delay_tap clk_core_lane${lane}_tap clk_core_lane${lane}_delay$round [expr {$::trunk_row + 3 + $round}]
     }
     estimate_parasitics -placement
   }
+}
+
+# The balanced lanes move the registers' mean by a few ps, less than a tile pin's buffer, so a
+# lane's tiles that are early on the whole first get the tile tap cell that brings their mean
+# nearest the aim. Tile taps keep a BUFx12f's drive at least, because a BUFx8 raised the slew at
+# its tile pins from 67 to 84 ps at SS.
+set tile_tap_cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+proc level_tile_taps {scene corner lead tolerance} {
+  set target [expr {[mean_register_arrival $scene] - [tile_insertion $corner] - $lead}]
+  set pins {}
+  foreach pin [tile_clock_pins] {
+    if {![regexp {^g_lane\[(\d+)\]} [get_full_name $pin] -> lane]} {
+      error "clock: no lane in the tile pin [get_full_name $pin]"
+    }
+    dict lappend pins $lane $pin
+  }
+  set before [lane_means $pins $scene]
+  dict for {lane mean} $before {
+    if {$mean >= $target - $tolerance} continue
+    match_tap clk_core_tiles${lane}_tap $::tile_tap_cells [dict get $pins $lane] $scene $target \
+      clk_core_tiles${lane}_balance [expr {$::trunk_row - 3}]
+  }
+  estimate_parasitics -placement
+  set title [format "Lane tile taps, tile pins' mean clock arrival at %s against %.1f (ps)" $scene $target]
+  return [tap_table $title clk_core_tiles $before [lane_means $pins $scene]]
 }
 
 # Each tile pin that is early for the registers gets a buffer in front of it, round by round.
@@ -359,10 +468,13 @@ proc level_tile_clocks {scene corner lead tolerance rounds} {
   }
 }
 
-balance_lane_taps func_ss 25.0 3
 feed_tile_clocks $tile_nets
 estimate_parasitics -placement
+set tap_balance [balance_lane_taps func_ss 4.0 2]
+puts $tap_balance
 delay_register_taps func_ff FF 7.0 8.0 6
+set tile_balance [level_tile_taps func_ff FF 7.0 1.5]
+puts $tile_balance
 level_tile_clocks func_ff FF 7.0 8.0 8
 detailed_placement
 estimate_parasitics -placement
@@ -378,6 +490,10 @@ save_stage 4_cts
 
 write_tree_report $build_dir/cts.rpt "mpic_top after the clock trees and repair, placement wires, read by the tables" clk_core 20
 set out [open $build_dir/cts.rpt a]
+puts $out ""
+puts $out $tap_balance
+puts $out ""
+puts $out $tile_balance
 puts $out ""
 puts $out "Clock arrival before repair"
 puts $out $balance_before
