@@ -186,12 +186,12 @@ estimate_parasitics -placement
 # tile pin is taken off the builder's tree and fed straight from its lane's
 # tile tap. Then, at the fast corner, the tiles' registers are set a lead
 # ahead of the mean of the top's registers: buffers in front of the lanes'
-# register taps while the latest tile is late, and in front of each tile pin
-# that is still early. A buffer moves a pin by about 17 ps, so the tolerance
-# is half of that, and a pin ends within 9 ps of its aim. With the tiles level
-# (run T09) the results kept 18 to 30 ps of hold at FF and the samples only
-# 1.9 to 12.6 ps; each ps of lead moves about 1 ps from the results to the
-# samples, so the lead is 7 ps.
+# register taps while the latest tile is late, the tile taps resized, and
+# buffers in front of each tile pin that is still early. Each ps of lead
+# moves about 1 ps of hold at FF from the results to the samples. With the
+# band's buffers spread over its nine rows, a lead of 7 ps left the results
+# 3.5 ps and the samples 22.6 ps (run T22), and level tiles leave them 11.4
+# and 14.3 ps (T23), so the lead is 0.
 proc tile_insertion {corner} {
   set stream [open [tile_lib $corner]]
   set text [read $stream]
@@ -472,10 +472,11 @@ feed_tile_clocks $tile_nets
 estimate_parasitics -placement
 set tap_balance [balance_lane_taps func_ss 4.0 2]
 puts $tap_balance
-delay_register_taps func_ff FF 7.0 8.0 6
-set tile_balance [level_tile_taps func_ff FF 7.0 1.5]
+set tile_lead 0.0
+delay_register_taps func_ff FF $tile_lead 8.0 6
+set tile_balance [level_tile_taps func_ff FF $tile_lead 1.5]
 puts $tile_balance
-level_tile_clocks func_ff FF 7.0 8.0 8
+level_tile_clocks func_ff FF $tile_lead 8.0 8
 detailed_placement
 estimate_parasitics -placement
 reread_constraints $modes
