@@ -8,8 +8,10 @@ covers it. Rows R1 to R8 come from the review of the plan before any design
 work, rows S1 to S4 from a second review of the specification, rows L1 to
 L7 from the closure of the layout (runs/top_closure.rst), rows N1 to N5 from
 the review of the plan for release 1.1 (the block's supply along its edges),
-and rows N6 to N9 from the work on that release (runs/supply_edges.rst). Test
-names are runs of the top testbench unless marked otherwise.
+rows N6 to N9 from the work on that release (runs/supply_edges.rst), rows P1
+to P5 from the review of the plan for release 1.2 (spare cells) and rows P6 to
+P9 from the work on that release (runs/spares.rst). Test names are runs of the
+top testbench unless marked otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -312,4 +314,99 @@ names are runs of the top testbench unless marked otherwise.
        half width on M1 and M2 and notes it; the integration notes tell the
        neighbours.
      - the LEF check in the hand-off
-
+   * - P1
+     - The scan flop list takes every cell with SI and SE pins, so stitching
+       would thread the chains through spare flops whose clock and scan enable
+       stay tied low, and shift would break at the first spare. At the top,
+       the removal of dangling drivers would destroy each group's buffer,
+       whose output is open.
+     - high
+     - The spares go in after the last repair of the routed database, so the
+       stitching, the clock tree and the repairs never see them. Every own
+       proc and check that walks all instances skips spare_* by name: the scan
+       swap and flop list, the removal of dangling drivers, the gated-branch
+       balance, the cell mix of the stage reports, the cell classes, the SLVT
+       share, the floorplan check's scan items and the chain trace.
+     - scan-sim-tile and scan-sim-top and the floorplan checks' scan items on
+       the 1.2 layouts (C04), with every spare flop outside the chains
+   * - P2
+     - Both placement stages stop on any output of the check for registers
+       without a clock, which would list every spare flop, and the tile's
+       gated-branch balance traces each clock pin back through A pins and
+       would stop on a tie cell.
+     - high
+     - As P1: the spares arrive after those stages, and the balance skips
+       spare_* as well.
+     - the layout runs of both levels in C04, every stage passing its own
+       checks
+   * - P3
+     - Detailed placement moves PLACED cells whatever their dont_touch, so a
+       report that fails on a moved spare would fail in every run, and the
+       metal-only change must rewire spare inverters, which odb refuses for
+       dont_touch cells.
+     - medium
+     - Spares are placed FIRM and never dont_touch. The spare stage writes
+       each one's place to spares.csv, and the spare report compares the
+       final database with it.
+     - ``make spare-report-tile`` and ``spare-report-top`` (C04), seen
+       failing on a tile database with spare_g05_xor0 removed (V01); the
+       metal-only trial rewired two spare inverters (E01)
+   * - P4
+     - The tile reads 0.990% of its 1.0% drop budget, and spares inserted
+       after global placement would change legalization, repair and the tree
+       as a moved pin once did (0.907% to 0.990%, R01 to R02).
+     - medium
+     - The tile's spares go into free sites of the routed tile and only their
+       ties are routed, so every other cell stays where G05 placed it.
+     - ``make tile-places`` against the placement digest of G05's tile, and
+       the tile's drop in its sign-off (C04)
+   * - P5
+     - Flat timing reads a tile's hold about 5 ps lower than the tile alone
+       (1.1: +11.4 ps alone, +6.7 ps flat), so a tile at +8 ps could read
+       +2 ps flat, under the flat floor of +3 ps.
+     - medium
+     - The tile's hold floor at FF is +9 ps.
+     - the tile's sign-off and flat timing at FF (C04)
+   * - P6
+     - The detailed router, routing only the spares' tie nets, moved wires of
+       other nets beside the spares' pins: 41 in the tile (one of them a clock
+       net) and 412 in the top (V01, V02). The tile's timing views then moved
+       by hundredths of a picosecond, and the top's synthesis, which reads the
+       slow view, gave another netlist (926 SLVT cells against 864).
+     - medium
+     - The top's synthesis, floorplan, power grid and placement read the
+       routed tile's slow view from before its spare stage, which equals
+       release 1.1's. The clock tree and every later step read the final
+       views. The other nets' new wires stand, and the tile's sign-off judges
+       them.
+     - the top's netlist and placement, bit for bit those of release 1.1;
+       the tile's sign-off (C04)
+   * - P7
+     - The lanes' register taps came out 25.1 ps apart at the tree stage in
+       1.1 (T19): lane 2's tree had 71 buffers for 112 in 1.0 as the placement
+       moved, the balance added whole 25 ps buffers at a tolerance of 25 ps,
+       and it measured before the tile pins left the lane trees, which made
+       lanes 1 and 2 about 6 ps earlier than lanes 0 and 3.
+     - medium
+     - The balance runs after the tile pins are fed, on the hub registers,
+       to 4 ps, choosing among tap and front cells in steps of 3 ps at most.
+     - the tree stage's balance table: 1.5 ps at SS (T23, C04)
+   * - P8
+     - With the taps levelled, the tiles' lead of 7 ps at FF left the results
+       3.5 ps of hold at the south pins and the samples 22.6 ps (T22): the
+       balance point had moved when the band's buffers were spread over its
+       rows in 1.1.
+     - medium
+     - Tiles level with the top's registers at FF (lead 0): 11.4 ps and
+       14.3 ps (T23).
+     - the block's sign-off and flat timing at FF (C04)
+   * - P9
+     - The frozen check of the metal-only trial, with M1 as a base layer,
+       counts the VIA12 cuts of the rerouted nets as M1 changes, although each
+       new cut's M1 enclosure lies inside its pin (E01). Every pin of the kit
+       is on M1, so no metal-only change can pass it with M1 held.
+     - low
+     - None in this release: the trial is recorded, and the next release must
+       name the base layers so that a pin's new cut is allowed (without the
+       layer list the same result passes, E02).
+     - the trial's frozen runs E01 and E02

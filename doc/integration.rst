@@ -429,6 +429,60 @@ cycles of its clock (Tartan-MPIC specification, section Resets).
 
 Both resets together do no more than each does alone.
 
+Spare cells
+===========
+
+Both levels carry spare cells for changes made later in metal alone. A group
+holds 14 LVT cells: two INVx2, a BUFx2, two NAND2x1, two NOR2x1, an AOI22x1,
+an OAI22x1, an XOR2x1, two SDFHx1 scan flops and a TIEHI and a TIELO. The
+NAND2 and OAI22 inputs are tied high and every other input low, the flops'
+clock, data, scan input and scan enable among them, and every output is open.
+The spare flops are in no clock tree and no scan chain. Names follow
+spare_GROUP_KINDn, for example spare_s16_inv1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Level
+     - Groups
+     - Places
+   * - mpic_tile
+     - 16 (g00 to g15)
+     - a grid of two columns by eight rows over the core, numbered from the
+       south-west; every logic cell lies within 18.25 um of a whole group
+       (the plan allows 20 um)
+   * - mpic_top, strip
+     - 18 (s00 to s17)
+     - one above each tile (s00 to s15, west to east), s16 at the register
+       bank and s17 at the crossings' synchronizers; every logic cell of the
+       strip lies within 27.54 um of a whole group (the plan allows 30 um)
+   * - mpic_top, band
+     - 17 (b00 to b16)
+     - one in each span of the I/O band without south stubs: west of tile 0,
+       in each channel and east of tile 15
+
+The groups go in after the last repair of the routed database and before
+fill, each in the free sites nearest its planned place, FIRM and never
+dont_touch, and only their tie nets are routed. Each level's hand-off
+holds the list of its spares (mpic_tile.spares.csv, mpic_top.spares.csv), one
+line for each cell under the header ``group,kind,name,master,x_um,y_um,orient``.
+The tile's list holds one tile's spares, so every one of the sixteen tiles
+has them at the same places.
+
+A metal-only change takes a spare off its tie net and wires it into the
+logic, leaving every cell where it stands. A change in the tile reaches all
+sixteen copies. ``make top-metal-trial`` shows the form on a copy of the
+routed block: it puts the inverter pair of group s16 into the net of the
+register bank's prdata[2] output register, routes the four nets that change
+and compares the result with the start by the sign-off command's frozen
+check. In that trial no cell moved and the pair added 23 ps at SS, with
+thousands of picoseconds to spare in pclk. The check passes the cells, fill,
+pins and outline, but with M1 named as a base layer it fails, because it
+counts each new via onto a spare's M1 pin as an M1 change (runs/spares.rst). A spare flop that a change uses
+must also be joined to the clock tree and to its region's scan chain, and its
+group's list entry is then no longer a spare.
+
 Hand-off views
 ==============
 
@@ -470,6 +524,9 @@ flat timing, power).
    * - pin-order file
      -
      - every block pin with its edge, layer and x
+   * - spare list
+     - mpic_tile.spares.csv, 16 groups
+     - mpic_top.spares.csv, 35 groups
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the
 same extraction. The functional block model keeps no scan arcs, because func

@@ -602,3 +602,133 @@ named in the last column gives the report lines, the diagnosis and the fix.
      - 0 (router)
      - n/a
      - supply_edges.rst
+   * - V01
+     - tile
+     - spare stage on G05's routed tile: 16 groups, 224 cells, 32 tie nets routed, 41 other nets' wires moved; flow figures
+     - +11.9
+     - 0
+     - +4.8
+     - n/a
+     - 0 (router)
+     - 2,987
+     - spares.rst
+   * - V02
+     - top
+     - spare stage on T19: 35 groups, 490 cells, 70 tie nets routed, 412 other nets' wires moved
+     - +39.0
+     - 0
+     - +6.8
+     - 0
+     - 0 (router)
+     - 76,934
+     - spares.rst
+   * - T21
+     - top
+     - lane taps balanced on the hub registers after the tile pins are fed, to 4 ps, on 1.1's tile views, lead 7 ps: taps 2.6 ps apart at the tree stage, 3,636 jogs, not kept
+     - +33.5
+     - 0
+     - +7.1
+     - 0
+     - 0 (router)
+     - 76,988
+     - spares.rst
+   * - T22
+     - top
+     - T21's tree on the tile views with spares (commit 0fca6ce): results' hold 3.5 ps, samples' 22.6 ps, 12.0% SLVT, not kept
+     - +73.4
+     - 0
+     - +3.5
+     - 0
+     - 0 (router)
+     - 76,951
+     - spares.rst
+   * - T23
+     - top
+     - tiles level with the top's registers at FF (lead 0, commit 8720b8e): taps 1.5 ps apart at the tree stage, results 11.4 ps, samples 14.3 ps, 3,649 jogs; release 1.2's layout
+     - +37.5
+     - 0
+     - +7.1
+     - 0
+     - 0 (router)
+     - 76,965
+     - spares.rst
+   * - T24
+     - top
+     - as T23 with the tiles 3 ps behind: results 13.7 ps, samples 11.7 ps, 3,650 jogs, not kept
+     - +41.6
+     - 0
+     - +6.3
+     - 0
+     - 0 (router)
+     - 76,926
+     - spares.rst
+   * - E01
+     - top
+     - metal-only trial on a copy of a 1.2 candidate: spare_s16_inv0 and inv1 into u_apb_regs.prdata[2]'s net, 4 nets rerouted; frozen check FAIL on M1 (new VIA12 cuts counted as M1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - n/a
+     - spares.rst
+   * - E02
+     - top
+     - E01's result judged without the layer list: frozen check PASS (base_layers, pins, outline)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - spares.rst
+   * - I08
+     - top
+     - the command's drop check on C03 again, version 1.6d: 7.03% VDD, 6.74% VSS, unchanged (tool: row)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - spares.rst
+   * - G13
+     - tile
+     - whole sign-off of the tile with spares (V01's stage, rebuilt by make): SIGNOFF PASS
+     - +34.2
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 2,987
+     - spares.rst
+   * - G13b
+     - tile
+     - G13's tile again with --record, every check but the function checks, gatesim and DRC: figures written to runs/signoff.csv
+     - +34.2
+     - 0
+     - +11.4
+     - 0
+     - n/a
+     - 2,987
+     - spares.rst
+   * - G14
+     - top
+     - sign-off of T23 with --record, every check but the function checks, gatesim and DRC: 21 pass, drop open (7.03% VDD, 6.75% VSS, the tool: row), goals errs only on the testbench figure that the run left out
+     - +45.3
+     - 0
+     - +6.9
+     - 0
+     - n/a
+     - 76,965
+     - spares.rst
+   * - I09
+     - top
+     - own drop check of T23 with G14's power: PASS (band 0.562% VDD, 0.634% VSS; strip 0.537% and 0.608%; crossings 0.788% and 0.521%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - spares.rst

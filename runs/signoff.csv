@@ -1,30 +1,30 @@
 name,figure,value
 mpic_tile,bench_cycles,2000
 mpic_tile,bench_tile_symbols_per_cycle,25
-mpic_tile,cell_area_um2,2957.63
+mpic_tile,cell_area_um2,2986.79
 mpic_tile,core_area_um2,4478.98
 mpic_tile,die_area_um2,4610.55
 mpic_tile,excepted_endpoints,0
 mpic_tile,exceptions,2
 mpic_tile,hold_slack_ns,0.011402
 mpic_tile,period_ns,0.941
-mpic_tile,power_mw,17.9648
-mpic_tile,setup_slack_ns,0.034434
+mpic_tile,power_mw,17.9677
+mpic_tile,setup_slack_ns,0.034216
 mpic_tile,synth_cells,15423
 mpic_tile,timed_endpoints,17784
-mpic_tile,wire_length_um,127163
+mpic_tile,wire_length_um,127374
 mpic_top,bench_cycles,3141
 mpic_top,bench_symbols_per_cycle,400
-mpic_top,cell_area_um2,3164.97
+mpic_top,cell_area_um2,3259.97
 mpic_top,core_area_um2,97133.1
 mpic_top,die_area_um2,97133.1
 mpic_top,excepted_endpoints,1672
 mpic_top,exceptions,26
-mpic_top,hold_slack_ns,0.00623
+mpic_top,hold_slack_ns,0.006924
 mpic_top,max_delays_ns,10.941
 mpic_top,period_ns,0.941
-mpic_top,power_mw,303.764
-mpic_top,setup_slack_ns,0.046869
+mpic_top,power_mw,303.937
+mpic_top,setup_slack_ns,0.045294
 mpic_top,synth_cells,12629
 mpic_top,timed_endpoints,33118
-mpic_top,wire_length_um,291759
+mpic_top,wire_length_um,294825
