@@ -1,7 +1,7 @@
-.. figures: C03
-   Every figure is from run C03, one make signoff of release 1.1 from a clean
-   checkout. Its tile is bit for bit the tile of run G05, and its block the
-   block of runs T19 and G12.
+.. figures: C04
+   Every figure is from run C04, one make signoff of release 1.2 from a clean
+   checkout. Its tile is bit for bit the tile of runs V01 and G13 (G05's with
+   its spares), and its block the block of runs T23 and G14.
 
 ===============================
 Tartan-MPIC integration notes
@@ -89,17 +89,17 @@ cells (Tartan-MPIC specification, section Power grid).
      - where the M7 straps cross the chip's M8 straps (1,134 VDD and 1,066 VSS
        points)
      - 1.0% of VDD
-     - 0.788% VDD and 0.521% VSS at the tiles' crossings, 0.564% VDD and
-       0.627% VSS at worst on the band's port buffers, 0.511% and 0.549% in the
+     - 0.788% VDD and 0.521% VSS at the tiles' crossings, 0.562% VDD and
+       0.634% VSS at worst on the band's port buffers, 0.537% and 0.608% in the
        strip (``make top-ir``)
    * - each tile
      - where its M5 straps cross the top's M6 straps (96 crossings a net)
      - 1.0% of VDD
-     - 0.990% VDD, 0.920% VSS
+     - 0.991% VDD, 0.920% VSS
 
 A tile cell sees the top's drop at its tile's crossings and the tile's own drop
 on top of it. ``make top-ir`` adds the two for each tile, against the chip's 2%
-(the tile's own figure is the worst of its sign-off run, 0.990%):
+(the tile's own figure is the worst of its sign-off run, 0.991%):
 
 .. list-table::
    :header-rows: 1
@@ -112,90 +112,90 @@ on top of it. ``make top-ir`` adds the two for each tile, against the chip's 2%
    * - g_lane[0].g_tile[0].u_tile
      - 0.784
      - 0.521
-     - 0.990
-     - 1.774
+     - 0.991
+     - 1.775
    * - g_lane[0].g_tile[1].u_tile
      - 0.788
      - 0.518
-     - 0.990
+     - 0.991
      - 1.778
    * - g_lane[0].g_tile[2].u_tile
      - 0.786
-     - 0.517
-     - 0.990
+     - 0.518
+     - 0.991
      - 1.777
    * - g_lane[0].g_tile[3].u_tile
      - 0.785
      - 0.517
-     - 0.990
+     - 0.991
      - 1.776
    * - g_lane[1].g_tile[0].u_tile
      - 0.785
      - 0.521
-     - 0.990
-     - 1.775
+     - 0.991
+     - 1.776
    * - g_lane[1].g_tile[1].u_tile
      - 0.788
      - 0.518
-     - 0.990
+     - 0.991
      - 1.778
    * - g_lane[1].g_tile[2].u_tile
      - 0.786
-     - 0.517
-     - 0.990
+     - 0.518
+     - 0.991
      - 1.777
    * - g_lane[1].g_tile[3].u_tile
      - 0.785
      - 0.517
-     - 0.990
+     - 0.991
      - 1.776
    * - g_lane[2].g_tile[0].u_tile
      - 0.786
      - 0.521
-     - 0.990
-     - 1.776
+     - 0.991
+     - 1.777
    * - g_lane[2].g_tile[1].u_tile
      - 0.788
      - 0.518
-     - 0.990
+     - 0.991
      - 1.778
    * - g_lane[2].g_tile[2].u_tile
      - 0.786
-     - 0.517
-     - 0.990
+     - 0.518
+     - 0.991
      - 1.777
    * - g_lane[2].g_tile[3].u_tile
      - 0.785
      - 0.517
-     - 0.990
+     - 0.991
      - 1.776
    * - g_lane[3].g_tile[0].u_tile
      - 0.785
      - 0.521
-     - 0.990
-     - 1.775
+     - 0.991
+     - 1.776
    * - g_lane[3].g_tile[1].u_tile
      - 0.788
      - 0.518
-     - 0.990
+     - 0.991
      - 1.778
    * - g_lane[3].g_tile[2].u_tile
      - 0.786
-     - 0.517
-     - 0.990
+     - 0.518
+     - 0.991
      - 1.777
    * - g_lane[3].g_tile[3].u_tile
      - 0.785
      - 0.517
-     - 0.990
-     - 1.775
+     - 0.991
+     - 1.776
 
 The band's port buffers draw their supply along the cells' M1 and M2 rails from
 stacks at the channels and at each tile's middle, 19.656 um apart, since stacks
 under the quarter pairs would stand on the stubs. Release 1.1 deals the buffers
 out over the band's nine inner rows, so that no rail carries more than its
 share, and keeps every north pin clear of the M7 pairs, so that the strip's
-rails keep a stack at every pair. The block draws 303.8 mW, 287.4 mW of it in the sixteen tiles. The top level's
+rails keep a stack at every pair. The block draws 303.9 mW, 287.5 mW of it in the sixteen tiles. The top level's
 run assumes M8 straps of each net every 10.8 um from y = 2.7 um, with VSS half a
 pitch from VDD. This is an assumption of the flow. Once the chip's M8 grid is
 known, the feed points must be made again from it (scripts/power_sources.py)
@@ -234,30 +234,32 @@ modes, so the arrivals are too. The skew limit is 5% of the period, which is
      - pclk arrival (ps)
      - pclk port-register skew (ps)
    * - SS
-     - 454.2
-     - 16.2
-     - 133.8
-     - 4.4
+     - 468.5
+     - 7.2
+     - 133.6
+     - 4.9
    * - TT
-     - 339.3
-     - 12.4
-     - 97.6
-     - 3.7
+     - 349.2
+     - 3.8
+     - 97.4
+     - 3.5
    * - FF
-     - 274.3
-     - 10.5
-     - 77.8
-     - 4.3
+     - 281.7
+     - 4.6
+     - 77.6
+     - 3.9
 
 The arrivals are the sign-off command's reference for the port budgets and the
 skews its spread of the port registers about that reference. Over all of the
-top's 3,166 clk_core registers the arrival runs from 416.2 ps to 463.0 ps at SS
-and from 250.8 ps to 274.0 ps at FF, in the flow's reading. Each lane's
-registers lie within 18.4 ps of one another, and the lanes' register taps are
-balanced to within half a tap buffer, 25 ps. The sixteen tile clock pins are
-reached at 173.6 ps to 183.1 ps at SS and 108.9 ps to 118.2 ps at FF, and the
-tile's own tree adds 245.6 ps at SS, 182.2 ps at TT and 147.6 ps at FF, which
-sets the tiles' registers about 2 ps ahead of the top's mean at FF.
+top's 3,166 clk_core registers the arrival runs from 449.0 ps to 470.0 ps at SS
+and from 266.2 ps to 283.0 ps at FF, in the flow's reading. Each lane's hub
+registers lie within 17.9 ps of one another, and the lanes' register taps are
+balanced on the hub registers at the tree stage, to 1.5 ps at SS (the hubs'
+means then drift to 8.4 ps apart as the trunk is routed). The sixteen tile
+clock pins are reached at 195.3 ps to 201.4 ps at SS and 120.9 ps to 129.6 ps
+at FF, and the tile's own tree adds 245.6 ps at SS, 182.2 ps at TT and
+147.6 ps at FF, which sets the tiles' registers level with the top's mean at
+FF, within about 5 ps.
 
 Port budgets
 ============
@@ -281,58 +283,58 @@ come from flat timing with all sixteen tiles, setup at SS and hold at FF.
    * - ffe_sample_l{n}
      - 330
      - 581
-     - 359.0
-     - 14.2
+     - 354.2
+     - 13.1
    * - ffe_valid_l{n}
      - 330
      - 581
-     - 416.3
-     - 33.7
+     - 412.6
+     - 31.6
    * - mlse_sample_l{n}, mlse_decision_l{n}
      - 375
      - 536
-     - 305.2
-     - 7.5
+     - 301.1
+     - 8.0
    * - mlse_valid_l{n}
      - 375
      - 536
-     - 222.6
-     - 25.9
+     - 218.5
+     - 27.0
    * - APB inputs
      - 2,250
      - 2,720
-     - 808.8
-     - 6.7
+     - 806.4
+     - 7.4
    * - APB outputs
      - 2,250
      - 2,720
-     - 220.5
-     - 37.3
+     - 220.1
+     - 37.5
    * - scan_in[0] to scan_in[18]
      - 330
      - 581
-     - 439.1
-     - 28.6
+     - 422.3
+     - 24.2
    * - scan_out[0] to scan_out[18]
      - 375
      - 536
-     - 418.4
-     - 55.7
+     - 416.8
+     - 32.3
    * - scan_in[19] (pclk)
      - 330
      - 4,640
-     - 134.5
-     - 11.9
+     - 133.8
+     - 11.7
    * - scan_out[19] (pclk)
      - 375
      - 4,595
-     - 154.8
-     - 50.5
+     - 167.0
+     - 55.9
 
-Note that the MLSE results keep 7.5 ps of hold at FF (mlse_sample_l3[271],
-from lane 3's tile 1), so the MLSE's input registers must not be clocked later
-than the block's reference clock arrival, and the APB inputs 6.7 ps
-(pwdata[18]). The figures come from ``make flat-timing`` (the South edge and
+Note that the MLSE results keep 8.0 ps of hold at FF (mlse_sample_l3[471],
+from lane 3's tile 2), so the MLSE's input registers must not be clocked later
+than the block's reference clock arrival, and the APB inputs 7.4 ps
+(pwdata[0]). The figures come from ``make flat-timing`` (the South edge and
 North edge tables of its SS and FF reports).
 
 In shift every port gets 30% of the 10 ns period outside in each direction, and
@@ -506,11 +508,11 @@ flat timing, power).
    * - Liberty, functional
      - SS, TT and FF
      - SS, TT and FF, written by the libraries' tables with no driving cell on
-       the clock port, within 1.1 ps of flat timing on 46 arcs a corner
+       the clock port, within 1.2 ps of flat timing on 46 arcs a corner
    * - Liberty, scan shift
      - mpic_tile_shift_ss.lib and mpic_tile_shift_ff.lib, within 0.5 ps
        of the tile's own routed timing on 28 arcs a corner
-     - mpic_top_shift_ss.lib and mpic_top_shift_ff.lib, within 2.3 ps of
+     - mpic_top_shift_ss.lib and mpic_top_shift_ff.lib, within 2.4 ps of
        flat timing on 36 arcs a corner
    * - netlist
      - Verilog of the tile
@@ -579,14 +581,14 @@ Two items stand open on the pending list of the sign-off configuration
 The sign-off command's static drop run for the block puts each tile's whole
 current on one node near the tile's centre and spreads it from there through the
 tile's own M5 straps, a path that lies in the tile and that the tile's run judges
-from its crossings. It reads 7.03% VDD and 6.74% VSS at those nodes. The row stands on the
+from its crossings. It reads 7.03% VDD and 6.75% VSS at those nodes. The row stands on the
 pending list with a reason starting ``tool:``, and the project's own check,
 ``make top-ir`` (scripts/top_ir.tcl), stands in. It draws each tile's current at
 its 96 crossings a net and passes (see Power).
 
 Every block pin shares its x and layer with its tile pin, and every M5 stub runs
-on its pin's layer, but 3,610 of the 14,408 south stubs step a track or two aside
-near the band's buffer rows (1,325 M3 and 2,285 M5 stubs). The pins and the
+on its pin's layer, but 3,649 of the 14,408 south stubs step a track or two aside
+near the band's buffer rows (1,374 M3 and 2,275 M5 stubs). The pins and the
 neighbours' stubs are unchanged by it.
 
 The M8 pitch of the top's drop run is an assumption of the flow (see Power).

@@ -2,6 +2,97 @@
 Tartan-MPIC release notes
 ==========================
 
+Release 1.2
+===========
+
+:Release: 1.2
+:Commit: 3167a8b
+:Run: C04, one ``make signoff RUN_NAME=C04`` of that commit from a clean
+      checkout with an empty build folder, beside a copy of the locked limits
+      (runs/clean_run.rst)
+
+Release 1.2 gives both levels spare cells for later changes in metal alone and
+balances the block's lane taps again. The RTL, the south pins and release 1.1's
+north pins are unchanged, every tile cell but the spares and fill stands where
+release 1.1 placed it, and the block keeps 1.1's netlist and placement and is
+laid out again from its clock tree. Every figure of this section comes from run
+C04.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Level
+     - Verdict of the sign-off command
+     - Items on the pending list
+   * - mpic_tile
+     - SIGNOFF PASS (28 checks, the lock check among them)
+     - none
+   * - mpic_top
+     - SIGNOFF OPEN (29 checks pass, the drop is open)
+     - ``mpic_top:ir``, with a reason starting ``tool:``
+
+The project's own checks ran in the same run and pass: scan shift through every
+chain, the four-state reset simulation, flat timing with all sixteen tiles at SS
+and FF (setup +37.5 ps, hold +7.1 ps at FF), the floorplan, pin-order,
+south-interface and SLVT checks, the spare reports of both levels, the tile's
+places against release 1.1, the block's own drop check (``make top-ir``: 0.562%
+VDD and 0.634% VSS at worst, on the band; 0.788% VDD and 0.521% VSS at the
+tiles' crossings), the hand-off views with the functional and shift models
+against flat timing, and the estimate-loop report. The tile: setup +34.2 ps at
+SS, hold +11.4 ps at FF, drop 0.991% VDD. The block: setup +45.3 ps at SS, hold
++6.9 ps at FF, port-register skew 7.2 ps at SS against 47.05 ps, 303.9 mW,
+23,946 placed cells and 490 spares, 5.9% SLVT.
+
+What changed since 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Spare groups of 14 LVT cells (two INVx2, a BUFx2, two NAND2x1, two NOR2x1,
+  an AOI22x1, an OAI22x1, an XOR2x1, two SDFHx1, a TIEHI and a TIELO), inputs
+  tied and outputs open: 16 in the tile on a grid of two by eight, 18 in the
+  block's strip and 17 in the band's stub-free spans. They go in after the
+  last repair of the routed database and before fill, FIRM, with only their
+  tie nets routed. Every logic cell lies within 18.25 um of a whole group in
+  the tile and 27.54 um in the strip.
+- A spare report for each level, the tile's places against release 1.1, and
+  each level's spare list in the hand-off.
+- The lanes' register taps are balanced on the hub registers after the tile
+  pins are fed, in steps of 3 ps: 1.5 ps apart at the tree stage in place of
+  25.6 ps. The tiles stand level with the top's registers at FF in place of
+  7 ps ahead. Port-register skew falls from 16.2 ps to 7.2 ps at SS.
+- The top's synthesis, floorplan and placement read the tile's slow view as
+  routed, before its spare stage; the clock tree and all later steps read the
+  final views.
+- ``make top-metal-trial``, a first form of the metal-only change, tried on a
+  copy of the routed block (runs/spares.rst). It is no part of the release.
+
+Interface changes
+~~~~~~~~~~~~~~~~~
+
+None at the pins: the outline, the pins, the supply straps, the layers and the
+port budgets are those of 1.1. The hand-off adds mpic_tile.spares.csv and
+mpic_top.spares.csv. The views' timing moves by the new clock tree of the
+block (port-register skew and the clock arrivals in the handed-over SDC) and
+by hundredths of a picosecond in the tile.
+
+Open
+~~~~
+
+- Static drop of the block in the sign-off command: a row whose reason starts
+  ``tool:`` (7.03% VDD and 6.75% VSS at the tiles' centre nodes, unchanged with
+  the command's version 1.6d); the project's own check stands in and passes.
+- 3,649 of the 14,408 south stubs step a track aside (row ``south-stubs``):
+  1,374 M3 and 2,275 M5 stubs. The floor of no M5 stub with a jog is not met
+  (review row N8).
+- The metal-only trial's frozen check fails with M1 held: it counts each new
+  via onto a spare's M1 pin as an M1 change (review row P9). The next
+  release's metal-only change must name its base layers with that in mind.
+- The M8 pitch of the block's drop run is assumed until the chip's grid is
+  known.
+
 Release 1.1
 ===========
 

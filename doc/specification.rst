@@ -716,10 +716,11 @@ each south port. Under a tile's 28 um of pins, 452 buffers of BUFx2 size
 the middle of its lane between tiles 1 and 2, and the register bank, the
 crossings and the reset logic near the north-centre pins, beside the clock trunk.
 The top was planned at about 10,000 cells. It measures 12,629 synthesized cells
-and 23,533 routed cells, of which 7,327 are port buffers, one on each port that
-switches, 1,168 hold buffers, 1,784 timing repairs, 311 electrical repairs, 267
-buffers of the scan_en tree and 341 clock tree cells (run C03, counted by
-scripts/cell_classes.py). The ceiling of 20,000 applies to the synthesized count.
+and 23,946 routed cells, of which 7,327 are port buffers, one on each port that
+switches, 1,507 hold buffers, 2,175 timing repairs, 365 electrical repairs, 266
+buffers of the scan_en tree and 347 clock tree cells, besides 490 spare cells
+(run C04, counted by scripts/cell_classes.py). The ceiling of 20,000 applies to
+the synthesized count.
 
 South pins
 ----------

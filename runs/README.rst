@@ -732,3 +732,13 @@ named in the last column gives the report lines, the diagnosis and the fix.
      - n/a
      - n/a
      - spares.rst
+   * - C04
+     - both
+     - make signoff of commit 3167a8b (release 1.2) from a clean checkout beside the locked limits: tile PASS (lock check among its 28), top OPEN (drop, tool: row), every own check PASS
+     - +45.3
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 76,965
+     - clean_run.rst

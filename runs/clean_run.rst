@@ -1,10 +1,94 @@
-Clean sign-off runs (C01 to C03)
+Clean sign-off runs (C01 to C04)
 ================================
 
 Each is one ``make signoff RUN_NAME=...`` in a fresh clone of the repository,
 with build/ a link to an empty folder, on 15 cores. C02 and C03 ran alone; C01
-shared the machine with a trial of CI for its last half hour. The Makefile's summary,
+shared the machine with a trial of CI for its last half hour, and C04 for its
+first 21 minutes. The Makefile's summary,
 build/signoff_summary.txt, is copied to runs/excerpts/ for each.
+
+C04: release 1.2
+----------------
+
+Commit 3167a8b, started 05:42 UTC, finished 06:50 UTC (68 minutes). The clone
+lay beside a copy of the locked limits, so the command's lock check ran and
+passed on both levels (2 of 2 files). A trial of CI shared the machine for the
+first 21 minutes. The summary (runs/excerpts/C04_summary.txt)::
+
+  Sign-off of commit 3167a8b, started 2026-12-22 05:42 UTC
+  tile layout              pass, 7 min
+  mpic_tile sign-off       SIGNOFF PASS mpic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, 13 min
+  top layout               pass, 14 min
+  own checks               pass, 1 min
+  mpic_top sign-off        SIGNOFF OPEN mpic_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, 43 min
+  top drop (own)           pass, 2 min
+  hand-off views           pass, 2 min
+  estimate-loop report     pass, 0 min
+    scan-sim-tile: PASS (chain trace pass, shift simulation pass) in 3 s
+    scan-sim-top: top netlist from build/mpic_top/final.v, tiles from build/mpic_tile/final.v
+    scan-sim-top: PASS (chain trace pass, shift simulation pass) in 9 s
+    reset-sim mpic_tile: PASS in 0 s
+    reset-sim mpic_top: PASS in 1 s
+    reset-sim: PASS
+    FLAT PASS SS: setup WNS 37.5 ps, hold WNS 16.8 ps
+    FLAT PASS FF: setup WNS 298.5 ps, hold WNS 7.1 ps
+    FLOORPLAN PASS mpic_top: 21 checks
+    SPARES mpic_tile PASS
+    SPARES mpic_top PASS
+    PLACES PASS mpic_tile against release 1.1: 21364 cells where the earlier placement has them
+    FLOORPLAN PASS mpic_tile: 12 checks
+    SLVT PASS mpic_tile: 411 of 20163 cells, 2.0% (at most 25%)
+    SLVT PASS mpic_top: 1418 of 23946 cells, 5.9% (at most 25%)
+    TOP IR PASS
+    ARCS PASS mpic_tile shift SS: 28 arcs, 0 over 5.0 ps, largest difference 0.5 ps
+    ARCS PASS mpic_tile shift FF: 28 arcs, 0 over 5.0 ps, largest difference 0.2 ps
+    ARCS PASS mpic_top func SS: 46 arcs, 0 over 5.0 ps, largest difference 1.2 ps
+    ARCS PASS mpic_top func FF: 46 arcs, 0 over 5.0 ps, largest difference 0.7 ps
+    ARCS PASS mpic_top func TT: 46 arcs, 0 over 5.0 ps, largest difference 0.9 ps
+    ARCS PASS mpic_top shift SS: 36 arcs, 0 over 5.0 ps, largest difference 2.4 ps
+    ARCS PASS mpic_top shift FF: 36 arcs, 0 over 5.0 ps, largest difference 1.5 ps
+  finished 2026-12-22 06:50 UTC
+
+The tile's final DEF is bit for bit the one of runs V01 and G13 (sha256
+cbbec345...), every cell of it but the spares and fill where G05 placed it, and
+the block's the one of T23 and G14 (sha256 cefe727f...). The command's record
+check compared C04 with the figures that G13b and G14 wrote to
+runs/signoff.csv and found them within 2%.
+
+mpic_tile ends SIGNOFF PASS, 28 checks with the lock check: setup +34.2 ps at
+SS, hold +11.4 ps at FF, drop 0.991% VDD and 0.920% VSS, port-register skew
+25.6 ps, 20,387 placed cells with the 224 spares (runs/excerpts/C04_tile_signoff.txt).
+mpic_top ends SIGNOFF OPEN: 29 checks pass and the static drop is open under its
+'tool:' row (7.03% VDD, 6.75% VSS at the tiles' centre nodes). The figures of
+the block: setup +45.3 ps at SS, hold +6.9 ps at FF, port-register skew 7.2 ps
+at SS (3.8 ps at TT, 4.6 ps at FF) against 47.05 ps, clock slew 24.2 ps,
+303.9 mW (287.5 mW in the tiles), 12,629 synthesized and 24,436 placed cells
+with the 490 spares, 294,825 um of signal wire, no DRC fault beyond a stock
+block's, LVS clean (runs/excerpts/C04_top_signoff.txt).
+
+Every own check passes: scan shift through all 4 tile and 20 block chains with
+every spare flop outside them, the four-state reset simulation of both levels,
+flat timing (SS setup +37.5 ps, hold +16.8 ps; FF setup +298.5 ps, hold
++7.1 ps), the floorplan checks of both levels with the pin order and the south
+interface (21 and 12 checks), the spare reports (18.25 um and 27.54 um to a
+whole group against 20 and 30 um), the tile's places against release 1.1
+(21,364 cells), the SLVT share (2.0% and 5.9%), the block's own drop check and
+the hand-off, whose models meet flat timing within 1.2 ps (functional, 46 arcs
+a corner), 0.5 ps (tile in shift, 28 arcs) and 2.4 ps (block in shift, 36
+arcs). The block's own drop check (runs/excerpts/C04_top_ir.txt)::
+
+  VDD  band      0.562     3.93  FILLER_3_10456 (564.6780, 0.8100)
+  VDD  strip     0.537     3.76  clkbuf_1_0__f__04977_ (588.4380, 140.6700)
+  VDD  sinks     0.788     5.51  sink_2565 (549.0840, 105.8400)
+  VSS  band      0.634     4.44  FILLER_3_574 (31.0500, 1.0800)
+  VSS  strip     0.608     4.26  clkbuf_6_0__f_clk_core_lane1 (232.1730, 145.2600)
+  VSS  sinks     0.521     3.65  sink_2430 (521.1960, 73.8240)
+
+with each tile's crossings plus its own 0.991% at 1.775% to 1.778% against 2%.
+``make signoff`` ends with "not signed off" and an error, because the block's
+verdict is SIGNOFF OPEN while the command's drop check is open under its
+'tool:' row. doc/estimate_loop.rst and doc/layout.png (``make picture``, run
+in the clone after the sign-off) are the ones of C04.
 
 C03: release 1.1
 ----------------
@@ -63,7 +147,7 @@ with the pin order and the south interface (21 and 12 checks), the SLVT share
 (2.0% and 5.5%), the block's own drop check and the hand-off, whose models meet
 flat timing within 1.1 ps (functional, 46 arcs a corner), 0.5 ps (tile in shift,
 28 arcs) and 2.3 ps (block in shift, 36 arcs). The block's own drop check
-(runs/excerpts/top_ir.txt)::
+(runs/excerpts/C03_top_ir.txt)::
 
   VDD  band      0.564     3.95  FILLER_3_10456 (564.6780, 0.8100)
   VDD  strip     0.511     3.58  clkbuf_1_0__f__04977_ (588.4380, 140.6700)
@@ -127,7 +211,7 @@ hold +22.0 ps; FF setup +325.2 ps, hold +3.8 ps), the floorplan checks of both
 levels with the pin order (20 and 12 checks), the SLVT share (2.0% and 6.5%),
 the hand-off views and the block model against flat timing (46 arcs a corner,
 worst 1.1 ps at SS, 0.8 ps at TT, 0.6 ps at FF) pass. The block's own drop check
-fails (runs/excerpts/top_ir.txt)::
+fails (runs/excerpts/C02_top_ir.txt)::
 
   VDD  cells     1.099     7.69  output4563 (112.6710, 0.8100)
   VDD  sinks     0.788     5.51  sink_2565 (549.0840, 105.8400)

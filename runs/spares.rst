@@ -185,6 +185,87 @@ version 1.6d on C03's layout (I08). The command still puts each tile's current
 on one node near the tile's centre and read 7.03% VDD and 6.74% VSS, as
 before, and 7.03% and 6.75% on T23 (G14); the row stays.
 
+Floors against release 1.1
+--------------------------
+
+Sign-off figures are the command's from the clean runs C03 (release 1.1) and
+C04 (release 1.2); the rest come from the project's own checks in those runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floor
+     - Plan
+     - 1.1 (C03)
+     - 1.2 (C04)
+   * - tile setup at SS
+     - at least +25 ps
+     - +34.4 ps
+     - +34.2 ps
+   * - tile hold at FF
+     - at least +9 ps
+     - +11.4 ps
+     - +11.4 ps
+   * - tile drop
+     - at most 1.0%
+     - 0.990% VDD
+     - 0.991% VDD
+   * - tile cells where G05 placed them
+     - all but spares, ties and fill
+     - G05's tile
+     - 21,364 of 21,364 (``make tile-places``)
+   * - block setup at SS
+     - at least +30 ps
+     - +46.9 ps
+     - +45.3 ps
+   * - block hold at FF
+     - at least +5 ps
+     - +6.2 ps
+     - +6.9 ps
+   * - flat setup at SS
+     - at least +25 ps
+     - +39.2 ps
+     - +37.5 ps
+   * - flat hold at FF
+     - at least +3 ps
+     - +6.7 ps
+     - +7.1 ps
+   * - south stubs with a jog
+     - at most 3,750
+     - 3,610
+     - 3,649
+   * - block's own drop, a tile's composed drop
+     - pass, under 2%
+     - pass, 1.778%
+     - pass, 1.778%
+   * - SLVT share of the block
+     - at most 25%
+     - 5.5%
+     - 5.9%
+   * - south pins
+     - equal to constraints/mpic_top.south_pins.csv
+     - equal
+     - equal
+   * - north pins
+     - as in 1.1
+     - 1.1's
+     - unchanged (the floorplan DEF is 1.1's bit for bit)
+   * - lanes' register taps at the tree stage
+     - within 10 ps
+     - 25.6 ps (T19)
+     - 1.5 ps
+   * - port-register skew, clk_core at SS
+     - at most 47.05 ps
+     - 16.2 ps
+     - 7.2 ps
+   * - logic cell to a whole spare group
+     - tile 20 um, strip 30 um
+     - no spares
+     - 18.25 um, 27.54 um
+
+Flat timing of C04 reads the least hold at FF of the samples 13.1 ps and of the
+results 8.0 ps, where the flow's reading of T23 gave 14.3 and 11.4 ps.
+
 What failed or went unchecked
 -----------------------------
 
