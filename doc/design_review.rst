@@ -403,10 +403,11 @@ top testbench unless marked otherwise.
    * - P9
      - The frozen check of the metal-only trial, with M1 as a base layer,
        counts the VIA12 cuts of the rerouted nets as M1 changes, although each
-       new cut's M1 enclosure lies inside its pin (E01). Every pin of the kit
+       new cut's M1 enclosure lies inside its pin (E01, and E03 on the
+       released block). Every pin of the kit
        is on M1, so no metal-only change can pass it with M1 held.
      - low
      - None in this release: the trial is recorded, and the next release must
        name the base layers so that a pin's new cut is allowed (without the
        layer list the same result passes, E02).
-     - the trial's frozen runs E01 and E02
+     - the trial's frozen runs E01 to E03

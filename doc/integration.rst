@@ -478,8 +478,8 @@ sixteen copies. ``make top-metal-trial`` shows the form on a copy of the
 routed block: it puts the inverter pair of group s16 into the net of the
 register bank's prdata[2] output register, routes the four nets that change
 and compares the result with the start by the sign-off command's frozen
-check. In that trial no cell moved and the pair added 23 ps at SS, with
-thousands of picoseconds to spare in pclk. The check passes the cells, fill,
+check. On the released block no cell moved and the pair added 16.5 ps at SS,
+with thousands of picoseconds to spare in pclk. The check passes the cells, fill,
 pins and outline, but with M1 named as a base layer it fails, because it
 counts each new via onto a spare's M1 pin as an M1 change (runs/spares.rst). A spare flop that a change uses
 must also be joined to the clock tree and to its region's scan chain, and its

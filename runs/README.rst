@@ -742,3 +742,13 @@ named in the last column gives the report lines, the diagnosis and the fix.
      - 0
      - 76,965
      - clean_run.rst
+   * - E03
+     - top
+     - make top-metal-trial on T23, the release layout: 4 nets rerouted, no cell changed, 0 router violations, +16.5 ps at SS; frozen check FAIL on M1 as in E01
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - n/a
+     - spares.rst

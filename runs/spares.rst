@@ -1,5 +1,5 @@
-Spare cells and the lanes' clock taps (V01, V02, T21 to T24, E01, E02, G13, G13b, G14, I08, I09)
-=================================================================================================
+Spare cells and the lanes' clock taps (V01, V02, T21 to T24, E01 to E03, G13, G13b, G14, I08, I09)
+===========================================================================================
 
 Release 1.2 gives both levels spare groups for later changes in metal alone,
 brings the top's lane taps back into balance, and tries one metal-only change
@@ -130,8 +130,8 @@ release layout, tiles level with the top's registers (review rows P7, P8).
 Metal-only trial
 ----------------
 
-``make top-metal-trial`` (flow/top/metal_eco.tcl) ran on a copy of a routed
-1.2 candidate with its spares. It put spare_s16_inv0 and spare_s16_inv1
+``make top-metal-trial`` (flow/top/metal_eco.tcl) first ran on a copy of a
+routed 1.2 candidate with its spares (T19's layout with V02's spares). It put spare_s16_inv0 and spare_s16_inv1
 between u_apb_regs.prdata[2]'s register and its one functional load, the
 inverter ahead of the prdata[2] output buffer, and left the scan load on the
 register's net. The inverters' inputs came off the tie net. Four nets were
@@ -152,7 +152,15 @@ cells_moved 0 and nets_rerouted 4, and failed on M1 (E01)::
 The check counts a VIA12 as M1, and every pin of the kit is drawn on M1, so
 any reconnected pin shows as an M1 change. Each new cut's M1 enclosure lies
 inside its pin's M1 shape, so the drawn M1 did not change. The same result
-without the layer list passed base_layers, pins and outline (E02). The next
+without the layer list passed base_layers, pins and outline (E02).
+
+``make top-metal-trial`` on the release layout itself (T23, bit for bit C04's
+block) gave the same verdict (E03): no cell added, removed, resized or moved,
+the same four nets rerouted, no router violation, base_layers, pins and
+outline passing and M1 failing on four VIA12 cuts. There the pair added
+16.5 ps at SS and 9.5 ps at FF (setup slack 2552.8 to 2536.2 ps and hold 95.1
+to 107.1 ps at SS, setup 2642.0 to 2632.4 ps and hold 40.0 to 47.0 ps at FF,
+flow). The next
 release's metal-only change has to name its base layers with this in mind
 (review row P9). Not run on the trial: routing, DRC, LVS, antenna, timing and
 equivalence by the sign-off command; the pair's function is unchanged by
@@ -274,4 +282,4 @@ What failed or went unchecked
 - The lanes drift apart again after the tree stage, as routing slows the west
   trunk: 8.4 ps at SS at the final stage of T23 (457.5, 463.4, 457.9 and
   455.0 ps), 10.9 ps in T21. The plan's 10 ps is set at the tree stage.
-- The frozen check of the trial fails with M1 held (E01).
+- The frozen check of the trial fails with M1 held (E01, E03).
