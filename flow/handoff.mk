@@ -47,7 +47,8 @@ HANDOFF_TILE_VIEWS := mpic_tile.gds=$(TILE_DIR)/final.gds mpic_tile.lef=$(TILE_D
   $(foreach corner,$(HANDOFF_SHIFT_CORNERS),mpic_tile_shift_$(corner).lib=$(TILE_DIR)/views/mpic_tile_shift_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),mpic_tile_$(corner).spef=$(HANDOFF_TILE_SPEF))
 
-handoff-tile-views:
+# A level's spare list goes out only once its spare report passes
+handoff-tile-views: spare-report-tile
 	@mkdir -p $(HANDOFF_LOGS)
 	$(call need_file,$@,$(HANDOFF_TILE_SPEF),tile parasitics of the flat timing)
 	python3 scripts/handoff.py gather --level mpic_tile --out $(HANDOFF_TILE) --database $(TILE_DIR)/final.odb \
@@ -89,7 +90,7 @@ TOP_RAIL_OVERHANG := 0.009
 
 # The pin-order file goes out only once every block pin of the routed
 # database matches it, with the block's other floorplan checks.
-handoff-top-views:
+handoff-top-views: spare-report-top
 	@mkdir -p $(HANDOFF_LOGS)
 	python3 scripts/handoff.py gather --level mpic_top --out $(HANDOFF_TOP) --database $(TOP_DIR)/final.odb \
 	  --built-on $(TILE_DIR)/final.odb --stage-input mpic_top.spares.csv=$(TOP_DIR)/5_2_eco.odb $(HANDOFF_TOP_VIEWS)
