@@ -120,8 +120,9 @@ The functional models meet flat timing within 1.2 ps on 46 arcs a corner, and
 the shift models within 0.5 ps (tile, 28 arcs) and 2.4 ps (block, 36 arcs), 5 ps
 being allowed (C04). The block's south pins are those of release 1.0
 (constraints/mpic_top.south_pins.csv) and its north pins those of release 1.1.
-The spare lists give every spare cell's group, kind and place, and the
-integration notes tell how a change in metal alone uses them.
+The spare lists give every spare cell's group, kind and place, and go out only
+after each level's spare report passes; the integration notes tell how a change
+in metal alone uses them.
 
 The notes for chip integration are [doc/integration.rst](doc/integration.rst),
 and the release notes [doc/release_notes.rst](doc/release_notes.rst).
