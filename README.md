@@ -141,8 +141,8 @@ It runs the sign-off command's function checks on both levels (design,
 testbench, coverage and mutants), the tile's flow through
 placement with the equivalence check of its netlist, the early sign-off of both
 levels, and the floorplan and SLVT checks on the placed tile. A trial of
-`.ci/run` on a clean copy of commit 3167a8b passed in 20.6 minutes on 15 cores
-beside the release run C04 (14.1 minutes on 1052d07 beside a layout run).
+`.ci/run` on a clean copy of commit 20c076f passed in 12.2 minutes on 15 cores
+alone, and on 3167a8b in 20.6 minutes beside the release run C04.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and views and
 runs the whole sign-off: the tile's flow, then the tile's sign-off beside the
