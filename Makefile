@@ -296,3 +296,4 @@ picture: top-final tile-views
 
 # Release documents made from the final runs
 -include flow/report.mk
+include flow/revision1.mk

@@ -354,6 +354,11 @@ Registers
 The bank is in the pclk domain. Every readable value is a pclk flop or a
 constant. paddr[1:0] are ignored and paddr[11:2] select the word.
 
+Releases 1.0 to 1.2 deliver revision 0 of the bank. Revision 1, made in release
+1.3, adds the error flag STATUS.ERROR and the REVISION register at 0x14 and
+changes nothing else. The tables below describe revision 1 and mark what
+revision 0 lacks.
+
 .. list-table::
    :header-rows: 1
    :widths: 13 14 8 16 49
@@ -380,14 +385,19 @@ constant. paddr[1:0] are ignored and paddr[11:2] select the word.
      - nominal levels N_0 to N_3
    * - 0x0C
      - STATUS
-     - RO
+     - RO, W1C
      - 0x00000000
-     - state of the core and of both handshakes
+     - state of the core and of both handshakes, and the error flag
    * - 0x10
      - SNAP_REQ
      - WO
      - reads 0
      - snapshot request
+   * - 0x14
+     - REVISION
+     - RO
+     - 0x00000001
+     - revision of the bank, unmapped in revision 0
    * - 0x20 to 0x3C
      - SNAP_EST
      - RO
@@ -400,8 +410,9 @@ constant. paddr[1:0] are ignored and paddr[11:2] select the word.
      - four registers of four lane counts each
 
 Every other offset is unmapped. A transfer to it ends with PSLVERR = 1, reads 0
-and writes nothing. Writes to RO registers are ignored without an error. Unused
-bits read 0 and ignore writes.
+and writes nothing, and in revision 1 it sets STATUS.ERROR. Writes to RO
+registers and RO bits are ignored without an error. Unused bits read 0 and ignore
+writes.
 
 .. list-table:: CTRL (0x04)
    :header-rows: 1
@@ -499,11 +510,23 @@ Any order of the levels may be written.
      - 0
      - SNAP_EST and SNAP_COUNT hold a complete snapshot taken after the last
        accepted request
-   * - 31:4
+   * - 4
+     - ERROR
+     - W1C
+     - 0
+     - a transfer has ended with PSLVERR = 1 since ERROR was last cleared.
+       Writing 1 clears it and writing 0 leaves it. Revision 1 only, reads 0
+       in revision 0.
+   * - 31:5
      - none
      - RO
      - 0
      - read 0
+
+A write to STATUS never ends with an error, so it can always clear ERROR. The
+flag is set at the edge that completes the erroring transfer. A bank reset clears
+it and a core reset leaves it. Its timing against the other events is given in
+the Tartan-MPIC specification, section Error flag.
 
 .. list-table:: SNAP_REQ (0x10)
    :header-rows: 1
@@ -525,6 +548,26 @@ Any order of the levels may be written.
      - WO
      - reads 0
      - ignored
+
+.. list-table:: REVISION (0x14, revision 1 only)
+   :header-rows: 1
+   :widths: 12 14 10 12 52
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 31:0
+     - REVISION
+     - RO
+     - 0x00000001
+     - revision of the register bank. Writes are ignored without an error.
+
+Software tells the two revisions apart by reading 0x14. Revision 0 ends the read
+with PSLVERR = 1 and read data 0, and revision 1 returns 0x00000001 with
+PSLVERR = 0. The read leaves STATUS.ERROR unchanged in revision 1, and revision 0
+has no ERROR.
 
 .. list-table:: SNAP_EST (0x20 + 4i, i = 0 to 7)
    :header-rows: 1
@@ -614,7 +657,9 @@ A write takes effect at the completing edge and uses the registered pslverr. A
 write whose pslverr is 1 does nothing. PSLVERR is 1 in exactly two cases, an
 unmapped offset, and a write to SNAP_REQ with bit 0 set while STATUS.CORE_RESET
 is 1. Both are judged in the same cycle as read data, the cycle before the
-completing edge.
+completing edge. In revision 1 the completing edge of such a transfer also sets
+STATUS.ERROR, so a read of STATUS in the very next transfer already returns
+ERROR = 1.
 
 Where requests meet
 ===================
@@ -674,7 +719,22 @@ outcome is fixed and only its cycle depends on synchronizers.
    * - Access in the first cycle after a bank reset
      - Waits as above and completes at P4. STATUS.CORE_RESET reads 0 until edge
        P5, when it has caught up with the core. A SNAP_REQ accepted earlier
-       while the core is in reset waits as a pending request.
+       while the core is in reset waits as a pending request. In revision 1
+       ERROR is 0 in that cycle, and the access sets or clears it only at P4,
+       when it completes.
+   * - Transfer ending with PSLVERR = 1 and a write of 1 to STATUS.ERROR
+       (revision 1)
+     - They cannot meet, because one edge completes one transfer and a write
+       to STATUS never ends with PSLVERR = 1.
+   * - Read of STATUS right after a transfer that ended with PSLVERR = 1
+       (revision 1)
+     - Returns ERROR = 1, also with no idle cycle between the two transfers.
+       A read right after a write of 1 to ERROR returns 0.
+   * - Bank reset while ERROR is 1 (revision 1)
+     - ERROR is 0 from edge A + 2. A transfer completing at A + 2 neither sets
+       nor clears it.
+   * - Core reset while ERROR is 1 (revision 1)
+     - ERROR is kept. Refused snapshot requests during the core reset set it.
    * - Any access during a core reset
      - Completes normally with zero wait states. STATUS.CORE_RESET reads 1
        from three pclk edges after the core enters reset, and SNAP_REQ gets

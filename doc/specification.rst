@@ -627,6 +627,79 @@ value passes a two-flop synchronizer back into clk_core, which is the flag's
 acknowledge. Because the flag waits for its acknowledge, a core reset of any
 length shows in STATUS.
 
+Register bank revisions
+=======================
+
+Releases 1.0 to 1.2 deliver revision 0 of the register bank. Release 1.3 makes
+revision 1 as a metal-only change of the routed block of release 1.2. It adds
+the error flag STATUS.ERROR (bit 4) and the read-only REVISION register at
+0x14, where revision 0 has an unmapped offset. The rest of the bank, the
+crossings and the core are the same in both. The register map of either revision
+is in the interface document, section Registers.
+
+Error flag
+----------
+
+ERROR records that a transfer has ended with PSLVERR = 1, that is a transfer to
+an unmapped offset or a SNAP_REQ write with bit 0 set while STATUS.CORE_RESET is
+1. Software clears it by writing 1 to bit 4 of STATUS. It is one pclk register
+in the bank (u_apb_regs.error), loaded from the same clock gate as prdata and
+pslverr. That gate opens at every edge with psel at 1, or in a bank reset, and
+so at every edge that completes a transfer. At such an edge ERROR takes the
+first value in this table whose condition holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Condition at the pclk edge
+     - ERROR after the edge
+   * - bank reset
+     - 0
+   * - a transfer completes with the registered pslverr at 1
+     - 1
+   * - an accepted write to STATUS completes with pwdata[4] = 1
+     - 0
+   * - otherwise
+     - unchanged
+
+In the RTL this reads error <= error_set | (error & !error_clear), with
+error_set = complete & pslverr and error_clear = write_accept & select_status &
+pwdata[4], and the bank reset taking precedence. Bits 3:0 of STATUS stay read-only. A write to STATUS
+never ends with an error, whatever its data.
+
+A set and a clear cannot meet. A set needs PSLVERR = 1, a clear needs an
+accepted write to STATUS, which never has PSLVERR = 1, and each edge completes at
+most one transfer. A set or a clear and the bank reset can meet at edge A + 2,
+when a transfer completes as the reset takes effect, and the reset wins. The
+core reset does not touch ERROR.
+
+A transfer in the first cycle after a bank reset cannot complete, because PREADY
+is a register and is still 0 in that cycle (section Bank reset and pcore
+reset). ERROR is 0 there, and such a transfer neither sets nor clears it until
+it completes at P4 at the earliest. pslverr is also 0 until it loads at P3, so no
+value left from the reset can set ERROR.
+
+ERROR is visible in the transfer right after the erroring one, even with no idle
+cycle between them. Take an unmapped read whose setup phase ends at edge S and
+which completes at S + 1. pslverr loads 1 at S, and ERROR becomes 1 at S + 1. A
+read of STATUS set up in the next cycle loads prdata at S + 2, from ERROR at 1,
+and returns it when it completes at S + 3. In the same way a read right after a
+write of 1 to ERROR returns 0.
+
+REVISION
+--------
+
+REVISION reads 0x00000001, and writes to it are ignored without an error. It is
+decoded as paddr[11:2] = 5 (select_revision in the RTL) and counts as a mapped
+offset, so an access to 0x14 to 0x17 no longer ends with PSLVERR = 1. Its offset
+and value are kept in mpic_apb_regs and not in mpic_pkg, because the hardened
+tile reads the package and its sources must stay those of release 1.2.
+
+Software tells the revisions apart by one read of 0x14. Revision 0 ends it with
+PSLVERR = 1 and read data 0, and revision 1 with PSLVERR = 0 and read data
+0x00000001. The read sets no ERROR in revision 1.
+
 Floorplan
 =========
 
@@ -957,6 +1030,9 @@ top testbench closes the loop through the model, checks every output in every
 cycle and derives the D + 2 latency from the package. Its workload run prints
 the figure symbols_per_cycle, the valid MLSE symbols divided by the cycles from
 the first to the last valid output, both counted, and the target is 400. The tile
-has its own open-loop testbench that drives the broadcast ports. The faults that
+has its own open-loop testbench that drives the broadcast ports. Revision 1 of
+the register bank is verified with its own versions of the top testbench and the
+model, whose status_error run steps through every case of section Error flag and
+whose apb_errors run reads and writes REVISION. The faults that
 reviews found, and the test that covers each, are listed in the Tartan-MPIC
 design review.
