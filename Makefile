@@ -201,7 +201,6 @@ ci-floorplan: tile-place
 
 -include flow/checks.mk
 -include flow/handoff.mk
--include flow/eco.mk
 
 # ------------------------------------------------------------------
 # Sign-off: every level from the sources to GDS, then the command and the
@@ -297,3 +296,4 @@ picture: top-final tile-views
 # Release documents made from the final runs
 -include flow/report.mk
 include flow/revision1.mk
+include flow/eco.mk

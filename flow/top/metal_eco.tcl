@@ -1,10 +1,14 @@
-# Top metal-only ECO: a spare group's inverter pair put into one net of the routed, filled top
+# Top metal-only ECO on the routed, filled block, in three steps that the make rules chain:
+#   connect  the table's connections on the start database; touched nets listed with their M5 to M7 shapes
+#   route    in a scratch copy read from DEF, only the new branches are routed, on M2 to M4
+#   finish   the spliced DEF read back: database, netlist, extraction and the changed nets' timing
+# Wire trimming and splicing are done on DEF text by flow/top/eco_wires.py between the steps.
 
 set corners {SS FF}
 source flow/top/setup.tcl
 source flow/top/report.tcl
 
-proc setting {name default} {
+proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
   }
@@ -14,153 +18,419 @@ proc setting {name default} {
   return $default
 }
 
-set group [setting METAL_ECO_GROUP s16]
-set driver_pin [setting METAL_ECO_DRIVER ""]
-set start [setting METAL_ECO_START $build_dir/final.odb]
-set start_spef [setting METAL_ECO_START_SPEF [file rootname $start].spef]
+set step [setting METAL_ECO_STEP]
+set table_file [setting METAL_ECO_TABLE]
 set result [setting METAL_ECO_RESULT $build_dir/metal_eco]
-foreach file [list $start $start_spef] {
-  if {![file exists $file]} {
-    error "metal_eco: $file is missing"
+
+# The table: instance, master, pin, net, function
+proc read_table {file} {
+  set rows {}
+  set handle [open $file]
+  set header ""
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line ,]
+    if {$header eq ""} {
+      set header $fields
+      if {[lrange $header 0 3] ne {instance master pin net}} {
+        error "metal_eco: $file has the header '$line'"
+      }
+      continue
+    }
+    if {[llength $fields] < 4} {
+      error "metal_eco: short line in $file: $line"
+    }
+    lappend rows [lrange $fields 0 4]
   }
+  close $handle
+  return $rows
+}
+set rows [read_table $table_file]
+set block ""
+
+# Wire shapes of a net: layer or via name, and the box, in DBU
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lappend shapes [list via [$via getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $via]
+    } else {
+      lappend shapes [list wire [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
 }
 
-# Start database, timed as the finish step times it
-read_db $start
+proc upper_shape {shape} {
+  lassign $shape kind name
+  if {$kind eq "wire"} {
+    return [regexp {^M[5-9]$} $name]
+  }
+  return [regexp -nocase {^via?([4-9])_?([5-9])} $name]
+}
+
+proc pin_boxes {iterm} {
+  set boxes {}
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer box
+    lappend boxes [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  return $boxes
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+if {$step eq "connect"} {
+  read_db [setting METAL_ECO_START]
+  set block [ord::get_db_block]
+
+  # Every spare that the table names must still be unused: output open, inputs on its group's ties
+  set spares {}
+  foreach row $rows {
+    lassign $row instance master pin net
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} {
+      error "metal_eco: no cell $instance"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      error "metal_eco: $instance is a [[$inst getMaster] getName], the table says $master"
+    }
+    if {[$inst findITerm $pin] eq "NULL"} {
+      error "metal_eco: $instance has no pin $pin"
+    }
+    if {[string match spare_* $instance] && $instance ni $spares} {
+      lappend spares $instance
+    }
+    if {![string match eco_* $net] && [$block findNet $net] eq "NULL"} {
+      error "metal_eco: no net $net in the start database"
+    }
+  }
+  foreach instance $spares {
+    regexp {^spare_([a-z0-9]+)_} $instance -> group
+    foreach iterm [[$block findInst $instance] getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        error "metal_eco: [pin_name $iterm] already drives [$net getName]"
+      }
+      if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_${group}_* [$net getName]])} {
+        error "metal_eco: [pin_name $iterm] is not on its group's tie net"
+      }
+    }
+  }
+
+  # Connections, and for each net the pins that it loses, keeps and gains
+  set touched {}
+  foreach row $rows {
+    lassign $row instance master pin net_name
+    set iterm [[$block findInst $instance] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      dict lappend lost [$old getName] $iterm
+      if {[$old getName] ni $touched} {
+        lappend touched [$old getName]
+      }
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $net_name]
+    }
+    dict lappend gained $net_name $iterm
+    if {$net_name ni $touched} {
+      lappend touched $net_name
+    }
+  }
+
+  # Shapes on the held layers before the change
+  set upper {}
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach shape [wire_shapes $net] {
+      if {[upper_shape $shape]} {
+        lappend upper [list $name {*}[lrange $shape 1 5]]
+      }
+    }
+  }
+
+  foreach row $rows {
+    lassign $row instance master pin net_name
+    set iterm [[$block findInst $instance] findITerm $pin]
+    $iterm disconnect
+    $iterm connect [$block findNet $net_name]
+  }
+
+  set out [open $result.changes w]
+  puts $out "# kind net instance/pin (layer box)..., in DBU: pins lost, kept and gained by each touched net"
+  foreach name $touched {
+    set net [$block findNet $name]
+    set gained_pins [expr {[dict exists $gained $name] ? [dict get $gained $name] : {}}]
+    if {[dict exists $lost $name]} {
+      foreach iterm [dict get $lost $name] {
+        puts $out "lost $name [pin_name $iterm] - [pin_boxes $iterm]"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set kind [expr {$iterm in $gained_pins ? "gained" : "kept"}]
+      puts $out "$kind $name [pin_name $iterm] - [pin_boxes $iterm]"
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          puts $out "kept $name [$bterm getName] - [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+      }
+    }
+  }
+  close $out
+
+  # Nets that the router takes: those that gain pins
+  set out [open $result.route_nets w]
+  puts $out "# nets that gain pins; only their new branches are routed"
+  foreach name $touched {
+    if {[dict exists $gained $name]} {
+      puts $out $name
+    }
+  }
+  close $out
+
+  set out [open $result.upper.rpt w]
+  puts $out "Shapes of the touched nets on M5 to M7 and the vias to them in the start database"
+  puts $out "(the change keeps every one; the frozen check holds those layers)"
+  puts $out ""
+  puts $out [format "%-28s %-18s %s" net "layer or via" "box (DBU)"]
+  foreach shape $upper {
+    puts $out [format "%-28s %-18s %s" [lindex $shape 0] [lindex $shape 1] [lrange $shape 2 5]]
+  }
+  if {[llength $upper] == 0} {
+    puts $out "none"
+  }
+  puts $out ""
+  puts $out "[llength $touched] nets touched, [llength $spares] spares used: [join $spares {, }]"
+  close $out
+
+  write_def $result.connected.def
+  puts "metal_eco: [llength $rows] connections, [llength $touched] nets touched, [llength $upper] upper shapes on them"
+  exit
+}
+
+if {$step eq "route"} {
+  read_def [setting METAL_ECO_TRIMMED]
+  set block [ord::get_db_block]
+  set route_nets {}
+  set handle [open $result.route_nets]
+  while {[gets $handle line] >= 0} {
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend route_nets $line
+    }
+  }
+  close $handle
+  set gained {}
+  set handle [open $result.changes]
+  while {[gets $handle line] >= 0} {
+    if {[lindex $line 0] eq "gained"} {
+      dict lappend gained [lindex $line 1] [lindex $line 2]
+    }
+  }
+  close $handle
+
+  # A net's wire becomes special shapes of the same net, which the router keeps and routes around.
+  proc hold_wire {net} {
+    set shapes [wire_shapes $net]
+    if {[llength $shapes] == 0} {
+      return $shapes
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      lassign $shape kind name x0 y0 x1 y1 via
+      if {$kind eq "via"} {
+        odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] NONE
+      } else {
+        set layer [[[ord::get_db] getTech] findLayer $name]
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+    return $shapes
+  }
+
+  # Track positions of a layer along one axis
+  proc crossing_tracks {layer axis} {
+    global track_cache
+    if {![info exists track_cache($layer,$axis)]} {
+      set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+      set track_cache($layer,$axis) [lsort -integer [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]]
+    }
+    return $track_cache($layer,$axis)
+  }
+  proc nearest_track {tracks low high target} {
+    set best ""
+    foreach track $tracks {
+      if {$track < $low || $track > $high} {
+        continue
+      }
+      if {$best eq "" || abs($track - $target) < abs($best - $target)} {
+        set best $track
+      }
+    }
+    return $best
+  }
+
+  # Each net that keeps wire gets an anchor pin on the piece of its wire on M2 to M4 nearest to
+  # its new pins, and its old pins go to a held net of their own, so that only the branch is routed.
+  set anchors {}
+  foreach name $route_nets {
+    set net [$block findNet $name]
+    set new_pins [dict get $gained $name]
+    set shapes [hold_wire $net]
+    if {[llength $shapes] == 0} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach pin $new_pins {
+      set iterm [$block findITerm $pin]
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $new_pins]}]
+    set y [expr {$sum_y / [llength $new_pins]}]
+    set best ""
+    foreach shape $shapes {
+      lassign $shape kind layer x0 y0 x1 y1
+      # The router reached no anchor on M4 in the trial (an open at the pin), so M4 is the last choice.
+      if {$kind ne "wire" || ![regexp {^M[234]$} $layer]} {
+        continue
+      }
+      set penalty [expr {$layer eq "M4" ? 1000000 : 0}]
+      # The anchor sits on the piece's centre line where a track of the crossing layer meets it,
+      # at the track nearest to the new pins, so that the router can reach it from either side.
+      set width [expr {min($x1 - $x0, $y1 - $y0)}]
+      set half [expr {$width / 2}]
+      set number [string range $layer 1 end]
+      if {$x1 - $x0 > $y1 - $y0} {
+        set tracks [crossing_tracks M[expr {$number + 1}] x]
+        set py [expr {$y0 + $half}]
+        set px [nearest_track $tracks [expr {$x0 + $half}] [expr {$x1 - $half}] $x]
+      } else {
+        set tracks [crossing_tracks M[expr {$number - 1}] y]
+        set px [expr {$x0 + $half}]
+        set py [nearest_track $tracks [expr {$y0 + $half}] [expr {$y1 - $half}] $y]
+      }
+      if {$px eq "" || $py eq ""} {
+        continue
+      }
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance + $penalty < [lindex $best 0] + [lindex $best 5]} {
+        set best [list $distance $layer $px $py $half $penalty]
+      }
+    }
+    if {$best eq ""} {
+      error "metal_eco: $name keeps no wire on M2 to M4 to branch from"
+    }
+    lassign $best distance layer px py half penalty
+    set held [odb::dbNet_create $block ${name}__held]
+    foreach iterm [$net getITerms] {
+      if {[pin_name $iterm] ni $new_pins} {
+        $iterm disconnect
+        $iterm connect $held
+      }
+    }
+    $held setSpecial
+    set ax0 [expr {$px - $half}]
+    set ax1 [expr {$px + $half}]
+    set ay0 [expr {$py - $half}]
+    set ay1 [expr {$py + $half}]
+    set bterm [odb::dbBTerm_create $net ${name}__anchor]
+    $bterm setIoType INOUT
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] $ax0 $ay0 $ax1 $ay1
+    $bpin setPlacementStatus FIRM
+    lappend anchors [list $name $layer $ax0 $ay0 $ax1 $ay1 $distance]
+  }
+
+  # Every other net is held as special shapes.
+  set held_count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getName] in $route_nets} {
+      continue
+    }
+    hold_wire $net
+    $net setSpecial
+    incr held_count
+  }
+
+  set out [open $result.anchors.rpt w]
+  puts $out [format "%-28s %-6s %-34s %s" net layer "anchor box (DBU)" "distance to new pins (DBU)"]
+  foreach anchor $anchors {
+    lassign $anchor name layer ax0 ay0 ax1 ay1 distance
+    puts $out [format "%-28s %-6s %-34s %d" $name $layer "$ax0 $ay0 $ax1 $ay1" $distance]
+  }
+  puts $out ""
+  puts $out "$held_count nets held as special shapes, [llength $route_nets] routed"
+  close $out
+
+  set_routing_layers -signal M2-M4 -clock M2-M4
+  global_route -congestion_report_file $result.congestion.rpt
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M4 -output_drc $result.route_drc.rpt -verbose 1
+  # Markers between a kept wire and its own old pins, which the copy holds as two nets, are the
+  # copy's own; the splice step keeps only those on the new wires and fails on any of them.
+  write_def $result.routed.def
+  exit
+}
+
+if {$step ne "finish"} {
+  error "metal_eco: unknown step $step"
+}
+
+# The spliced DEF, timed as the finish step times the block. In shift mode the router's timer
+# passes no clock edge through a clock gate whose test enable is held at 1, so the bank's
+# registers go untimed there; a third mode holds the flops' SE pins at 1 instead of scan_en.
+set shift_se_sdc $result.shift_se.sdc
+set input [open $shift_sdc]
+set text [read $input]
+close $input
+set held_line {set_case_analysis 1 [get_ports scan_en]}
+if {[string first $held_line $text] < 0} {
+  error "metal_eco: $shift_sdc holds scan_en otherwise than the ECO's timing expects"
+}
+set text [string map [list $held_line \
+  {set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "direction == input && name == SE"]}] $text]
+set output [open $shift_se_sdc w]
+puts -nonewline $output $text
+close $output
+lappend modes shift_se $shift_se_sdc
+
+read_def [setting METAL_ECO_SPLICED]
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_top_scenes
 set_propagated_clock [all_clocks]
 foretell_extraction $rcx_rules
 set_routing_layers -signal M2-M7 -clock M4-M7
 aim_at_signoff_by_tables
-read_spef $start_spef
-reread_constraints $modes
 
-set block [ord::get_db_block]
-set scenes {}
-foreach {mode sdc} $modes {
-  foreach corner $corners {
-    lappend scenes [string tolower ${mode}_$corner]
-  }
-}
-
-# Worst setup and hold path through the pins in each scene: slack and data arrival, in ps
-proc path_timing {pins} {
-  set timing {}
-  foreach scene $::scenes {
-    foreach {check delay} {setup max hold min} {
-      set paths [find_timing_paths -through $pins -path_delay $delay -scenes $scene]
-      if {[llength $paths] == 0} {
-        dict set timing $scene $check {}
-        continue
-      }
-      set path [lindex $paths 0]
-      set arrival [get_property [lindex [get_property $path points] end] arrival]
-      dict set timing $scene $check [list [get_property $path slack] $arrival]
-    }
-  }
-  return $timing
-}
-
-# The group's inverters must still be spares: output open, input on the group's tie net
-set inverters {}
-foreach kind {inv0 inv1} {
-  set inst [$block findInst spare_${group}_$kind]
-  if {$inst eq "NULL"} {
-    error "metal_eco: no cell spare_${group}_$kind"
-  }
-  set input [[$inst findITerm A] getNet]
-  if {[[$inst findITerm Y] getNet] ne "NULL" || $input eq "NULL"
-      || ![string match spare_${group}_* [$input getName]]} {
-    error "metal_eco: spare_${group}_$kind is not an unused spare"
-  }
-  lappend inverters $inst
-}
-lassign $inverters inv0 inv1
-set tie_net [[$inv0 findITerm A] getNet]
-
-# Loads behind the pair: those named, or every load of the net but scan inputs, which keep the
-# chain's order as it is
-set driver [get_pins -quiet $driver_pin]
-if {[llength $driver] != 1} {
-  error "metal_eco: no pin $driver_pin"
-}
-set net [get_nets -of_objects $driver]
-if {[info exists ::env(METAL_ECO_LOADS)] && $::env(METAL_ECO_LOADS) ne ""} {
-  set loads [get_pins $::env(METAL_ECO_LOADS)]
-  foreach pin $loads {
-    if {[get_nets -of_objects $pin] ne $net} {
-      error "metal_eco: [get_full_name $pin] is no load of [get_full_name $net]"
-    }
-  }
-} else {
-  set loads {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    if {![regexp {/(SI|scan_in\w*)$} [get_full_name $pin]]} {
-      lappend loads $pin
-    }
-  }
-}
-if {[llength $loads] == 0} {
-  error "metal_eco: no load of [get_full_name $net] to put behind the pair"
-}
-set db_net [sta::sta_to_db_net $net]
-set net_name [$db_net getName]
-set load_names [lmap pin $loads {get_full_name $pin}]
-puts "metal_eco: spare_${group}_inv0 and inv1 between $driver_pin and [join $load_names {, }]"
-
-set timing_before [path_timing $loads]
-
-# Every cell's master, place and orientation, to show that none changed
-proc cell_places {} {
-  set places {}
-  foreach inst [$::block getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $places
-}
-set places_before [cell_places]
-
-# Reconnection
-global_route -start_incremental
-set middle_net [odb::dbNet_create $block spare_${group}_inv0_out]
-set output_net [odb::dbNet_create $block spare_${group}_inv1_out]
-foreach pin $loads {
-  set iterm [sta::sta_to_db_pin $pin]
-  $iterm disconnect
-  $iterm connect $output_net
-}
-foreach {inst pin net} [list $inv0 A $db_net $inv0 Y $middle_net $inv1 A $middle_net $inv1 Y $output_net] {
-  set iterm [$inst findITerm $pin]
-  $iterm disconnect
-  $iterm connect $net
-}
-
-# Routing of the changed nets alone, on the block's layers
-set changed [list $net_name [$tie_net getName] [$middle_net getName] [$output_net getName]]
-foreach name $changed {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file ${result}_congestion.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc ${result}_drc.rpt -verbose 1
-set violations [router_violations ${result}_drc.rpt]
-
-set moved {}
-dict for {name place} [cell_places] {
-  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-    lappend moved $name
-  }
-}
-if {[llength $moved] || [dict size $places_before] != [llength [$block getInsts]]} {
-  error "metal_eco: cells changed: [lrange $moved 0 9]"
-}
-
-# Results, written ahead of the extraction, which drops the router's patches
 write_db $result.odb
-write_def $result.def
 set physical_cells [list $tap_cell]
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -177,38 +447,54 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $result.spef
 read_spef $result.spef
 reread_constraints $modes
-set timing_after [path_timing $loads]
 
-# Report
-set lines {}
-lappend lines "mpic_top metal-only ECO, extracted wires"
-lappend lines ""
-lappend lines "pair        spare_${group}_inv0, spare_${group}_inv1"
-lappend lines "driver      $driver_pin"
-lappend lines "loads       [join $load_names {, }]"
-lappend lines "tie net     [$tie_net getName]"
-lappend lines "nets routed [join $changed {, }]"
-lappend lines [format "%-28s %6d" "router violations" $violations]
-lappend lines ""
-lappend lines "Worst paths through the loads (ps)"
-lappend lines [format "%-10s %-6s %10s %10s %10s %10s" scene check "slack" "" "arrival" ""]
-lappend lines [format "%-10s %-6s %10s %10s %10s %10s" "" "" before after before after]
-foreach scene $scenes {
-  foreach check {setup hold} {
-    set before [dict get $timing_before $scene $check]
-    set after [dict get $timing_after $scene $check]
-    if {$before eq {} || $after eq {}} {
-      lappend lines [format "%-10s %-6s %s" $scene $check "no path"]
-      continue
-    }
-    lappend lines [format "%-10s %-6s %10.1f %10.1f %10.1f %10.1f" $scene $check \
-      [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
+# Setup and hold of the worst path through each changed cell's output and each moved pin
+set points {}
+foreach row $rows {
+  lassign $row instance master pin net function
+  set iterm [[$block findInst $instance] findITerm $pin]
+  if {[$iterm isOutputSignal] || $function eq "moved" || $pin in {D SI}} {
+    lappend points "$instance/$pin"
   }
 }
-set out [open $result.rpt w]
+set lines {}
+lappend lines "mpic_top revision 1: worst paths through the changed cells and moved pins, extracted wires (ps)"
+lappend lines "shift_se is shift mode with every flop's SE pin held at 1 in place of scan_en"
+lappend lines ""
+set scenes {}
+foreach {mode sdc} $modes {
+  foreach corner $corners {
+    lappend scenes [string tolower ${mode}_$corner]
+  }
+}
+lappend lines [format "%-44s %s" pin [join [lmap scene $scenes {format "%17s" $scene}] ""]]
+lappend lines [format "%-44s %s" "" [join [lmap scene $scenes {format "%8s %8s" setup hold}] " "]]
+set worst_hold {}
+foreach point $points {
+  set pin [sta::find_pin $point]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "metal_eco: no pin $point in the timing graph"
+  }
+  set cells {}
+  foreach scene $scenes {
+    foreach delay {max min} {
+      set paths [find_timing_paths -through $pin -path_delay $delay -scenes $scene]
+      if {[llength $paths] == 0} {
+        lappend cells [format "%8s" -]
+        continue
+      }
+      set slack [expr {[get_property [lindex $paths 0] slack]}]
+      lappend cells [format "%8.1f" $slack]
+      if {$delay eq "min" && [string match *_ff $scene] && ($worst_hold eq "" || $slack < [lindex $worst_hold 0])} {
+        set worst_hold [list $slack $point $scene]
+      }
+    }
+  }
+  lappend lines [format "%-44s %s" $point [join $cells " "]]
+}
+lappend lines ""
+lappend lines "worst hold at FF through the change: [lindex $worst_hold 0] ps at [lindex $worst_hold 1] in [lindex $worst_hold 2]"
+set out [open $result.timing.rpt w]
 puts $out [join $lines "\n"]
 close $out
 puts [join $lines "\n"]
-if {$violations > 0} {
-  error "metal_eco: $violations router violations left"
-}
