@@ -297,3 +297,4 @@ picture: top-final tile-views
 -include flow/report.mk
 include flow/revision1.mk
 include flow/eco.mk
+include flow/revision1_checks.mk

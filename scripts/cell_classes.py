@@ -6,6 +6,8 @@ import collections
 import re
 import sys
 
+from eco_table import read_table, used_spares
+
 # Instance names as the layout flow's steps give them, first match wins
 CLASSES = [
     ("port buffers", r"^(input|output)\d+$|^scan_in_\d+_buffer$|^(clk_core|pclk)_port_buffer$"),
@@ -63,7 +65,7 @@ def enable_tree(cells, pins_of, port):
     return tree
 
 
-def classify(cells, pins_of):
+def classify(cells, pins_of, eco_spares=frozenset()):
     tree = enable_tree(cells, pins_of, "scan_en")
     counts = collections.Counter()
     unknown = []
@@ -73,6 +75,9 @@ def classify(cells, pins_of):
         plain = name.replace("\\", "")
 
         # Spares have a class of their own, outside the flow's steps
+        if plain in eco_spares:
+            counts["spares in use"] += 1
+            continue
         if plain.startswith("spare_"):
             counts["spares"] += 1
             continue
@@ -95,17 +100,29 @@ def classify(cells, pins_of):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("defs", nargs="+", help="LABEL=routed DEF")
+    parser.add_argument("--eco-table", action="append", default=[], metavar="LABEL=FILE",
+                        help="table of a metal-only change on a labelled DEF, whose spares get a class of their own")
     args = parser.parse_args()
+    tables = {}
+    for item in args.eco_table:
+        label, _, path = item.partition("=")
+        try:
+            tables[label] = used_spares(read_table(path))
+        except (OSError, ValueError) as error:
+            sys.exit(f"cell_classes: {error}")
+    classes = list(CLASSES)
+    if tables:
+        classes.insert(len(classes) - 1, ("spares in use", None))
     columns = []
     for item in args.defs:
         label, _, path = item.partition("=")
-        counts, unknown = classify(*read_def(path))
+        counts, unknown = classify(*read_def(path), tables.get(label, frozenset()))
         if unknown:
             sys.exit(f"cell_classes: {len(unknown)} cells of {path} fit no class, first {unknown[0]}")
         columns.append((label, counts))
-    width = max(len(label) for label, _ in CLASSES) + 2
+    width = max(len(label) for label, _ in classes) + 2
     print("class".ljust(width) + "".join(f"{label:>10}" for label, _ in columns))
-    for label, _ in CLASSES:
+    for label, _ in classes:
         print(label.ljust(width) + "".join(f"{counts[label]:>10}" for _, counts in columns))
     print("all".ljust(width) + "".join(f"{sum(counts.values()):>10}" for _, counts in columns))
 

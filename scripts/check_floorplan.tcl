@@ -659,10 +659,21 @@ foreach bterm [$block getBTerms] {
   }
 }
 set chains [lsort -integer $chains]
-# Spare flops stay off the chains until a change uses them
+# Spare flops stay off the chains until a change uses them. The spares that
+# CHECK_ECO_TABLE names are logic like any other cell.
+set eco_spares {}
+if {[info exists ::env(CHECK_ECO_TABLE)] && $::env(CHECK_ECO_TABLE) ne ""} {
+  source [file join [file dirname [info script]] eco_table.tcl]
+  if {[catch {eco_used_spares [read_eco_table $::env(CHECK_ECO_TABLE)]} eco_spares]} {
+    puts "FAIL eco/table: $eco_spares"
+    puts "FLOORPLAN FAIL $design: no table to judge the scan items by"
+    exit 2
+  }
+  puts "NOTE scan: spares of [file tail $::env(CHECK_ECO_TABLE)] counted as logic: [expr {[dict size $eco_spares] ? [some [dict keys $eco_spares]] : "none"}]"
+}
 set flops {}
 foreach inst [$block getInsts] {
-  if {[is_flop [$inst getMaster]] && ![string match spare_* [$inst getName]]} {
+  if {[is_flop [$inst getMaster]] && (![string match spare_* [$inst getName]] || [dict exists $eco_spares [$inst getName]])} {
     lappend flops $inst
   }
 }
@@ -768,6 +779,24 @@ if {!$stitched && !$required} {
 result scan/clocks [expr {$mixed eq {}}] [expr {$mixed eq {} ? "no chain mixes clocks" : [some $mixed]}]
 result scan/chain_ends [expr {$late_sync eq {}}] \
   [expr {$late_sync eq {} ? "no chain ends on a synchronizer's first stage" : [some $late_sync]}]
+if {[info exists ::env(CHECK_ECO_TABLE)] && $::env(CHECK_ECO_TABLE) ne ""} {
+  set absent [lmap name [dict keys $eco_spares] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
+  set strays {}
+  dict for {inst chain} $on_chain {
+    if {[string match spare_* [$inst getName]] && ![dict exists $eco_spares [$inst getName]]} {
+      lappend strays "[$inst getName] (chain $chain)"
+    }
+  }
+  set faults {}
+  if {$absent ne {}} {
+    lappend faults "not in $design: [some $absent]"
+  }
+  if {$strays ne {}} {
+    lappend faults "on a chain but not in the table: [some $strays]"
+  }
+  result scan/eco_spares [expr {$faults eq {}}] \
+    [expr {$faults eq {} ? "[dict size $eco_spares] spares of the table in $design, no other spare on a chain" : [join $faults {; }]}]
+}
 if {$design eq "mpic_top"} {
   result scan/tile_segments [expr {$wrong_tiles eq {}}] \
     [expr {$wrong_tiles eq {} ? "chains 0 to [expr {$tile_count - 1}] pass their tile's four chains in order" : [some $wrong_tiles]}]

@@ -6,6 +6,8 @@ import collections
 import re
 import sys
 
+from eco_table import read_table, used_spares
+
 # Cell classes of the ASAP7 library, by the name ahead of the threshold suffix
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
@@ -313,7 +315,7 @@ class Summary:
         self.errors = []
 
 
-def analyse(module, library, summaries, scan_in, scan_out, scan_enable):
+def analyse(module, library, summaries, scan_in, scan_out, scan_enable, eco_spares=frozenset()):
     netlist = Netlist(module, library)
     summary = Summary(module.name)
     back_memo = {}
@@ -351,7 +353,8 @@ def analyse(module, library, summaries, scan_in, scan_out, scan_enable):
     # scan enable of every clock gate and scan flop, and the non-scan registers
     for instance in netlist.instances:
         # Spare cells have every input tied until a change uses them
-        if instance.name.lstrip("\\").startswith("spare_"):
+        name = instance.name.lstrip("\\")
+        if name.startswith("spare_") and name not in eco_spares:
             continue
         if instance.kind == "plain_sequential":
             summary.plain_sequential.append(f"{instance.name} ({instance.cell})")
@@ -484,6 +487,18 @@ def read_series(path):
     return series
 
 
+def read_package(path):
+    """Lengths and inversions by chain from an earlier run's package."""
+    text = open(path).read()
+    columns = {}
+    for name in ("LENGTH", "INVERTS"):
+        match = re.search(rf"localparam int {name} \[CHAINS\] = '\{{([^}}]*)\}}", text)
+        if not match:
+            sys.exit(f"scan trace: {path} has no {name}")
+        columns[name] = [int(value) for value in match.group(1).split(",")]
+    return dict(enumerate(zip(columns["LENGTH"], columns["INVERTS"])))
+
+
 def chain_index(port_bit):
     match = re.search(r"\[(\d+)\]$", port_bit)
     return int(match.group(1)) if match else 0
@@ -501,6 +516,9 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--last-not", help="pattern that no chain's last flop may match")
+    parser.add_argument("--eco-table", help="table of a metal-only change; the top's spares that it names count as logic")
+    parser.add_argument("--base-package", help="package of the base layout's chains, which each of the table's spare "
+                        "flops lengthens by one flop and one inversion")
     parser.add_argument("--report", required=True)
     parser.add_argument("--package", required=True, help="SystemVerilog package of the expected chains")
     args = parser.parse_args()
@@ -511,6 +529,13 @@ def main():
             library.update(Parser(source.read(), path).modules())
     if args.top not in library:
         sys.exit(f"scan trace: no module {args.top} in {' '.join(args.netlists)}")
+
+    eco_spares = set()
+    if args.eco_table:
+        try:
+            eco_spares = used_spares(read_table(args.eco_table))
+        except (OSError, ValueError) as error:
+            sys.exit(f"scan trace: {error}")
 
     # bottom-up over the hierarchy
     summaries = {}
@@ -523,7 +548,8 @@ def main():
         for cell, _, _ in library[name].instances:
             if cell in library:
                 visit(cell, stack + (name,))
-        summaries[name] = analyse(library[name], library, summaries, args.scan_in, args.scan_out, args.scan_enable)
+        summaries[name] = analyse(library[name], library, summaries, args.scan_in, args.scan_out, args.scan_enable,
+                                  eco_spares if name == args.top else frozenset())
 
     visit(args.top)
     top = summaries[args.top]
@@ -542,10 +568,19 @@ def main():
 
     clocks = [clock.strip() for clock in args.clocks.split(",")]
     failures = []
-    lines = [f"scan chains of {args.top} in {' '.join(args.netlists)}", ""]
+    lines = [f"scan chains of {args.top} in {' '.join(args.netlists)}"]
+    if args.eco_table:
+        lines.append(f"spares counted as logic, from {args.eco_table}: {', '.join(sorted(eco_spares)) or 'none'}")
+        top_names = {name.lstrip("\\") for _, name, _ in library[args.top].instances}
+        for name in sorted(eco_spares - top_names):
+            lines.append(f"FAIL: the table names {name}, which {args.top} lacks")
+            failures.append(f"{name} missing")
+    lines.append("")
     lines.append(f"{'chain':>5} {'clock':<10} {'traced':>7} {'listed':>7} {'inverts':>7}  result")
     rows = []
     chained = 0
+    stray_spares = []
+    spliced = {}
     for start, chain in sorted(top.chains.items(), key=lambda item: chain_index(item[0])):
         index = chain_index(start)
         problems = []
@@ -571,6 +606,12 @@ def main():
                 problems.append(f"order differs from the list at flop {mismatch}: {chain.flops[mismatch]} against {names[mismatch]}")
         if args.last_not and chain.flops and re.search(args.last_not, chain.flops[-1]):
             problems.append(f"ends on {chain.flops[-1]}")
+        strays = [name for name in chain.flops
+                  if name.split("/")[-1].startswith("spare_") and name not in eco_spares]
+        if strays:
+            problems.append(f"passes {len(strays)} spares that no ECO table names, first {strays[0]}")
+            stray_spares += strays
+        spliced[index] = [name for name in chain.flops if name in eco_spares]
         chained += len(chain.flops)
         length = len(chain.flops) if not chain.error else (len(names) if names else 0)
         inverts = chain.inversions % 2 if not chain.error else length % 2
@@ -594,7 +635,7 @@ def main():
         failures.append(f"chain {index} missing")
 
     lines.append("")
-    unchained = top.scan_flops - chained
+    unchained = top.scan_flops - (chained - len(stray_spares))
     lines.append(f"scan flops: {top.scan_flops}, in chains: {chained}")
     if unchained:
         lines.append(f"FAIL: {unchained} scan flops are in no chain")
@@ -613,6 +654,30 @@ def main():
     if top.errors:
         failures.append("scan enable not from a port")
         lines.append(f"{len(top.errors)} scan enable pins not from a port")
+
+    if args.base_package:
+        lines.append("")
+        base = read_package(args.base_package)
+        differing = len(failures)
+        for index, length, inverts, _ in sorted(rows):
+            if index not in base:
+                lines.append(f"FAIL: chain {index} is not in the base layout's {args.base_package}")
+                failures.append(f"chain {index} against the base")
+                continue
+            added = len(spliced.get(index, []))
+            base_length, base_inverts = base[index]
+            if length != base_length + added or inverts != (base_inverts + added) % 2:
+                lines.append(f"FAIL: chain {index} has {length} flops and inverts {inverts}, the base {base_length} "
+                             f"and {base_inverts}, with {added} spare flops spliced in")
+                failures.append(f"chain {index} against the base")
+            elif added:
+                lines.append(f"chain {index}: {base_length} flops in the base, {length} with {', '.join(spliced[index])}, "
+                             f"inverts {base_inverts}, now {inverts}")
+        for index in sorted(set(base) - {row[0] for row in rows}):
+            lines.append(f"FAIL: chain {index} of the base is gone")
+            failures.append(f"chain {index} against the base")
+        if not any(spliced.values()) and len(failures) == differing:
+            lines.append("no spare flop spliced in, every chain as in the base")
 
     verdict = "SCAN TRACE PASS" if not failures else "SCAN TRACE FAIL"
     lines.append("")

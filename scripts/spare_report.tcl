@@ -1,6 +1,7 @@
 # Spare cells of a level's database against the spare stage's list of places
 
 source [file join [file dirname [info script]] .. flow common spares.tcl]
+source [file join [file dirname [info script]] eco_table.tcl]
 
 set faults {}
 set lines {}
@@ -17,11 +18,108 @@ proc some {items} {
   return "[join [lrange $items 0 2] {, }] and [expr {[llength $items] - 3}] more"
 }
 
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+# An instance or net by its name with or without escapes
+proc find_object {kind name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set object [$block find$kind $candidate]
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  return NULL
+}
+
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
   return $::env($name)
+}
+
+# Checks each pin that the table lists for the net that it names, and the other
+# pins of a used spare for the state that the spare stage left. Returns the
+# spares that the table uses.
+proc check_eco_table {path spares} {
+  set rows [read_eco_table $path]
+  set used [eco_used_spares $rows]
+  set pins {}
+  foreach row $rows {
+    lassign $row number instance
+    dict lappend pins $instance $row
+  }
+
+  set absent {}
+  set wrong {}
+  set idle {}
+  set other_pins 0
+  dict for {instance entries} $pins {
+    set spare [dict exists $used $instance]
+    set inst [expr {$spare ? ([dict exists $spares $instance] ? [dict get $spares $instance] : "NULL") \
+      : [find_object Inst $instance]}]
+    if {$inst eq "NULL"} {
+      lappend absent $instance
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set listed {}
+    foreach row $entries {
+      lassign $row number - master_name pin net function
+      set iterm [$inst findITerm $pin]
+      if {$master_name ne $master} {
+        lappend wrong "$instance is $master, not $master_name (line $number)"
+      } elseif {!$spare && $function ne "moved"} {
+        lappend wrong "$instance is no spare, so its function is moved, not '$function' (line $number)"
+      } elseif {$iterm eq "NULL"} {
+        lappend wrong "$instance has no pin $pin (line $number)"
+      } else {
+        dict set listed $pin 1
+        set actual [$iterm getNet]
+        set actual [expr {$actual eq "NULL" ? "no net" : [plain [$actual getName]]}]
+        if {$actual ne $net} {
+          lappend wrong "$instance/$pin on $actual, not $net (line $number)"
+        }
+        incr other_pins [expr {!$spare}]
+      }
+    }
+    if {!$spare} continue
+
+    set group [lindex [spare_parts $instance] 0]
+    set drives 0
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set net [$iterm getNet]
+      if {[$mterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+      set output [expr {[$mterm getIoType] eq "OUTPUT"}]
+      if {$output && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        set drives 1
+      }
+      if {![dict exists $listed [$mterm getName]]
+          && ($output || ![regexp "^spare_${group}_(high|low)\$" [$net getName]])} {
+        lappend wrong "$instance/[$mterm getName] on [plain [$net getName]], which the table does not list"
+      }
+    }
+    if {!$drives} {
+      lappend idle $instance
+    }
+  }
+
+  lappend ::lines "[file tail $path]: [llength $rows] rows, [dict size $used] spares in use\
+    ([expr {[dict size $used] ? [join [lsort [dict keys $used]] {, }] : "none"}]), $other_pins pins of other cells moved" ""
+  if {[llength $absent]} {
+    fault "[llength $absent] cells of the table missing from the database: [some $absent]"
+  }
+  if {[llength $wrong]} {
+    fault "[llength $wrong] pins not connected as the table says: [some $wrong]"
+  }
+  if {[llength $idle]} {
+    fault "[llength $idle] spares of the table drive nothing: [some $idle]"
+  }
+  return $used
 }
 
 proc check_spares {} {
@@ -102,6 +200,12 @@ proc check_spares {} {
     fault "[llength $unlisted] spares of the database missing from the list: [some $unlisted]"
   }
 
+  # Spares that a metal-only change uses, each connected as its table says
+  set used {}
+  if {[info exists ::env(SPARE_ECO_TABLE)] && $::env(SPARE_ECO_TABLE) ne ""} {
+    set used [check_eco_table $::env(SPARE_ECO_TABLE) $spares]
+  }
+
   # Places, connections and supplies
   set moved {}
   set unfixed {}
@@ -123,6 +227,7 @@ proc check_spares {} {
       lappend unfixed "$name ([$inst getPlacementStatus])"
     }
     if {![dict exists $ties $kind]} continue
+    set excused [dict exists $used $name]
     set tie [dict get $ties $kind]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
@@ -133,6 +238,8 @@ proc check_spares {} {
         if {$net eq "NULL" || [$net getName] ne $rail} {
           lappend supplies $pin
         }
+      } elseif {$excused} {
+        continue
       } elseif {$kind in {tiehi tielo}} {
         set expected spare_${group}_[expr {$kind eq "tiehi" ? "high" : "low"}]
         if {$net eq "NULL" || [$net getName] ne $expected} {
@@ -153,11 +260,12 @@ proc check_spares {} {
   if {[llength $unfixed]} {
     fault "[llength $unfixed] spares not FIRM: [some $unfixed]"
   }
+  set unnamed [expr {[info exists ::env(SPARE_ECO_TABLE)] && $::env(SPARE_ECO_TABLE) ne "" ? ", which the table does not name" : ""}]
   if {[llength $inputs]} {
-    fault "[llength $inputs] spare inputs off their group's tie net: [some $inputs]"
+    fault "[llength $inputs] spare inputs off their group's tie net$unnamed: [some $inputs]"
   }
   if {[llength $outputs]} {
-    fault "[llength $outputs] spare outputs loaded, or ties off their net: [some $outputs]"
+    fault "[llength $outputs] spare outputs loaded, or ties off their net$unnamed: [some $outputs]"
   }
   if {[llength $supplies]} {
     fault "[llength $supplies] spare supply pins off VDD or VSS: [some $supplies]"
@@ -239,15 +347,35 @@ proc check_spares {} {
     set measured [lsearch -all -inline [dict keys $members] s*]
     set scope "logic cells of the strip, to its groups"
   }
+  # After a change, used spares are logic cells and their groups are no longer whole. The
+  # limit binds the base layout, so the figure is given against it but not judged.
+  set cells [logic_cell_centres $y_min]
+  set in_use {}
+  foreach name [dict keys $used] {
+    if {![dict exists $spares $name]} continue
+    set centre [box_centre [[dict get $spares $name] getBBox]]
+    if {[lindex $centre 1] >= $y_min} {
+      lappend cells [list $name {*}$centre]
+    }
+    dict set in_use [lindex [spare_parts $name] 0] 1
+  }
+  set measured [lmap group $measured {expr {[dict exists $in_use $group] ? [continue] : $group}}]
+  if {[dict size $in_use]} {
+    set scope "[lindex [split $scope ,] 0], to its whole unused groups"
+  }
   if {![llength $measured]} {
     fault "no group to measure the distance rule"
   } else {
-    set cells [logic_cell_centres $y_min]
     lassign [spare_distance $cells $members $measured] distance cell group
     lappend lines ""
-    lappend lines [format "largest distance, %d %s: %.2f um (%s to %s), limit %.1f um" \
+    set line [format "largest distance, %d %s: %.2f um (%s to %s), limit %.1f um" \
       [llength $cells] $scope $distance [string map {\\ {}} $cell] $group $limit]
-    if {$distance > $limit} {
+    if {[dict size $in_use]} {
+      append line [format ", %s after the change, not judged with groups in use (%s)" \
+        [expr {$distance > $limit ? "over it" : "within it"}] [join [lsort [dict keys $in_use]] {, }]]
+    }
+    lappend lines $line
+    if {$distance > $limit && ![dict size $in_use]} {
       fault [format "%s is %.2f um from a whole group, over %.1f um" [string map {\\ {}} $cell] $distance $limit]
     }
   }
