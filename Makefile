@@ -228,16 +228,23 @@ signoff:
 	@echo "Sign-off of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee $(SIGNOFF_SUMMARY)
 	@$(call signoff_part,tile layout,$(MAKE) tile-final tile-views power-sources-tile,$(BUILD)/logs/tile_layout.log)
 	@( $(call signoff_part,mpic_tile sign-off,$(SIGNOFF) run signoff/mpic_tile.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_tile.log) ) & \
-	( $(call signoff_part,top layout,$(MAKE) top-final top-views power-sources-top,$(BUILD)/logs/top_layout.log) ) & \
+	( $(call signoff_part,top layout,$(MAKE) top-final top-views power-sources-top,$(BUILD)/logs/top_layout.log) && \
+	  $(call signoff_part,revision 1 layout,$(MAKE) revision1-final revision1-synth revision1-views,$(BUILD)/logs/revision1_layout.log) ) & \
 	wait
 	@( $(call signoff_part,mpic_top sign-off,$(SIGNOFF) run signoff/mpic_top.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top.log) ) & \
 	( $(call signoff_part,own checks,$(MAKE) -k own-checks,$(BUILD)/logs/own_checks.log) ) & \
 	wait
+	@( $(call signoff_part,mpic_top_rev1 sign-off,$(SIGNOFF) run signoff/mpic_top_rev1.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_rev1.log) ) & \
+	( $(call signoff_part,revision 1 own checks,$(MAKE) -k revision1-own-checks,$(BUILD)/logs/revision1_own_checks.log) ) & \
+	wait
 	@$(call signoff_part,top drop (own),$(MAKE) top-ir,$(BUILD)/logs/top_ir.log)
+	@$(call signoff_part,revision 1 drop (own),$(MAKE) revision1-top-ir,$(BUILD)/logs/revision1_top_ir.log)
 	@$(call signoff_part,hand-off views,$(MAKE) handoff,$(BUILD)/logs/handoff.log)
 	@$(call signoff_part,estimate-loop report,$(MAKE) estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop.log)
 	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PLACES)' $(BUILD)/logs/own_checks.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^(revision1|scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|CHAINS)' $(BUILD)/logs/revision1_own_checks.log | sed 's/^/  revision 1: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^TOP IR' $(BUILD)/logs/top_ir.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^TOP IR' $(BUILD)/logs/revision1_top_ir.log | sed 's/^/  revision 1: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^ARCS' $(BUILD)/logs/handoff.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $(SIGNOFF_SUMMARY)
 	@if grep -qE 'FAIL|SIGNOFF (OPEN|PARTIAL)' $(SIGNOFF_SUMMARY); then echo "not signed off"; exit 1; fi
