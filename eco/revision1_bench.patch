@@ -112,7 +112,7 @@ Register bank revision 1 in the reference model and the top testbench.
      apb_expect(ADDR_SNAP_REQ, 32'd0);
      @(negedge clk_core);
      core_rst_n = 1'b1;
-@@ -705,6 +712,130 @@
+@@ -705,6 +712,170 @@
      check_snapshot("errors final", estimate, count);
    endtask
  
@@ -131,11 +131,23 @@ Register bank revision 1 in the reference model and the top testbench.
 +    expect_error_flag(step, 1'b0);
 +  endtask
 +
++  // Returns at the pclk falling edge before the rising edge at which STATUS.CORE_RESET changes,
++  // as the model predicts it, so that a transfer set up there has that edge as its setup edge.
++  task automatic wait_core_reset_change(string step);
++    for (int cycle = 0; cycle < 200; cycle++) begin
++      @(negedge pclk);
++      if (model.flag_sync[1] != model.status_core_reset) return;
++    end
++    fail($sformatf("%s: STATUS.CORE_RESET did not change", step));
++  endtask
++
 +  // the error flag, set, held and cleared, and around bank resets
 +  task automatic test_status_error();
 +    bit [31:0] read_data;
 +    bit error;
 +    int release_edge;
++    int estimate [ESTIMATES];
++    int count [ESTIMATES];
 +    set_lanes(100, DATA_MULTIPATH);
 +    configure(ctrl_word(1'b0, 6, 9), NOMINAL_RESET);
 +    wait_core(100);
@@ -198,6 +210,34 @@ Register bank revision 1 in the reference model and the top testbench.
 +    apb_access(1'b0, ADDR_STATUS, 32'd0, read_data, error, 1'b1);
 +    if (read_data[4] !== 1'b1) fail($sformatf("back to back: STATUS %h after an error and bit 4 clear", read_data));
 +
++    // CORE_RESET changing at the setup edge of a SNAP_REQ write. The response and ERROR follow
++    // the pslverr loaded at that edge, while pslverr reloaded at the completing edge shows the
++    // new state, which proves that the two edges saw different errors.
++    clear_error_flag("error cleared before core reset changes in a transfer");
++    @(negedge clk_core);
++    core_rst_n = 1'b0;
++    wait_core_reset_change("core reset rising in a transfer");
++    apb_access(1'b1, ADDR_SNAP_REQ, 32'd1, read_data, error, 1'b1);
++    if (error !== 1'b0 || pslverr !== 1'b1) begin
++      fail($sformatf("core reset rising in a transfer: err %b, then %b at completion, expected 0 then 1",
++          error, pslverr));
++    end
++    expect_error_flag("error after a request accepted as the core reset rose", 1'b0);
++
++    // The flag is cleared anyway, so that a wrong set above cannot hide a missing set below.
++    apb_write(ADDR_STATUS, 32'h10);
++    wait_core(20);
++    @(negedge clk_core);
++    core_rst_n = 1'b1;
++    wait_core_reset_change("core reset falling in a transfer");
++    apb_access(1'b1, ADDR_SNAP_REQ, 32'd1, read_data, error, 1'b1);
++    if (error !== 1'b1 || pslverr !== 1'b0) begin
++      fail($sformatf("core reset falling in a transfer: err %b, then %b at completion, expected 1 then 0",
++          error, pslverr));
++    end
++    expect_error_flag("error after a request refused as the core reset fell", 1'b1);
++    check_snapshot("request accepted as the core reset rose", estimate, count);
++
 +    // a bank reset in mid-traffic clears it
 +    apb_write(ADDR_NOMINAL, nominal_word(-90, -30, 30, 90));
 +    level_value = '{-90, -30, 30, 90};
@@ -243,7 +283,7 @@ Register bank revision 1 in the reference model and the top testbench.
    // core reset alone, with its configuration kept (R1 and the cleared-estimate slicing)
    task automatic test_core_reset();
      int estimate [ESTIMATES];
-@@ -985,6 +1116,7 @@
+@@ -985,6 +1156,7 @@
        "snapshot": test_snapshot();
        "saturation": test_saturation();
        "apb_errors": test_apb_errors();

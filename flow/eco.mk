@@ -124,7 +124,7 @@ HANDOFF_REV1_VIEWS := mpic_top.gds=$(REV1_DIR)/final.gds mpic_top.lef=$(REV1_DIR
   $(foreach corner,$(HANDOFF_CORNERS),mpic_top_$(corner).spef=$(REV1_DIR)/final.spef)
 HANDOFF_REV1_ARCS_ENV := ARCS_VIEWS=$(REV1_DIR)/views ARCS_TOP_BUILD=$(REV1_DIR) ARCS_TILE_BUILD=$(TILE_DIR) \
   ARCS_TILE_SPEF=$(HANDOFF_TILE_SPEF)
-REV1_RELEASE_NOTE := base release 1.2 (mpic_top as built by make from its commit); revision: register bank revision 1 by $(REV1_TABLE)
+REV1_RELEASE_NOTE := base: release 1.2 (commit 3167a8b), whose routed block make rebuilds bit for bit; revision: register bank revision 1, changed in metal alone by $(REV1_TABLE)
 
 .PHONY: handoff-revision1
 handoff: handoff-revision1
@@ -147,7 +147,7 @@ handoff-revision1: revision1-spare-report $(REV1_VIEW_LIBS) $(REV1_DIR)/views/mp
 	  ARCS_LEVEL=mpic_top ARCS_MODE=$$mode ARCS_CORNER=$$corner $(HANDOFF_REV1_ARCS_ENV) ARCS_OUT=$(HANDOFF_LOGS)/revision1 \
 	  ROUTER_HOOKS=$(ROUTER_HOOKS) $(ROUTER_RUN) scripts/compare_arcs.tcl > $$log 2>&1 \
 	  || { tail -n 60 $$log; echo "$@: FAIL, $$mode at $$corner"; exit 1; }; \
-	  grep '^ARCS ' $$log || exit 1; \
+	  grep '^ARCS ' $$log | sed 's/^ARCS /ARCS revision 1 /'; grep -q '^ARCS ' $$log || exit 1; \
 	done
 	python3 scripts/handoff.py manifest --level mpic_top --out $(HANDOFF_REV1) --database $(REV1_DIR)/final.odb \
 	  --note "$(REV1_RELEASE_NOTE)" $(HANDOFF_REV1_VIEWS) mpic_top.pin_order.csv=$(HANDOFF_PIN_ORDER) \
