@@ -72,6 +72,19 @@ $(REV1_DIR)/final.gds: $(REV1_DIR)/final.odb $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/m
                        $(call signature,revision1-gds,flow/common/gds_merge.py flow/common/platform.tcl)
 	$(call metal_eco_gds,$(REV1_DIR))
 
+# Masks that the change needs: the layers on which revision 1's GDS differs from 1.2's. The
+# change may touch VIA12 to M4 alone; the check fails on any other layer or on a cell below the top.
+REV1_MASK_LAYERS := V1 M2 V2 M3 V3 M4
+KIT_LAYER_PROPERTIES = $(dir $(call platform_setting,klayout_tech))asap7.lyp
+
+.PHONY: revision1-masks
+revision1-masks: $(REV1_DIR)/masks.rpt
+$(REV1_DIR)/masks.rpt: $(REV1_DIR)/final.gds $(TOP_DIR)/final.gds scripts/mask_diff.py
+	python3 scripts/mask_diff.py $(TOP_DIR)/final.gds $(REV1_DIR)/final.gds --layers $(KIT_LAYER_PROPERTIES) \
+	  --allowed "$(REV1_MASK_LAYERS)" --out $@.new
+	mv $@.new $@
+	@grep -E '^(changed|unchanged):' $@
+
 # ------------------------------------------------------------------
 # Trial table on a scratch copy, no part of the sign-off
 # ------------------------------------------------------------------
@@ -117,7 +130,7 @@ $(REV1_DIR)/spares.csv: $(TOP_DIR)/spares.csv $(REV1_TABLE) scripts/mark_spares.
 	python3 scripts/mark_spares.py $(TOP_DIR)/spares.csv $(REV1_TABLE) -o $@
 
 HANDOFF_REV1 := $(HANDOFF)/mpic_top_rev1
-HANDOFF_REV1_VIEWS := mpic_top.gds=$(REV1_DIR)/final.gds mpic_top.lef=$(REV1_DIR)/views/mpic_top.lef \
+HANDOFF_REV1_VIEWS := mpic_top.masks.rpt=$(REV1_DIR)/masks.rpt mpic_top.gds=$(REV1_DIR)/final.gds mpic_top.lef=$(REV1_DIR)/views/mpic_top.lef \
   mpic_top.v=$(REV1_DIR)/final.v mpic_top.spares.csv=$(REV1_DIR)/spares.csv \
   $(foreach corner,ss ff tt,mpic_top_$(corner).lib=$(REV1_DIR)/views/mpic_top_$(corner).lib) \
   $(foreach corner,$(HANDOFF_SHIFT_CORNERS),mpic_top_shift_$(corner).lib=$(REV1_DIR)/views/mpic_top_shift_$(corner).lib) \
@@ -128,7 +141,7 @@ REV1_RELEASE_NOTE := base: release 1.2 (commit 3167a8b), whose routed block make
 
 .PHONY: handoff-revision1
 handoff: handoff-revision1
-handoff-revision1: revision1-spare-report $(REV1_VIEW_LIBS) $(REV1_DIR)/views/mpic_top.lef $(REV1_DIR)/spares.csv
+handoff-revision1: revision1-spare-report revision1-masks $(REV1_VIEW_LIBS) $(REV1_DIR)/views/mpic_top.lef $(REV1_DIR)/spares.csv
 	@mkdir -p $(HANDOFF_LOGS)
 	python3 scripts/handoff.py gather --level mpic_top --out $(HANDOFF_REV1) --database $(REV1_DIR)/final.odb \
 	  --built-on $(TOP_DIR)/final.odb $(HANDOFF_REV1_VIEWS)

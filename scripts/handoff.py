@@ -20,6 +20,7 @@ VIEWS = [
     ("*.sdc", "SDC"),
     ("*pin_order.csv", "pin-order file"),
     ("*spares.csv", "spare list"),
+    ("*masks.rpt", "mask report"),
 ]
 
 
@@ -154,6 +155,10 @@ def manifest(options):
             if view_of(row[0]) == "spare list" and "used" in (out / row[0]).read_text().splitlines()[0].split(","):
                 lines += ["The columns used and function mark the spares that a change has taken as",
                           "logic, which no longer have tied inputs or open outputs."]
+    if any(view_of(row[0]) == "mask report" for row in rows):
+        lines += ["",
+                  "The mask report lists the layers on which this GDS differs from its base's, found",
+                  "by XOR of each drawing layer where the two differ; only those masks are new."]
     spefs = [row for row in rows if row[0].endswith(".spef")]
     if len(spefs) > 1 and len({row[2] for row in spefs}) == 1:
         corners = sorted((Path(row[0]).stem.rpartition("_")[2].upper() for row in spefs),

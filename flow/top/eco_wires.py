@@ -184,7 +184,7 @@ def trim_net(paths, lost_boxes, kept_boxes):
         if on_lost and not any(terminal(node) for node in nodes) and not held(element):
             removed.add(number)
     if not removed:
-        return None, 0
+        return None, 0, []
     changed = True
     while changed:
         changed = False
@@ -199,6 +199,10 @@ def trim_net(paths, lost_boxes, kept_boxes):
                     removed.add(number)
                     changed = True
                     break
+    layers = set()
+    for n in removed:
+        element = elements[n][2]
+        layers.add(f'V{min(element[3], element[4])}' if element[0] == 'via' else f'M{element[1]}')
     texts = []
     for path_index, (header, items) in enumerate(parsed):
         numbers = [n for n, entry in enumerate(elements) if entry[0] == path_index]
@@ -208,7 +212,7 @@ def trim_net(paths, lost_boxes, kept_boxes):
         for n in numbers:
             if n not in removed:
                 texts.append(element_text(header, elements[n][2]))
-    return texts, len(removed)
+    return texts, len(removed), sorted(layers)
 
 
 def net_text(head, texts):
@@ -255,8 +259,8 @@ def trim(args):
         head, paths = split_routing(text[start:stop])
         if not paths:
             continue
-        texts, count = trim_net(paths, entry['lost'], entry['kept'])
-        report.append(f'{net} {count}')
+        texts, count, layers = trim_net(paths, entry['lost'], entry['kept'])
+        report.append(f'{net} {count} {" ".join(layers)}')
         if texts is None:
             continue
         pieces.append(text[last:start])
@@ -265,7 +269,7 @@ def trim(args):
     pieces.append(text[last:])
     open(args.def_out, 'w').write(''.join(pieces))
     with open(args.report, 'w') as handle:
-        handle.write('# net, wire pieces removed where pins left it\n')
+        handle.write('# net, wire pieces removed where pins left it, their layers and vias\n')
         handle.write('\n'.join(report) + '\n')
 
 
