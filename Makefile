@@ -185,9 +185,10 @@ ci: ci-function ci-tile-flow ci-early ci-floorplan
 
 # The goals check stays with the whole sign-off: the locked outline is a goal, and a
 # run of the function checks alone measures no layout.
-ci-function:
+ci-function: revision1-source
 	$(SIGNOFF) run signoff/mpic_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/tile-function
 	$(SIGNOFF) run signoff/mpic_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/top-function
+	$(SIGNOFF) run signoff/mpic_top_rev1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/revision1-function
 
 ci-tile-flow: tile-place tile-equivalence
 

@@ -9,9 +9,11 @@ work, rows S1 to S4 from a second review of the specification, rows L1 to
 L7 from the closure of the layout (runs/top_closure.rst), rows N1 to N5 from
 the review of the plan for release 1.1 (the block's supply along its edges),
 rows N6 to N9 from the work on that release (runs/supply_edges.rst), rows P1
-to P5 from the review of the plan for release 1.2 (spare cells) and rows P6 to
-P9 from the work on that release (runs/spares.rst). Test names are runs of the
-top testbench unless marked otherwise.
+to P5 from the review of the plan for release 1.2 (spare cells), rows P6 to
+P9 from the work on that release (runs/spares.rst) and rows Q1 to Q4 from the
+review of the plan for release 1.3 (register bank revision 1 in metal alone,
+runs/revision1.rst). Test names are runs of the top testbench unless marked
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -411,3 +413,53 @@ top testbench unless marked otherwise.
        name the base layers so that a pin's new cut is allowed (without the
        layer list the same result passes, E02).
      - the trial's frozen runs E01 to E03
+   * - Q1
+     - Held layers M5 to M7 fail on the touched nets' own wiring: the router
+       redraws the whole wire of every net whose pins change, so the read-data
+       clock's leaf and the other touched nets would lose and regain their M5
+       to M7 shapes and vias.
+     - high
+     - Touched nets keep their wire, cut back only where a pin leaves them and
+       never on M5 or above; only the new branches are routed, on M2 to M4,
+       in a copy read from DEF that holds every other wire as special shapes,
+       and are spliced back. The stage lists each touched net's M5 to M7
+       shapes first: only _05401_ has any, and it only gains a branch.
+     - revision 1's frozen check with M5, M6 and M7 held (E09, G15, C05);
+       the trial table's frozen check (E08); eco.splice.rpt (new shapes on
+       M2 to M4 and V1 to V3 only); the mask check (M01, C05)
+   * - Q2
+     - The spare flop drives QN alone: wired as the RTL's equation, ERROR
+       would read 1 after a bank reset and reload its complement.
+     - high
+     - The table drives the flop's D with bank_reset or not (set or (ERROR
+       and not clear)) and reads ERROR from QN; prdata[0], prdata[4] and
+       PSLVERR take their polarity from 1.2's netlist, each D function
+       checked against the patched RTL on random vectors before layout.
+     - equivalence and the RTL proof of revision 1 (G15, C05); the patched
+       bench on revision 1's netlist (gatesim, G15 and C05); the scan shift
+       through the spliced chain (C05)
+   * - Q3
+     - Used spares trip the own checks that skip spare_* by name, and a
+       renamed spare counts as one cell removed and one added.
+     - high
+     - Used spares keep their names. The scan trace and its enable check, the
+       floorplan's scan items, the SLVT share, the cell classes and the spare
+       report read the change table and take its spares as logic; revision
+       1's chain list is written from the table and each spliced chain is
+       checked one flop and one inversion longer than 1.2's.
+     - revision 1's scan shift, floorplan and spare report (C05); the frozen
+       goals (0 cells added, removed, resized, moved); the spare report seen
+       failing on a copy with spare_s16_xor0/A, which the table does not name,
+       off its tie
+   * - Q4
+     - Shift mode holds scan_en, the read-data clock gate's test enable, at 1,
+       and the router's timer then passes no clock edge through the gate, so
+       the new scan link's hold was timed only at sign-off.
+     - medium
+     - The stage times shift with every flop's SE pin held at 1 in place of
+       scan_en. The new flop sits on prdata[0]'s own clock leaf, about 1 um
+       from it, with spare_s16_buf0 in the scan link; hold at FF is 30.3 ps
+       on the link and 26.8 ps at worst through the change, so no hold
+       buffer was needed.
+     - eco.timing.rpt of E09 and C05; revision 1's sign-off in shift mode
+       (slack, C05)

@@ -752,3 +752,113 @@ named in the last column gives the report lines, the diagnosis and the fix.
      - 0 (router)
      - n/a
      - spares.rst
+   * - E04
+     - top
+     - revision 1's first table through the stage (connect, trim, held route): 19 pins without access points (anchors off track, a tie wire left over a spare's pin); not spliced
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - revision1.rst
+   * - E05
+     - top
+     - anchors at the ends of wire pieces, router patches no longer hold a trimmed wire: 3 router markers on new wires (EOL at spare_s07_nand0)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3 (router)
+     - n/a
+     - revision1.rst
+   * - E06
+     - top
+     - spare_s07_nand1 in its place: 0 markers on new wires; worst hold at FF through the change 26.8 ps
+     - n/a
+     - n/a
+     - +26.8
+     - n/a
+     - 0 (router)
+     - n/a
+     - revision1.rst
+   * - E07
+     - top
+     - make top-metal-trial, trial table with a spare flop's clock on a clock leaf: the anchor on the leaf's M4 stayed open
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 open (router)
+     - n/a
+     - revision1.rst
+   * - E08
+     - top
+     - anchors on M2 and M3 at a crossing track: trial routes; frozen check with M5 to M7 held PASS (7 of 7), 0 cells added, removed, resized or moved, 5 nets rerouted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - n/a
+     - revision1.rst
+   * - E09
+     - top
+     - make revision1-final on 1.2's block (rebuilt bit for bit): 17 spares, 43 nets touched, 36 routed on M2 to M4; frozen check and goals PASS, 43 nets rerouted
+     - n/a
+     - n/a
+     - +26.8
+     - n/a
+     - 0 (router)
+     - 76,965
+     - revision1.rst
+   * - G15
+     - top
+     - whole sign-off of revision 1 (E09) without the tile's own run beside it: 29 pass; levels FAIL (no tile run), record ERROR (no row); drop void (tiles without power)
+     - +45.3
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 76,965
+     - revision1.rst
+   * - G16
+     - tile
+     - whole sign-off of the tile in G15's folder: SIGNOFF PASS
+     - +34.2
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 2,987
+     - revision1.rst
+   * - G17
+     - top
+     - revision 1 with --record beside G16, every check but coverage, mutants, gatesim and DRC: figures written to runs/signoff.csv; drop open (7.03% VDD, 6.75% VSS, the tool: row)
+     - +45.3
+     - 0
+     - +6.9
+     - 0
+     - n/a
+     - 76,965
+     - revision1.rst
+   * - I10
+     - top
+     - own drop check of revision 1 with G17's power: PASS (band 0.562% VDD, 0.634% VSS; strip 0.537% and 0.608%; crossings 0.788% and 0.521%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - revision1.rst
+   * - M01
+     - top
+     - revision 1's GDS against 1.2's, layer by layer: V1, M2, V2, M3, V3 and M4 change; M1 and V4 to M7 do not
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - revision1.rst

@@ -28,3 +28,18 @@ mpic_top,setup_slack_ns,0.045294
 mpic_top,synth_cells,12629
 mpic_top,timed_endpoints,33118
 mpic_top,wire_length_um,294825
+mpic_top_rev1,bench_cycles,3141
+mpic_top_rev1,bench_symbols_per_cycle,400
+mpic_top_rev1,cell_area_um2,3259.97
+mpic_top_rev1,core_area_um2,97133.1
+mpic_top_rev1,die_area_um2,97133.1
+mpic_top_rev1,excepted_endpoints,1672
+mpic_top_rev1,exceptions,26
+mpic_top_rev1,hold_slack_ns,0.006854
+mpic_top_rev1,max_delays_ns,10.941
+mpic_top_rev1,period_ns,0.941
+mpic_top_rev1,power_mw,303.937
+mpic_top_rev1,setup_slack_ns,0.045294
+mpic_top_rev1,synth_cells,12686
+mpic_top_rev1,timed_endpoints,33122
+mpic_top_rev1,wire_length_um,295089
