@@ -81,9 +81,15 @@ KIT_LAYER_PROPERTIES = $(dir $(call platform_setting,klayout_tech))asap7.lyp
 revision1-masks: $(REV1_DIR)/masks.rpt
 $(REV1_DIR)/masks.rpt: $(REV1_DIR)/final.gds $(TOP_DIR)/final.gds scripts/mask_diff.py
 	python3 scripts/mask_diff.py $(TOP_DIR)/final.gds $(REV1_DIR)/final.gds --layers $(KIT_LAYER_PROPERTIES) \
-	  --allowed "$(REV1_MASK_LAYERS)" --out $@.new
+	  --allowed "$(REV1_MASK_LAYERS)" --out $@.new --picture $(REV1_DIR)/change.png
 	mv $@.new $@
 	@grep -E '^(changed|unchanged):' $@
+
+# The README's picture of the change, doc/revision1_change.png: the shapes that differ from 1.2's
+# GDS, M2 blue, M3 green, M4 red and vias black, over the outlines of the logic cells around them
+.PHONY: revision1-picture
+revision1-picture: $(REV1_DIR)/masks.rpt
+	cp $(REV1_DIR)/change.png doc/revision1_change.png
 
 # ------------------------------------------------------------------
 # Trial table on a scratch copy, no part of the sign-off

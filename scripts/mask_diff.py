@@ -20,6 +20,42 @@ def layer_names(properties):
     return names
 
 
+def draw(options, layout, top, area, differences):
+    """The changed shapes of each layer over the outlines of the logic cells in the area."""
+    import klayout.lay as lay
+    picture = db.Layout()
+    picture.dbu = layout.dbu
+    cell = picture.create_cell(top.name)
+    outline = picture.layer(100, 0)
+    box = area.bbox()
+    for inst in top.each_overlapping_inst(box):
+        name = layout.cell(inst.cell_index).name
+        if not name.startswith(('VIA', 'via', 'FILLER', 'TAPCELL', 'DECAP')):
+            cell.shapes(outline).insert(db.Region(inst.bbox()) - db.Region(inst.bbox()).sized(-20))
+    colours = {20: 0x1f5fd0, 30: 0x2a9d3a, 40: 0xd03020, 21: 0x000000, 25: 0x000000, 35: 0x000000}
+    view = lay.LayoutView()
+    view.set_config('background-color', '#ffffff')
+    view.show_layout(picture, False)
+    properties = lay.LayerPropertiesNode()
+    properties.source = '100/0'
+    properties.frame_color = 0xb0b0b0
+    properties.fill_color = 0xb0b0b0
+    properties.dither_pattern = 1
+    view.insert_layer(view.end_layers(), properties)
+    for key, difference in sorted(differences.items()):
+        if difference.is_empty() or key[0] not in colours:
+            continue
+        cell.shapes(picture.layer(key[0], key[1])).insert(difference)
+        properties = lay.LayerPropertiesNode()
+        properties.source = f'{key[0]}/{key[1]}'
+        properties.frame_color = colours[key[0]]
+        properties.fill_color = colours[key[0]]
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    view.zoom_box(db.DBox(box.left * layout.dbu, box.bottom * layout.dbu, box.right * layout.dbu, box.top * layout.dbu))
+    view.save_image(options.picture, 1600, int(1600 * box.height() / box.width()))
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('base')
@@ -27,6 +63,7 @@ def main():
     parser.add_argument('--layers', required=True, help="the kit's layer properties (.lyp)")
     parser.add_argument('--out', required=True)
     parser.add_argument('--allowed', default='', help='layers that the change may alter; any other fails')
+    parser.add_argument('--picture', help='a PNG of the changed shapes over the cells of the area')
     options = parser.parse_args()
 
     names = layer_names(options.layers)
@@ -73,6 +110,7 @@ def main():
     margin = int(round(1.0 / layouts[0].dbu))
     area = changed_boxes.sized(margin).merged()
     rows = []
+    differences = {}
     keys = sorted({(info.layer, info.datatype) for layout in layouts for info in layout.layer_infos()})
     for key in keys:
         if key not in names:
@@ -88,6 +126,7 @@ def main():
         difference = regions[0] ^ regions[1]
         dbu = layouts[0].dbu
         rows.append((names[key], key, difference.count(), difference.area() * dbu * dbu))
+        differences[key] = difference
     changed = [row for row in rows if row[2]]
     with open(options.out, 'w') as stream:
         stream.write(f'Layers on which {options.changed} differs from {options.base}\n')
@@ -96,10 +135,12 @@ def main():
                      f' cells differ, with 1 um around, inside {box.left * layouts[0].dbu:.3f} {box.bottom * layouts[0].dbu:.3f}'
                      f' {box.right * layouts[0].dbu:.3f} {box.top * layouts[0].dbu:.3f} um)\n\n')
         stream.write(f'{"layer":8} {"gds":>8} {"polygons":>9} {"area (um2)":>12}\n')
-        for name, key, count, area in rows:
-            stream.write(f'{name:8} {key[0]:>5}/{key[1]:<2} {count:>9} {area:>12.4f}\n')
+        for name, key, count, extent in rows:
+            stream.write(f'{name:8} {key[0]:>5}/{key[1]:<2} {count:>9} {extent:>12.4f}\n')
         stream.write(f'\nchanged: {" ".join(row[0] for row in changed) or "none"}\n')
         stream.write(f'unchanged: {" ".join(row[0] for row in rows if not row[2])}\n')
+    if options.picture:
+        draw(options, layouts[1], tops[1], area, differences)
     allowed = options.allowed.split()
     outside = [row[0] for row in changed if allowed and row[0] not in allowed]
     print(f'mask_diff: changed {" ".join(row[0] for row in changed) or "none"}')
