@@ -380,7 +380,7 @@ scan_en, so every scan_out reads 0 while scan_en is 0.
      - 342.780
    * - 19
      - pclk
-     - 497
+     - 497 (498 in revision 1)
      - 314.988
      - 342.972
 
@@ -474,23 +474,80 @@ has them at the same places.
 
 A metal-only change takes a spare off its tie net and wires it into the
 logic, leaving every cell where it stands. A change in the tile reaches all
-sixteen copies. ``make top-metal-trial`` shows the form on a copy of the
-routed block: it puts the inverter pair of group s16 into the net of the
-register bank's prdata[2] output register, routes the four nets that change
-and compares the result with the start by the sign-off command's frozen
-check. On the released block no cell moved and the pair added 16.5 ps at SS,
-with thousands of picoseconds to spare in pclk. The check passes the cells, fill,
-pins and outline, but with M1 named as a base layer it fails, because it
-counts each new via onto a spare's M1 pin as an M1 change (runs/spares.rst). A spare flop that a change uses
-must also be joined to the clock tree and to its region's scan chain, and its
-group's list entry is then no longer a spare.
+sixteen copies. Release 1.3's register bank revision 1 is such a change on
+the block (next section). Its stage also runs a trial table on a scratch copy
+(``make top-metal-trial``): an inverter pair of group s16 into the register
+bank's prdata[2] output ahead of its read-back inverter, and a spare flop's
+clock joined to the read-data clock's leaf. With M5, M6 and M7 held, the
+frozen check passes the trial (run E08): no cell added, removed, resized or
+moved, five nets rerouted. M1 cannot be held, because the check counts each
+new via onto a spare's M1 pin as an M1 change (runs/spares.rst), although
+the M1 mask itself does not change.
+
+Register bank revision 1
+========================
+
+Revision 1 adds STATUS bit 4 ERROR and the REVISION register at 0x14 (the
+interface description, section Register map). Software tells the two
+revisions apart by reading 0x14: revision 0, releases 1.0 to 1.2, answers
+PSLVERR, and revision 1 reads 0x00000001. It is made in metal alone on
+release 1.2's routed block, from 17 of its spares, and it is handed over in
+build/handoff/mpic_top_rev1/ beside 1.2's block, with the same pins, pin
+order, outline, power grid and tiles. The MANIFEST names the base, release
+1.2 at commit 3167a8b. Figures here come from run C05.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Revision 1
+   * - Registers
+     - STATUS (0x0C) bit 4 ERROR, read and write-1-to-clear, reset 0;
+       REVISION (0x14), read-only, 0x00000001. No other register changes.
+   * - Spares used
+     - ten of s16 (both inverters, the buffer, both NAND2, both NOR2, the
+       AOI22, the OAI22 and spare_s16_sdf0), six of s17 (both NAND2, both
+       NOR2, the AOI22 and the OAI22) and spare_s07_nand1. They keep their
+       names; the register u_apb_regs.error is spare_s16_sdf0, whose QN is
+       ERROR. mpic_top.spares.csv marks them in its columns used and
+       function.
+   * - Masks changed
+     - V1 (VIA12), M2, V2, M3, V3 and M4 (mpic_top.masks.rpt, each layer of
+       the GDS compared with 1.2's)
+   * - Masks kept
+     - every front-end layer, V0, M1 and V4 to M7. The new VIA12 enclosures
+       lie inside their pins, so M1 does not change.
+   * - Nets
+     - 43 nets touched: 17 new nets routed whole and 19 existing nets that
+       gain a branch, all on M2 to M4, and 7 that only lose pins; no shape
+       on M5 to M7 changes
+   * - Timing
+     - worst hold at FF through the change 26.8 ps, the new scan link
+       30.3 ps in shift; setup at SS over 1.8 ns in pclk. The block's own
+       figures are 1.2's (setup +45.3 ps at SS, hold +6.9 ps at FF).
+
+The new flop joins scan chain 19, the pclk chain, after
+u_apb_regs.prdata[0]$_SDFF_PP0_, the chain's 271st flop, through
+spare_s16_buf0, and before u_cfg_cdc.snapshot_copy[195]$_SDFF_PP0_, which it
+reaches through the chain's hold buffer hold11354. Chain 19 has 498 flops in
+revision 1 against 497 and one inversion more, since every SDFHx1 drives QN
+alone: 1.2's chain 19 inverts the data shifted through it and revision 1's
+does not. The chain list of revision 1's build (scan_chains.txt, written from
+1.2's list and the change table) gives the whole order.
 
 Hand-off views
 ==============
 
 The views of each level are gathered from the final runs into one folder per
 level. The tile's views serve the chip's checks of the block as a whole (LVS,
-flat timing, power).
+flat timing, power). Revision 1's block has a folder of its own,
+build/handoff/mpic_top_rev1/, with the same views as build/handoff/mpic_top/
+under the same file names, its spare list marked with the spares in use, and
+mpic_top.masks.rpt, the layers on which its GDS differs from 1.2's. Its
+MANIFEST names the base, release 1.2 at commit 3167a8b. Its functional models
+meet flat timing within 1.2 ps on 46 arcs a corner and its shift models within
+2.4 ps on 36 (C05).
 
 .. list-table::
    :header-rows: 1
@@ -575,8 +632,9 @@ of the block's M1 and M2 rails, at y = 0 on VSS and at y = 147.15 um on VDD.
 Open items
 ==========
 
-Two items stand open on the pending list of the sign-off configuration
-(signoff/pending), each with its reason.
+Two items stand open on the pending list of the sign-off configurations
+(signoff/pending), each with its reason; the drop stands under the names of
+both blocks, 1.2's and revision 1.
 
 The sign-off command's static drop run for the block puts each tile's whole
 current on one node near the tile's centre and spreads it from there through the
@@ -584,7 +642,9 @@ tile's own M5 straps, a path that lies in the tile and that the tile's run judge
 from its crossings. It reads 7.03% VDD and 6.75% VSS at those nodes. The row stands on the
 pending list with a reason starting ``tool:``, and the project's own check,
 ``make top-ir`` (scripts/top_ir.tcl), stands in. It draws each tile's current at
-its 96 crossings a net and passes (see Power).
+its 96 crossings a net and passes (see Power). Revision 1 keeps the grid, the
+cells and the tiles, and both readings are the same there
+(``make revision1-top-ir``).
 
 Every block pin shares its x and layer with its tile pin, and every M5 stub runs
 on its pin's layer, but 3,649 of the 14,408 south stubs step a track or two aside

@@ -2,6 +2,97 @@
 Tartan-MPIC release notes
 ==========================
 
+Release 1.3
+===========
+
+:Release: 1.3
+:Commit: 43c819b
+:Run: C05, one ``make signoff RUN_NAME=C05`` of that commit from a clean
+      checkout with an empty build folder, beside a copy of the locked limits
+      (runs/clean_run.rst)
+
+Release 1.3 is the register bank's revision 1, made in metal alone on release
+1.2's routed block. STATUS gains bit 4 ERROR, set by a transfer that ends with
+PSLVERR and cleared by writing 1, and 0x14 reads REVISION = 0x00000001 where
+revision 0 answered PSLVERR. make builds 1.2's tile and block bit for bit with
+their unchanged scripts, then applies the change to a copy of the block. Every
+figure of this section comes from run C05.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Level
+     - Verdict of the sign-off command
+     - Items on the pending list
+   * - mpic_tile
+     - SIGNOFF PASS (28 checks, the lock check among them)
+     - none
+   * - mpic_top (release 1.2's block)
+     - SIGNOFF OPEN (29 checks pass, the drop is open)
+     - ``mpic_top:ir``, with a reason starting ``tool:``
+   * - mpic_top_rev1 (revision 1)
+     - SIGNOFF OPEN (every check but the drop passes)
+     - ``mpic_top_rev1:ir``, with a reason starting ``tool:``
+
+Revision 1's frozen check against 1.2's routed block passes with base_layers,
+pins, pin order, outline and the layers M5, M6 and M7 held, and its goals give
+0 cells added, removed, resized and moved, and 43 nets rerouted. Its setup at
+SS (+45.3 ps), hold at FF (+6.9 ps), power (303.9 mW) and SLVT share (5.9%) are
+1.2's. The project's own checks on revision 1 pass: scan shift through every
+chain, the reset simulation of the patched RTL, flat timing, the floorplan and
+pin checks, the SLVT share, the spare report, the own drop check, the mask
+check and the hand-off models against flat timing. 1.2's own checks pass as
+in C04.
+
+What changed since 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+- eco/revision1_rtl.patch and eco/revision1_bench.patch give revision 1's RTL,
+  testbench and model; ``make revision1-source`` applies them to a copy, and
+  rtl/ and tb/ do not change. The bench adds a status_error test and checks
+  0x14 as a register in apb_errors.
+- eco/revision1.csv connects 17 spares (ten of s16, six of s17, one NAND of
+  s07) and moves four pins of 1.2's cells. ERROR is spare_s16_sdf0, on the
+  read-data clock's leaf beside u_apb_regs.prdata[0], spliced into scan chain
+  19 after it.
+- A metal-only stage (flow/top/metal_eco.tcl, flow/top/eco_wires.py) keeps
+  every touched net's wire, cut back only where a pin leaves it, and routes
+  only the new branches, on M2 to M4, in a copy read from DEF with every other
+  wire held. Revision 1 changes V1, M2, V2, M3, V3 and M4 and no other mask.
+- Revision 1's own sign-off configuration (signoff/mpic_top_rev1.toml), own
+  checks that read the change table, its hand-off in
+  build/handoff/mpic_top_rev1/ with the used spares marked and a mask report,
+  and ``make top-metal-trial``, which now runs the stage on a small trial
+  table and passes the frozen check with M5 to M7 held.
+
+Interface changes
+~~~~~~~~~~~~~~~~~
+
+Revision 1 adds STATUS bit 4 and REVISION (the interface description, section
+Register map). Pins, pin order, outline, supply straps, layers, port budgets
+and the tile are those of 1.2. Scan chain 19 grows from 497 to 498 flops and
+inverts once more. The spare list of revision 1 gains the columns used and
+function.
+
+Open
+~~~~
+
+- Static drop in the sign-off command, on both blocks: rows whose reason
+  starts ``tool:`` (7.03% VDD and 6.75% VSS at the tiles' centre nodes); the
+  project's own checks stand in and pass.
+- 3,649 of the 14,408 south stubs step a track aside (row ``south-stubs``):
+  1,374 M3 and 2,275 M5 stubs. The floor of no M5 stub with a jog is not met
+  (review row N8).
+- After the change the largest distance from a strip logic cell to a whole
+  unused spare group is 47.74 um, since s07, s16 and s17 are no longer whole;
+  the 30 um limit is the base's.
+- The M8 pitch of the block's drop run is assumed until the chip's grid is
+  known.
+
 Release 1.2
 ===========
 

@@ -862,3 +862,13 @@ named in the last column gives the report lines, the diagnosis and the fix.
      - n/a
      - n/a
      - revision1.rst
+   * - C05
+     - both
+     - make signoff of commit 43c819b (release 1.3) from a clean checkout beside the locked limits: tile PASS, 1.2's block OPEN and revision 1 OPEN (each the drop alone, tool: rows), revision 1's frozen check and goals PASS, every own check PASS
+     - +45.3
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 76,965
+     - clean_run.rst

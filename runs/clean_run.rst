@@ -1,11 +1,80 @@
-Clean sign-off runs (C01 to C04)
+Clean sign-off runs (C01 to C05)
 ================================
 
 Each is one ``make signoff RUN_NAME=...`` in a fresh clone of the repository,
 with build/ a link to an empty folder, on 15 cores. C02 and C03 ran alone; C01
-shared the machine with a trial of CI for its last half hour, and C04 for its
-first 21 minutes. The Makefile's summary,
+shared the machine with a trial of CI for its last half hour, C04 for its
+first 21 minutes and C05 for its first 28. The Makefile's summary,
 build/signoff_summary.txt, is copied to runs/excerpts/ for each.
+
+C05: release 1.3
+----------------
+
+Commit 43c819b, started 17:27 UTC, finished 18:34 UTC (67 minutes). The clone
+lay beside a copy of the locked limits, so the command's lock check ran and
+passed on all three configurations (2 of 2 files for the tile and 1.2's block,
+1 of 1 for revision 1, which includes the block's locked limits). Two trials
+of CI, one after the other, shared the machine for its first 28 minutes. The summary
+(runs/excerpts/C05_summary.txt), with the lines of the own checks shortened::
+
+  Sign-off of commit 43c819b, started 2026-12-22 17:27 UTC
+  tile layout              pass, 3 min
+  mpic_tile sign-off       SIGNOFF PASS mpic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, 7 min
+  top layout               pass, 8 min
+  revision 1 layout        pass, 1 min
+  own checks               pass, 1 min
+  mpic_top sign-off        SIGNOFF OPEN mpic_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, 27 min
+  revision 1 own checks    pass, 0 min
+  mpic_top_rev1 sign-off   SIGNOFF OPEN mpic_top_rev1 (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults, 24 min
+  top drop (own)           pass, 1 min
+  revision 1 drop (own)    pass, 1 min
+  hand-off views           pass, 2 min
+  estimate-loop report     pass, 0 min
+    ...
+    revision 1: revision1-scan-sim: PASS (chain trace pass, shift simulation pass) in 5 s
+    revision 1: revision1-reset-sim: PASS on build/mpic_top_rev1/src/rtl
+    revision 1: FLAT PASS SS: setup WNS 37.5 ps, hold WNS 16.8 ps
+    revision 1: FLAT PASS FF: setup WNS 300.1 ps, hold WNS 7.1 ps
+    revision 1: FLOORPLAN PASS mpic_top: 22 checks
+    revision 1: SLVT PASS mpic_top: 1418 of 23963 cells, 5.9% (at most 25%)
+    revision 1: SPARES mpic_top PASS
+    revision 1: TOP IR PASS
+    ARCS revision 1 PASS mpic_top func SS: 46 arcs, 0 over 5.0 ps, largest difference 1.2 ps
+    ARCS revision 1 PASS mpic_top shift SS: 36 arcs, 0 over 5.0 ps, largest difference 2.4 ps
+    revision 1 masks changed: M2 V1 V2 M3 V3 M4
+  finished 2026-12-22 18:34 UTC
+
+The Makefile ends with "not signed off", since two configurations are open.
+
+The tile's final DEF is bit for bit C04's (sha256 cbbec345...), and 1.2's block
+too (cefe727f...), so the tile and 1.2's block give C04's figures: the tile
+PASS with setup +34.2 ps at SS, hold +11.4 ps at FF and a drop of 0.991% VDD,
+the block OPEN on its drop alone with setup +45.3 ps, hold +6.9 ps, 303.9 mW
+and every own check of 1.2 passing as in C04. Revision 1's final DEF is the one
+of run E09 (sha256 470d6498...), and its change report the same.
+
+mpic_top_rev1 ends SIGNOFF OPEN: 30 checks pass and the static drop is open
+under its 'tool:' row, 7.03% VDD and 6.75% VSS at the tiles' centre nodes as
+for 1.2 (runs/excerpts/C05_rev1_signoff.txt). frozen passes 7 of 7 items with
+base_layers, pins, pin_order, outline and M5 to M7 held, and the goals give
+0 cells added, removed, resized and moved and 43 nets rerouted. equiv and rtl
+compare the changed block with the patched RTL and its synthesis; the bench,
+coverage, mutants and gatesim run on the patched copy; record finds G17's
+figures within 2%. Setup +45.3 ps at SS, hold +6.9 ps at FF, port-register
+skew 7.2 ps at SS, clock slew 24.2 ps, 303.9 mW, 295,089 um of signal wire
+(1.2: 294,825 um), 12,686 synthesized cells, no DRC fault beyond a stock
+block's, LVS clean.
+
+Revision 1's own checks pass: scan shift through all 20 chains with chain 19
+at 498 flops, the reset simulation of the patched RTL, flat timing (SS setup
++37.5 ps, hold +16.8 ps; FF setup +300.1 ps, hold +7.1 ps), the floorplan with
+its scan items (22 checks), the SLVT share (5.9%), the spare report with the 17
+spares of the table excused and 4 moved pins checked (the distance to a whole
+unused group 47.74 um, reported against the base's 30 um), the own drop check
+(band 0.562% VDD and 0.634% VSS, crossings 0.788% and 0.521%), the mask check
+(runs/excerpts/C05_rev1_masks.txt) and the hand-off models against flat timing
+(1.2 ps and 2.4 ps at most). The changed cells' timing
+(runs/excerpts/C05_rev1_timing.txt) has 26.8 ps of hold at FF at worst.
 
 C04: release 1.2
 ----------------
