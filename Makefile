@@ -7,6 +7,17 @@ BUILD := build
 
 include tools/tools.mk
 
+# Speed grade: 1062 (clk_core at 1.0625 GHz, the default) or 1125 (1.125 GHz). Its
+# settings file gives the period, the constraints, the repair aims and the grid
+# pitches; a grade other than the default builds into folders named with its suffix.
+GRADE ?= 1062
+GRADE_SETTINGS := flow/grades/$(GRADE).tcl
+ifeq ($(wildcard $(GRADE_SETTINGS)),)
+$(error no settings file $(GRADE_SETTINGS) for GRADE=$(GRADE))
+endif
+grade_setting = $(shell echo 'source $(GRADE_SETTINGS); puts [set $(1)]' | tclsh)
+GRADE_SUFFIX := $(call grade_setting,grade_suffix)
+
 # Files of a design, as its JSON lists them
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -37,14 +48,18 @@ endef
 # kept from an earlier checkout is reused where nothing changed. Each group
 # of sources stands behind a checksum file that is rewritten only when a
 # checksum changes. $(call signature,NAME,FILES) names it and makes its rule.
-SIGNATURES := $(BUILD)/signatures
+# Each grade keeps its own checksums; steps shared by the grades keep theirs in the
+# default grade's folder ($(call shared_signature,NAME,FILES)).
+SIGNATURES := $(BUILD)/signatures$(GRADE_SUFFIX)
+SHARED_SIGNATURES := $(BUILD)/signatures
 define signature_rule
-$(SIGNATURES)/$(1).md5: FORCE
+$(3)/$(1).md5: FORCE
 	@mkdir -p $$(@D)
 	@md5sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-signature = $(eval $(call signature_rule,$(1),$(2)))$(SIGNATURES)/$(1).md5
+signature = $(eval $(call signature_rule,$(1),$(2),$(SIGNATURES)))$(SIGNATURES)/$(1).md5
+shared_signature = $(eval $(call signature_rule,$(1),$(2),$(SHARED_SIGNATURES)))$(SHARED_SIGNATURES)/$(1).md5
 
 .PHONY: FORCE
 FORCE:
@@ -58,13 +73,13 @@ all: tile-place
 # ------------------------------------------------------------------
 
 TILE := mpic_tile
-TILE_DIR ?= $(BUILD)/$(TILE)
+TILE_DIR ?= $(BUILD)/$(TILE)$(GRADE_SUFFIX)
 TILE_FILES := $(call design_files,designs/$(TILE).json)
-TILE_FUNC_SDC := constraints/$(TILE).func.sdc
-TILE_SHIFT_SDC := constraints/$(TILE).shift.sdc
-TILE_SETUP := flow/tile/setup.tcl $(COMMON_TCL) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(ROUTER_HOOKS)
-TILE_ENV = TILE_BUILD=$(TILE_DIR) TILE_THREADS=$(THREADS) ROUTER_HOOKS=$(ROUTER_HOOKS)
-TILE_LONG_ENV = TILE_BUILD=$(TILE_DIR) TILE_THREADS=$(LONG_THREADS) ROUTER_HOOKS=$(ROUTER_HOOKS)
+TILE_FUNC_SDC := $(call grade_setting,tile_func_sdc)
+TILE_SHIFT_SDC := $(call grade_setting,tile_shift_sdc)
+TILE_SETUP := flow/tile/setup.tcl $(GRADE_SETTINGS) $(COMMON_TCL) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(ROUTER_HOOKS)
+TILE_ENV = TILE_BUILD=$(TILE_DIR) TILE_THREADS=$(THREADS) ROUTER_HOOKS=$(ROUTER_HOOKS) GRADE_SETTINGS=$(GRADE_SETTINGS)
+TILE_LONG_ENV = TILE_BUILD=$(TILE_DIR) TILE_THREADS=$(LONG_THREADS) ROUTER_HOOKS=$(ROUTER_HOOKS) GRADE_SETTINGS=$(GRADE_SETTINGS)
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-equivalence tile-cts tile-route tile-spares tile-final tile-views tile-clean
 tile-synth: $(TILE_DIR)/synth.v

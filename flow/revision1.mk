@@ -13,7 +13,7 @@ revision1-source: $(REV1_DESIGN)
 
 # The copy is made anew from the released rtl/ and tb/ whenever a patch or a source changes.
 # Patches apply without fuzz, so a hunk that no longer fits stops the rule.
-$(REV1_DESIGN): $(call signature,revision1-source,$(REV1_RTL_PATCH) $(REV1_BENCH_PATCH) \
+$(REV1_DESIGN): $(call shared_signature,revision1-source,$(REV1_RTL_PATCH) $(REV1_BENCH_PATCH) \
   $(wildcard rtl/*.sv) $(wildcard tb/*.sv) designs/mpic_top.json scripts/relocate_design.py)
 	rm -rf $(REV1_SRC)
 	mkdir -p $(REV1_SRC)

@@ -48,11 +48,11 @@ repair_design -case_ports -slew_margin 10
 # Setup, then hold with RVT cells, then setup again for what the hold
 # repair took. The hold margin is for flat timing at the top, which read
 # hold inside a block 4 to 6 ps worse than the block alone.
-repair_timing -setup -setup_margin 20
+repair_timing -setup -setup_margin $tile_cts_setup_margin
 use_hold_cells
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $tile_cts_hold_margin
 use_all_cells
-repair_timing -setup -setup_margin 20
+repair_timing -setup -setup_margin $tile_cts_setup_margin
 
 adopt_into_regions
 detailed_placement

@@ -39,6 +39,15 @@ set cell_area [expr {$synth_area + $scan_area}]
 set core_width [expr {$die_width - 2 * $side_margin}]
 set row_pair [expr {2 * $row_height}]
 set core_height [expr {ceil($cell_area / $utilization / $core_width / $row_pair - 1e-9) * $row_pair}]
+# A grade that takes the frozen outline gives its die height; the core then holds
+# whatever area its synthesis gave, and its utilization is reported below.
+if {$tile_die_height ne ""} {
+  set core_height [expr {$tile_die_height - 2 * $pin_band}]
+  if {abs($core_height / $row_pair - round($core_height / $row_pair)) > 1e-6} {
+    error "floorplan: a die height of $tile_die_height um leaves no whole number of row pairs"
+  }
+  puts "floorplan: die height $tile_die_height um given by the grade's settings, not sized from the area"
+}
 set die_height [format %.3f [expr {$core_height + 2 * $pin_band}]]
 
 puts "floorplan: synthesized cell area       [format %9.2f $synth_area] um2"

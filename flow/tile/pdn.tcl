@@ -8,12 +8,16 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# A VDD and VSS pair of M5 straps every 4.32 um (ten steps of 0.432 um), so
-# the straps sit on the same M5 tracks in every tile. The first VDD strap is
-# centred on the M5 track at 2.172 um from the tile origin, VSS 0.192 um east.
+# A VDD and VSS pair of M5 straps every 4.32 um (ten steps of 0.432 um; the
+# grade's settings give the pitch, a whole number of steps), so the straps sit
+# on the same M5 tracks in every tile. The first VDD strap is centred on the M5
+# track at 2.172 um from the tile origin, VSS 0.192 um east.
 set strap_width 0.12
 set strap_spacing 0.072
-set strap_pitch 4.32
+set strap_pitch $tile_m5_pitch
+if {abs($strap_pitch / 0.432 - round($strap_pitch / 0.432)) > 1e-6} {
+  error "pdn: an M5 pitch of $strap_pitch um is not a whole number of 0.432 um steps"
+}
 set first_strap 2.172
 set core_left [microns [[[ord::get_db_block] getCoreArea] xMin]]
 
@@ -28,11 +32,11 @@ pdngen
 
 # Feed points for the drop analysis
 # The tile's supply comes only from the top's M6 straps where they cross the
-# tile's M5 straps. The top runs one VDD and VSS pair across every 10.8 um,
-# VDD centred at 5.4 um + 10.8 um k from the tile origin and VSS 0.384 um
-# above it (straps 0.288 um wide, 0.096 um apart).
-set top_pitch 10.8
-set top_first 5.4
+# tile's M5 straps. The top runs one VDD and VSS pair across every 10.8 um
+# (the grade's M6 pitch), VDD centred at half a pitch + k pitches from the tile
+# origin (5.4 um + 10.8 um k) and VSS 0.384 um above it (straps 0.16 um wide).
+set top_pitch $top_m6_pitch
+set top_first [expr {$top_m6_pitch / 2}]
 set top_offset {VDD 0.0 VSS 0.384}
 
 set crossings [open $build_dir/pdn_crossings.csv w]

@@ -37,7 +37,7 @@ save_stage 4_1_global
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 repair_design -case_ports
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $tile_place_setup_margin
 save_stage 4_2_repair
 
 # Scan chains by location, four to a tile, each output held low by scan_en

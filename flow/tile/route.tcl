@@ -29,11 +29,11 @@ write_tree_report $build_dir/groute.rpt "mpic_tile after global routing, global-
 # Repair on the global routes, with hold cells as after the tree
 global_route -start_incremental
 repair_design -case_ports -slew_margin 10
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin $tile_groute_setup_margin
 use_hold_cells
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $tile_groute_hold_margin
 use_all_cells
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin $tile_groute_setup_margin
 adopt_into_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion.rpt
@@ -55,7 +55,7 @@ detailed_route {*}$route_args -output_drc $build_dir/route_drc.rpt -verbose 1
 # Repair on extracted wires, with hold cells as before. Hold at the fast
 # corner lost up to 10 ps from global to detailed routes.
 use_hold_cells
-repair_after_routing 10 8 $route_args
+repair_after_routing $tile_route_setup_margin $tile_route_hold_margin $route_args
 use_all_cells
 
 # Extraction drops the router's patches, so the routes are finished again

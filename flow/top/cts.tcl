@@ -485,7 +485,7 @@ puts $balance_before
 puts [scene_slacks]
 
 # Setup and hold repair
-repair_setup_and_hold 10 5
+repair_setup_and_hold $top_cts_setup_margin $top_cts_hold_margin
 estimate_parasitics -placement
 save_stage 4_cts
 

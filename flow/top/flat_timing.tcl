@@ -29,7 +29,11 @@ foreach tile $tiles {
 
 # The top's constraints, with the port budgets counted from the mean clock arrival at the top's
 # own registers, as the top is signed off: the tiles' registers, now in the netlist, stay out of it.
-set top_sdc [open constraints/mpic_top.func.sdc]
+set top_sdc_file constraints/mpic_top.func.sdc
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+  set top_sdc_file $::env(FLAT_SDC)
+}
+set top_sdc [open $top_sdc_file]
 set flat_sdc [open $flat_dir/mpic_top.flat.sdc w]
 foreach line [split [read $top_sdc] "\n"] {
   if {![string match "source /opt/signoff/sdc.tcl" $line]} {

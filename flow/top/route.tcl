@@ -33,7 +33,7 @@ puts [scene_slacks]
 # Repair on the global routes, then legalize and route the changed nets again. There is no
 # electrical repair here: under the router's default aim it buffered nets over the tiles against
 # crosstalk, which no limit asks for, and took over 4,000 buffers.
-repair_setup_and_hold 5 5
+repair_setup_and_hold $top_groute_setup_margin $top_groute_hold_margin
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
 estimate_parasitics -global_routing
@@ -45,7 +45,7 @@ save_stage 5_1_grt
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 set fast_buffers {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
 set_dont_use $fast_buffers
-repair_after_routing 5 5 [list -output_drc $build_dir/route_drc.rpt -verbose 1]
+repair_after_routing $top_route_setup_margin $top_route_hold_margin [list -output_drc $build_dir/route_drc.rpt -verbose 1]
 unset_dont_use $fast_buffers
 set_dont_use $dont_use_cells
 save_stage 5_route

@@ -12,17 +12,24 @@ proc keep_nets_on_layer {layers nets} {
 
 source_router_hooks
 
+# Settings of the speed grade: period, constraints, repair aims and grid pitches
+set grade_settings flow/grades/1062.tcl
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  set grade_settings $::env(GRADE_SETTINGS)
+}
+source $grade_settings
+
 set design mpic_top
-set build_dir build/mpic_top
+set build_dir build/mpic_top$grade_suffix
 if {[info exists ::env(TOP_BUILD)] && $::env(TOP_BUILD) ne ""} {
   set build_dir $::env(TOP_BUILD)
 }
-set func_sdc constraints/mpic_top.func.sdc
-set shift_sdc constraints/mpic_top.shift.sdc
+set func_sdc $top_func_sdc
+set shift_sdc $top_shift_sdc
 set modes [list func $func_sdc shift $shift_sdc]
 
 # The tile's build, with its pin table, its crossing plan and its views
-set tile_build build/mpic_tile
+set tile_build build/mpic_tile$grade_suffix
 if {[info exists ::env(TOP_TILE_BUILD)] && $::env(TOP_TILE_BUILD) ne ""} {
   set tile_build $::env(TOP_TILE_BUILD)
 }

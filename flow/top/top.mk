@@ -2,26 +2,39 @@
 # Included by the Makefile, after tools/tools.mk and the tile's rules.
 
 TOP := mpic_top
-TOP_DIR ?= $(BUILD)/$(TOP)
-TOP_FILES := $(call design_files,designs/$(TOP).json)
-TOP_FUNC_SDC := constraints/$(TOP).func.sdc
-TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
+TOP_DIR ?= $(BUILD)/$(TOP)$(GRADE_SUFFIX)
+TOP_FUNC_SDC := $(call grade_setting,top_func_sdc)
+TOP_SHIFT_SDC := $(call grade_setting,top_shift_sdc)
 TOP_ROUTER_HOOKS ?= $(ROUTER_HOOKS)
-TOP_SETUP := flow/top/setup.tcl $(COMMON_TCL) $(TOP_FUNC_SDC) $(TOP_ROUTER_HOOKS)
+TOP_SETUP := flow/top/setup.tcl $(GRADE_SETTINGS) $(COMMON_TCL) $(TOP_FUNC_SDC) $(TOP_ROUTER_HOOKS)
+
+# Sources: the released RTL, or the copy with register bank revision 1 that
+# make revision1-source patches (flow/revision1.mk), which synthesis then waits for
+TOP_SOURCES := $(call grade_setting,top_sources)
+TOP_RELEASED_FILES := $(call design_files,designs/$(TOP).json)
+ifeq ($(TOP_SOURCES),rtl)
+TOP_FILES := $(TOP_RELEASED_FILES)
+TOP_SOURCE_READY :=
+else ifeq ($(TOP_SOURCES),revision1)
+TOP_FILES := $(patsubst rtl/%,$(BUILD)/mpic_top_rev1/src/rtl/%,$(TOP_RELEASED_FILES))
+TOP_SOURCE_READY := $(BUILD)/mpic_top_rev1/src/designs/mpic_top.json
+else
+$(error top_sources '$(TOP_SOURCES)' in $(GRADE_SETTINGS) is neither rtl nor revision1)
+endif
 TOP_SYNTH_EFFORT ?= high
 
 # The tile's build gives the pin table, the crossing plan of the supply straps and the views.
 TOP_TILE_DIR ?= $(TILE_DIR)
 TOP_TILE_VIEWS ?= $(TOP_TILE_DIR)/views
 TOP_ROUTER_ENV = TOP_BUILD=$(TOP_DIR) TOP_TILE_BUILD=$(TOP_TILE_DIR) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_THREADS=$(THREADS) \
-  ROUTER_HOOKS=$(TOP_ROUTER_HOOKS)
+  ROUTER_HOOKS=$(TOP_ROUTER_HOOKS) GRADE_SETTINGS=$(GRADE_SETTINGS)
 
 # Synthesis, floorplan, power grid and placement read the routed tile's slow view from before
 # its spare stage (see the tile's rules); the clock tree and every later step the final views.
 TOP_TILE_EARLY_VIEWS ?= $(TOP_TILE_DIR)/views_6_route
 TOP_TILE_VIEW_FILES := $(TOP_TILE_EARLY_VIEWS)/mpic_tile.lef $(TOP_TILE_EARLY_VIEWS)/mpic_tile_ss.lib
 TOP_EARLY_ENV = TOP_BUILD=$(TOP_DIR) TOP_TILE_BUILD=$(TOP_TILE_DIR) TOP_TILE_VIEWS=$(TOP_TILE_EARLY_VIEWS) TOP_THREADS=$(THREADS) \
-  ROUTER_HOOKS=$(TOP_ROUTER_HOOKS)
+  ROUTER_HOOKS=$(TOP_ROUTER_HOOKS) GRADE_SETTINGS=$(GRADE_SETTINGS)
 
 # Placement, clock tree, routing and the final steps run on 8 threads, pinned so that runs repeat.
 TOP_THREADS ?= $(LONG_THREADS)
@@ -58,7 +71,8 @@ TOP_TILE_CROSSINGS := $(call built_signature,top-tile-crossings,$(TOP_TILE_DIR)/
 TOP_TILE_TIMING := $(call built_signature,top-tile-timing,$(TOP_TILE_VIEWS)/mpic_tile_ss.lib $(TOP_TILE_VIEWS)/mpic_tile_ff.lib)
 
 # The tile stays in the design as a black box with its slow view; only the top level is built.
-$(TOP_DIR)/synth.v: $(call signature,top-synth,$(TOP_FILES) $(TOP_FUNC_SDC) designs/$(TOP).json $(SYNTH_SCRIPT) \
+$(if $(TOP_SOURCE_READY),$(SIGNATURES)/top-synth.md5: $(TOP_SOURCE_READY))
+$(TOP_DIR)/synth.v: $(TOP_SOURCE_READY) $(call signature,top-synth,$(TOP_FILES) $(TOP_FUNC_SDC) designs/$(TOP).json $(SYNTH_SCRIPT) \
                       flow/common/platform.tcl tools/tools.mk) $(TOP_TILE_SS_LIB)
 	$(call run_step,SYNTH_TOP=$(TOP) SYNTH_FILES="$(TOP_FILES)" SYNTH_SDC=$(TOP_FUNC_SDC) \
 	  SYNTH_BLACKBOXES=mpic_tile SYNTH_EXTRA_LIBS=$(TOP_TILE_EARLY_VIEWS)/mpic_tile_ss.lib \
@@ -155,7 +169,7 @@ $(TOP_SHIFT_VIEW_LIBS): $(TOP_DIR)/views/mpic_top_shift_%.lib: $(TOP_DIR)/final.
 # session; the estimate loop's table comes with each corner.
 TOP_FLAT_DIR := $(TOP_DIR)/flat
 TOP_FLAT_ENV = FLAT_DIR=$(TOP_FLAT_DIR) FLAT_TOP_BUILD=$(TOP_DIR) FLAT_TILE_BUILD=$(TOP_TILE_DIR) FLAT_THREADS=$(THREADS) \
-  ROUTER_HOOKS=$(TOP_ROUTER_HOOKS)
+  ROUTER_HOOKS=$(TOP_ROUTER_HOOKS) FLAT_SDC=$(TOP_FUNC_SDC)
 TOP_FLAT_TCL := $(call signature,top-flat,flow/top/flat_timing.tcl flow/top/estimate_loop.tcl $(TOP_FUNC_SDC) $(TOP_ROUTER_HOOKS))
 
 .PHONY: flat-timing

@@ -1,0 +1,43 @@
+# Speed grade 1.0625 GHz: clk_core period 941 ps at SS in functional mode.
+# Every stage of both levels sources the settings file of its grade, which make's
+# GRADE variable names (flow/grades/$(GRADE).tcl); this grade is the default.
+# The values are those of releases 1.0 to 1.3, which make rebuilds bit for bit.
+# Lines are plain 'set NAME VALUE' (a list in braces at most), so that make and
+# scripts/grade_sdc.py can read them too.
+
+set grade 1062
+# Added to the build folders' and configurations' names
+set grade_suffix {}
+set grade_period_ps 941
+# Sources of the top: released rtl/, or the copy of register bank revision 1
+set top_sources rtl
+
+# Constraints
+set tile_func_sdc constraints/mpic_tile.func.sdc
+set tile_shift_sdc constraints/mpic_tile.shift.sdc
+set top_func_sdc constraints/mpic_top.func.sdc
+set top_shift_sdc constraints/mpic_top.shift.sdc
+
+# Tile outline: the core is sized from the synthesized area (empty), or the die
+# takes this height in um
+set tile_die_height {}
+
+# Repair aims in ps: the stages repair setup and hold to these slacks
+set tile_place_setup_margin 10
+set tile_cts_setup_margin 20
+set tile_cts_hold_margin 10
+set tile_groute_setup_margin 15
+set tile_groute_hold_margin 10
+set tile_route_setup_margin 10
+set tile_route_hold_margin 8
+set top_cts_setup_margin 10
+set top_cts_hold_margin 5
+set top_groute_setup_margin 5
+set top_groute_hold_margin 5
+set top_route_setup_margin 5
+set top_route_hold_margin 5
+
+# Power grid: pitch of the tile's M5 strap pairs and of the top's M6 strap pairs
+# over the tiles, in um. The tile's feed points follow the M6 pitch.
+set tile_m5_pitch 4.32
+set top_m6_pitch 10.8

@@ -1,0 +1,49 @@
+# Speed grade 1.125 GHz: clk_core period 888 ps at SS in functional mode.
+# Built with make GRADE=1125: a new layout of both levels from the frozen sources,
+# with every requirement of the 1.0625 GHz grade but the period and the port-register
+# skew limit (5% of the period, 44.4 ps).
+# Lines are plain 'set NAME VALUE' (a list in braces at most), so that make and
+# scripts/grade_sdc.py can read them too.
+
+set grade 1125
+# Added to the build folders' and configurations' names
+set grade_suffix _1125
+set grade_period_ps 888
+# Sources of the top: released rtl/, or the copy of register bank revision 1
+set top_sources revision1
+
+# Constraints
+set tile_func_sdc constraints/mpic_tile_1125.func.sdc
+set tile_shift_sdc constraints/mpic_tile.shift.sdc
+set top_func_sdc constraints/mpic_top_1125.func.sdc
+set top_shift_sdc constraints/mpic_top_1125.shift.sdc
+
+# Tile outline: the frozen outline of the 1.0625 GHz grade (34.992 x 131.76 um) is
+# taken as given, whatever area synthesis at 888 ps gives
+set tile_die_height 131.76
+
+# Repair aims in ps: the stages repair setup and hold to these slacks. The tile's
+# setup aims stand above the floor of +10 ps by what its runs lose after each stage
+# (about 36 ps from placement to the routed tile).
+set tile_place_setup_margin 50
+set tile_cts_setup_margin 50
+set tile_cts_hold_margin 10
+set tile_groute_setup_margin 40
+set tile_groute_hold_margin 10
+set tile_route_setup_margin 25
+set tile_route_hold_margin 8
+set top_cts_setup_margin 10
+set top_cts_hold_margin 5
+set top_groute_setup_margin 5
+set top_groute_hold_margin 5
+set top_route_setup_margin 5
+set top_route_hold_margin 5
+
+# Power grid: pitch of the tile's M5 strap pairs and of the top's M6 strap pairs
+# over the tiles, in um. The tile's feed points follow the M6 pitch.
+set tile_m5_pitch 4.32
+set top_m6_pitch 10.8
+
+# Port budgets of the tile in functional mode, in ps outside the tile, by the
+# port group that its constraints name (see scripts/grade_sdc.py)
+set tile_port_budgets {ffe_ports 470 mlse_ports 450 hub_inputs 565 hub_outputs 565}
