@@ -81,6 +81,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the four chains are stitched by location after global placement"
 
+# Power at the grade: the bench's workload run with clk_core at 888 ps
+[power]
+workload = "test=workload +period_ns=0.888"
+
 # The grade's target: clk_core at 1.125 GHz
 [[goal]]
 figure = "period_ns"

@@ -39,6 +39,10 @@ report = "$tile_run"
 
 # Inserted scan ports, unread inputs and crossings: signoff/mpic_top.lists.toml
 
+# Power at the grade: the bench's workload run with clk_core at 888 ps
+[power]
+workload = "test=workload +period_ns=0.888"
+
 # The grade's target: clk_core at 1.125 GHz
 [[goal]]
 figure = "period_ns"

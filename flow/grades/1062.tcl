@@ -37,6 +37,9 @@ set top_groute_hold_margin 5
 set top_route_setup_margin 5
 set top_route_hold_margin 5
 
+# Margin of the tile's electrical repair before routing, in percent of each limit
+set tile_slew_margin 10
+
 # Power grid: pitch of the tile's M5 strap pairs and of the top's M6 strap pairs
 # over the tiles, in um. The tile's feed points follow the M6 pitch.
 set tile_m5_pitch 4.32

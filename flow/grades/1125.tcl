@@ -32,16 +32,24 @@ set tile_groute_setup_margin 40
 set tile_groute_hold_margin 10
 set tile_route_setup_margin 25
 set tile_route_hold_margin 8
-set top_cts_setup_margin 10
+set top_cts_setup_margin 45
 set top_cts_hold_margin 5
-set top_groute_setup_margin 5
+set top_groute_setup_margin 35
 set top_groute_hold_margin 5
-set top_route_setup_margin 5
+set top_route_setup_margin 25
 set top_route_hold_margin 5
 
+# Margin of the tile's electrical repair before routing, in percent of each limit
+# The scan enable's long branches into the south band came out 0.1% over the
+# flops' slew limit at SS with a margin of 10%
+set tile_slew_margin 20
+
 # Power grid: pitch of the tile's M5 strap pairs and of the top's M6 strap pairs
-# over the tiles, in um. The tile's feed points follow the M6 pitch.
-set tile_m5_pitch 4.32
+# over the tiles, in um. The tile's feed points follow the M6 pitch. At 888 ps the
+# tile's drop on the 4.32 um pitch reached 1.05% of VSS beside the clock root
+# buffers, mostly along the M1 and M2 rails between two straps; seven steps of
+# 0.432 um bring it to 0.84%, while five steps cost the tile 55 ps of setup.
+set tile_m5_pitch 3.024
 set top_m6_pitch 10.8
 
 # Port budgets of the tile in functional mode, in ps outside the tile, by the

@@ -43,7 +43,7 @@ report_clock_skew -digits 1
 
 # scan_en is held by case analysis in both modes, so its buffer tree is
 # repaired only when asked for
-repair_design -case_ports -slew_margin 10
+repair_design -case_ports -slew_margin $tile_slew_margin
 
 # Setup, then hold with RVT cells, then setup again for what the hold
 # repair took. The hold margin is for flat timing at the top, which read
