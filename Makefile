@@ -190,13 +190,15 @@ clean: tile-clean
 
 # Function of both levels, the tile through placement with its
 # equivalence check, the early sign-off of each level, and the floorplan
-# and scan targets on the placed tile.
+# and scan targets on the placed tile; for the 1.125 GHz grade, its
+# generated constraints and its tile through placement with the early
+# sign-off (flow/grade.mk).
 CI_DIR := $(BUILD)/ci
 SIGNOFF := signoff
 SIGNOFF_JOBS := 8
 
 .PHONY: ci ci-function ci-tile-flow ci-early ci-floorplan
-ci: ci-function ci-tile-flow ci-early ci-floorplan
+ci: ci-function ci-tile-flow ci-early ci-floorplan grade-constraints ci-grade-early
 
 # The goals check stays with the whole sign-off: the locked outline is a goal, and a
 # run of the function checks alone measures no layout.
@@ -220,8 +222,8 @@ ci-floorplan: tile-place
 
 # ------------------------------------------------------------------
 # Sign-off: every level from the sources to GDS, then the command and the
-# project's own checks. Run it alone, from a clean checkout; it takes about
-# two and a half hours on 15 cores.
+# project's own checks, for both speed grades. Run it alone, from a clean
+# checkout.
 # ------------------------------------------------------------------
 
 .PHONY: signoff signoff-tile signoff-top own-checks power-sources-tile power-sources-top floorplan-top picture
@@ -246,22 +248,34 @@ signoff:
 	@( $(call signoff_part,mpic_tile sign-off,$(SIGNOFF) run signoff/mpic_tile.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_tile.log) ) & \
 	( $(call signoff_part,top layout,$(MAKE) top-final top-views power-sources-top,$(BUILD)/logs/top_layout.log) && \
 	  $(call signoff_part,revision 1 layout,$(MAKE) revision1-final revision1-synth revision1-views,$(BUILD)/logs/revision1_layout.log) ) & \
+	( $(call signoff_part,1.125 GHz tile layout,$(MAKE) GRADE=1125 grade-constraints tile-final tile-views power-sources-tile,$(BUILD)/logs/tile_1125_layout.log) ) & \
 	wait
 	@( $(call signoff_part,mpic_top sign-off,$(SIGNOFF) run signoff/mpic_top.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top.log) ) & \
 	( $(call signoff_part,own checks,$(MAKE) -k own-checks,$(BUILD)/logs/own_checks.log) ) & \
+	( $(call signoff_part,1.125 GHz top layout,$(MAKE) GRADE=1125 top-final top-views power-sources-top,$(BUILD)/logs/top_1125_layout.log) ) & \
 	wait
 	@( $(call signoff_part,mpic_top_rev1 sign-off,$(SIGNOFF) run signoff/mpic_top_rev1.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_rev1.log) ) & \
 	( $(call signoff_part,revision 1 own checks,$(MAKE) -k revision1-own-checks,$(BUILD)/logs/revision1_own_checks.log) ) & \
+	( $(call signoff_part,1.125 GHz own checks,$(MAKE) -k GRADE=1125 own-checks,$(BUILD)/logs/own_checks_1125.log) ) & \
 	wait
+	@$(call signoff_part,mpic_tile_1125 sign-off,$(SIGNOFF) run signoff/mpic_tile_1125.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_tile_1125.log)
+	@$(call signoff_part,mpic_top_1125 sign-off,$(SIGNOFF) run signoff/mpic_top_1125.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top_1125.log)
 	@$(call signoff_part,top drop (own),$(MAKE) top-ir,$(BUILD)/logs/top_ir.log)
 	@$(call signoff_part,revision 1 drop (own),$(MAKE) revision1-top-ir,$(BUILD)/logs/revision1_top_ir.log)
+	@$(call signoff_part,1.125 GHz top drop (own),$(MAKE) GRADE=1125 top-ir,$(BUILD)/logs/top_ir_1125.log)
 	@$(call signoff_part,hand-off views,$(MAKE) handoff,$(BUILD)/logs/handoff.log)
+	@$(call signoff_part,1.125 GHz hand-off views,$(MAKE) GRADE=1125 handoff,$(BUILD)/logs/handoff_1125.log)
 	@$(call signoff_part,estimate-loop report,$(MAKE) estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop.log)
-	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PLACES)' $(BUILD)/logs/own_checks.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@$(call signoff_part,1.125 GHz estimate-loop report,$(MAKE) GRADE=1125 estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop_1125.log)
+	@$(call signoff_part,1.0625 GHz DEFs as C05,$(MAKE) release-defs,$(BUILD)/logs/release_defs.log)
+	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PLACES|PORT SKEW)' $(BUILD)/logs/own_checks.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^(revision1|scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|CHAINS)' $(BUILD)/logs/revision1_own_checks.log | sed 's/^/  revision 1: /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PORT SKEW)' $(BUILD)/logs/own_checks_1125.log | sed 's/^/  1.125 GHz: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^TOP IR' $(BUILD)/logs/top_ir.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^TOP IR' $(BUILD)/logs/revision1_top_ir.log | sed 's/^/  revision 1: /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^TOP IR' $(BUILD)/logs/top_ir_1125.log | sed 's/^/  1.125 GHz: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^ARCS' $(BUILD)/logs/handoff.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^ARCS' $(BUILD)/logs/handoff_1125.log | sed 's/^/  1.125 GHz: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^changed:' $(BUILD)/logs/handoff.log | sed 's/^/  revision 1 masks /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $(SIGNOFF_SUMMARY)
 	@if grep -qE 'FAIL|SIGNOFF (OPEN|PARTIAL)' $(SIGNOFF_SUMMARY); then echo "not signed off"; exit 1; fi
@@ -275,22 +289,28 @@ signoff-top: top-final top-views power-sources-top
 	$(SIGNOFF) run signoff/mpic_top.toml -j $(SIGNOFF_JOBS)
 
 # The committed feed points of the drop analysis must follow the grids just
-# built: regenerate them into build/ and compare all but the header.
+# built: regenerate them into build/ and compare all but the header. The script's
+# defaults are the 1.0625 GHz grade's files, so the grade's own are named.
+# $(1) level, $(2) configuration
 define power_sources_current
 	@mkdir -p $(BUILD)/power
-	python3 scripts/power_sources.py $(1) --out $(BUILD)/power/$(2).power.toml
+	python3 scripts/power_sources.py $(1) --csv $(TILE_DIR)/pdn_crossings.csv --def $(TOP_DIR)/final.def \
+	  --out $(BUILD)/power/$(2).power.toml
 	@if ! diff <(grep -v '^#' signoff/$(2).power.toml) <(grep -v '^#' $(BUILD)/power/$(2).power.toml) > /dev/null; then \
 	  echo "signoff/$(2).power.toml is stale: run scripts/power_sources.py again"; exit 1; \
 	fi
 endef
 
 power-sources-tile: tile-final
-	$(call power_sources_current,tile,mpic_tile)
+	$(call power_sources_current,tile,mpic_tile$(GRADE_SUFFIX))
 
 power-sources-top: top-final
-	$(call power_sources_current,top,mpic_top)
+	$(call power_sources_current,top,mpic_top$(GRADE_SUFFIX))
 
-own-checks: scan-sim-tile scan-sim-top reset-sim flat-timing floorplan-top spare-report-tile spare-report-top tile-places
+# port-skew reads the tile's parasitics that flat-timing extracts, so it comes after it. The
+# places of release 1.1's tile hold for the 1.0625 GHz grade alone.
+own-checks: scan-sim-tile scan-sim-top reset-sim flat-timing port-skew floorplan-top spare-report-tile spare-report-top \
+  $(if $(filter 1062,$(GRADE)),tile-places)
 	CHECK_DB=$(TILE_DIR)/final.odb SCAN_STITCHED=1 $(ROUTER_RUN) scripts/check_floorplan.tcl
 	CHECK_DB=$(TILE_DIR)/final.odb $(ROUTER_RUN) scripts/slvt_share.tcl
 	CHECK_DB=$(TOP_DIR)/final.odb CHECK_LEFS=$(TILE_DIR)/views/$(TILE).lef $(ROUTER_RUN) scripts/slvt_share.tcl
@@ -308,8 +328,9 @@ floorplan-top: top-final
 .PHONY: top-ir
 top-ir: top-final
 	IR_DEF=$(TOP_DIR)/final.def IR_TILE_LEF=$(TILE_DIR)/views/$(TILE).lef \
-	  IR_POWER=$(BUILD)/signoff/mpic_top/power/instances.tsv IR_TILE_REPORT=$(BUILD)/signoff/mpic_tile/report.json \
-	  IR_SOURCES=signoff/mpic_top.power.toml IR_CROSSINGS=$(TILE_DIR)/pdn_crossings.csv IR_OUT=$(TOP_DIR)/ir \
+	  IR_POWER=$(BUILD)/signoff/mpic_top$(GRADE_SUFFIX)/power/instances.tsv \
+	  IR_TILE_REPORT=$(BUILD)/signoff/mpic_tile$(GRADE_SUFFIX)/report.json \
+	  IR_SOURCES=signoff/mpic_top$(GRADE_SUFFIX).power.toml IR_CROSSINGS=$(TILE_DIR)/pdn_crossings.csv IR_OUT=$(TOP_DIR)/ir \
 	  IR_LIMIT_PCT=1.0 IR_VOLTS=0.7 openroad -no_splash -threads $(THREADS) -exit scripts/top_ir.tcl
 
 # The README's picture, doc/layout.png, is made here from the routed block.
@@ -322,3 +343,4 @@ picture: top-final tile-views
 include flow/revision1.mk
 include flow/eco.mk
 include flow/revision1_checks.mk
+include flow/grade.mk

@@ -1,7 +1,7 @@
-# Scan shift and reset simulations and the spare reports of the tile and the top
+# Scan shift and reset simulations, spare reports, tile places and port-register skew
 # Included last by the Makefile, after tools/tools.mk and the flows' rules.
 
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR := $(BUILD)/checks$(GRADE_SUFFIX)
 CHECK_THREADS := 2
 comma := ,
 
@@ -164,3 +164,34 @@ tile-places:
 	$(call need_file,$@,$(TILE_PLACES_DEF),tile DEF)
 	python3 scripts/compare_places.py $(TILE_PLACES_DEF) --expect-digest $(TILE_RELEASE_PLACES) \
 	  --skip-name 'spare_*' --skip-master 'FILLER*' --label "mpic_tile against release 1.1"
+
+# ------------------------------------------------------------------
+# Port-register skew of clk_core, flat with the sixteen tiles
+# ------------------------------------------------------------------
+
+# Every register on a path from or to a clk_core port must stand within 5% of the period of
+# those registers' mean clock arrival, at SS and at FF. The period is the constraints', checked
+# against the grade's. The tile's parasitics are those that flat-timing extracts, and
+# PORT_SKEW_LIMIT_PS can stand in for the limit (make port-skew PORT_SKEW_LIMIT_PS=1).
+PORT_SKEW_DIR := $(CHECKS_DIR)/port_skew
+PORT_SKEW_TOP_DIR ?= $(TOP_DIR)
+PORT_SKEW_TILE_DIR ?= $(TOP_TILE_DIR)
+PORT_SKEW_TILE_SPEF ?= $(TOP_FLAT_DIR)/mpic_tile.spef
+PORT_SKEW_LIMIT_PS ?=
+PORT_SKEW_ENV = SKEW_TOP_BUILD=$(PORT_SKEW_TOP_DIR) SKEW_TILE_BUILD=$(PORT_SKEW_TILE_DIR) SKEW_TILE_SPEF=$(PORT_SKEW_TILE_SPEF) \
+  SKEW_SDC=$(TOP_FUNC_SDC) SKEW_PERIOD_PS=$(call grade_setting,grade_period_ps) SKEW_LIMIT_PS=$(PORT_SKEW_LIMIT_PS) \
+  SKEW_OUT=$(PORT_SKEW_DIR)
+
+# The script names its own missing inputs, so every corner ends on one verdict line.
+.PHONY: port-skew
+port-skew:
+	@mkdir -p $(PORT_SKEW_DIR)
+	@status=0; \
+	for corner in ss ff; do \
+	  log=$(PORT_SKEW_DIR)/port_skew_$$corner.log; \
+	  SKEW_CORNER=$$corner $(PORT_SKEW_ENV) $(ROUTER_RUN) scripts/port_skew.tcl > $$log 2>&1; result=$$?; \
+	  grep -h '^PORT SKEW ' $$log || { tail -n 20 $$log; echo "PORT SKEW FAIL $$corner: no verdict (exit $$result), see $$log"; }; \
+	  [ $$result -eq 0 ] && grep -q '^PORT SKEW PASS' $$log || status=1; \
+	done; \
+	[ $$status -eq 0 ] || echo "$@: FAIL, see $(PORT_SKEW_DIR)"; \
+	exit $$status

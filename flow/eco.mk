@@ -145,8 +145,11 @@ HANDOFF_REV1_ARCS_ENV := ARCS_VIEWS=$(REV1_DIR)/views ARCS_TOP_BUILD=$(REV1_DIR)
   ARCS_TILE_SPEF=$(HANDOFF_TILE_SPEF)
 REV1_RELEASE_NOTE := base: release 1.2 (commit 3167a8b), whose routed block make rebuilds bit for bit; revision: register bank revision 1, changed in metal alone by $(REV1_TABLE)
 
+# Revision 1 is the 1.0625 GHz grade's block; another grade's hand-off leaves it out.
 .PHONY: handoff-revision1
+ifeq ($(GRADE_SUFFIX),)
 handoff: handoff-revision1
+endif
 handoff-revision1: revision1-spare-report revision1-masks $(REV1_VIEW_LIBS) $(REV1_DIR)/views/mpic_top.lef $(REV1_DIR)/spares.csv
 	@mkdir -p $(HANDOFF_LOGS)
 	python3 scripts/handoff.py gather --level mpic_top --out $(HANDOFF_REV1) --database $(REV1_DIR)/final.odb \

@@ -4,10 +4,11 @@
 # Like the checks, the hand-off takes what the flows wrote last and never starts
 # a flow: a view that is missing, or older than its level's final database,
 # fails it.
+# A grade other than the default hands off into folders named with its suffix.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_LOGS := $(HANDOFF)/logs
-HANDOFF_TILE := $(HANDOFF)/mpic_tile
-HANDOFF_TOP := $(HANDOFF)/mpic_top
+HANDOFF_LOGS := $(HANDOFF)/logs$(GRADE_SUFFIX)
+HANDOFF_TILE := $(HANDOFF)/mpic_tile$(GRADE_SUFFIX)
+HANDOFF_TOP := $(HANDOFF)/mpic_top$(GRADE_SUFFIX)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_SHIFT_CORNERS := ss ff
 STANDALONE_SDC ?= scripts/standalone_sdc.tcl
@@ -17,10 +18,29 @@ STANDALONE_SDC ?= scripts/standalone_sdc.tcl
 
 handoff: handoff-tile handoff-top
 
-# Hand-off SDC of a level, one session a mode and corner; $(1) level, $(2) its own settings
+# The grade's constraints of a level and mode; $(1) level, $(2) mode
+level_sdc = $(if $(filter mpic_top,$(1)),$(if $(filter func,$(2)),$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC)),$(if $(filter func,$(2)),$(TILE_FUNC_SDC),$(TILE_SHIFT_SDC)))
+
+# A grade other than the default names itself, its clk_core period and the command of its
+# level's hand-off in the MANIFEST and README of both levels, and the top its register bank.
+ifneq ($(GRADE_SUFFIX),)
+HANDOFF_PERIOD_PS := $(call grade_setting,grade_period_ps)
+handoff_grade_options = --note "speed grade $(GRADE): clk_core period $(HANDOFF_PERIOD_PS) ps in functional mode" \
+  --make "make GRADE=$(GRADE) $(1)"
+ifeq ($(TOP_SOURCES),revision1)
+HANDOFF_BANK_NOTE = --note "register bank: revision 1, synthesized and laid out with the block from the patched RTL ($(REV1_RTL_PATCH))"
+else
+HANDOFF_BANK_NOTE := --note "register bank: release 1.2's"
+endif
+endif
+
+# Hand-off SDC of a level from the grade's constraints, one run a mode and corner
+# $(1) level, $(2) its own settings, $(3) functional and $(4) shift constraints
 handoff_sdc = @for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
   log=$(HANDOFF_LOGS)/$(1).$$mode.$$corner.sdc.log; echo "$(1) $$mode $$corner sdc: $$log"; \
-  SDC_LEVEL=$(1) $(2) SDC_MODE=$$mode SDC_CORNER=$$corner SDC_OUT_DIR=$(HANDOFF)/$(1) ROUTER_HOOKS=$(ROUTER_HOOKS) \
+  constraints=$(3); [ $$mode = func ] || constraints=$(4); \
+  SDC_LEVEL=$(1) $(2) SDC_MODE=$$mode SDC_CORNER=$$corner SDC_CONSTRAINTS=$$constraints SDC_OUT_DIR=$(HANDOFF)/$(1)$(GRADE_SUFFIX) \
+  GRADE_SETTINGS=$(GRADE_SETTINGS) ROUTER_HOOKS=$(ROUTER_HOOKS) \
   $(ROUTER_RUN) $(STANDALONE_SDC) > $$log 2>&1 || { tail -n 5 $$log; echo "$@: FAIL, $(1) $$mode $$corner"; exit 1; }; \
   done; done
 
@@ -30,6 +50,7 @@ handoff_arcs = @for corner in $(3); do \
   log=$(HANDOFF_LOGS)/arcs_$(if $(filter mpic_top,$(1)),,$(1)_)$(if $(filter func,$(2)),,$(2)_)$$corner.log; \
   echo "$(1) $(2) model against flat timing at $$corner: $$log"; \
   ARCS_LEVEL=$(1) ARCS_MODE=$(2) ARCS_CORNER=$$corner $(4) ARCS_OUT=$(HANDOFF_LOGS) ROUTER_HOOKS=$(ROUTER_HOOKS) \
+  ARCS_SDC=$(call level_sdc,$(1),$(2)) GRADE_SETTINGS=$(GRADE_SETTINGS) \
   $(ROUTER_RUN) scripts/compare_arcs.tcl > $$log 2>&1 || { tail -n 60 $$log; echo "$@: FAIL, $(1) $(2) at $$corner"; exit 1; }; \
   grep '^ARCS ' $$log || exit 1; \
   done
@@ -59,7 +80,7 @@ handoff-tile-views: spare-report-tile
 
 handoff-tile-sdc: handoff-tile-views
 	$(call need_file,$@,$(STANDALONE_SDC),stand-alone SDC script)
-	$(call handoff_sdc,mpic_tile,SDC_BUILD=$(TILE_DIR) SDC_SPEF=$(HANDOFF_TILE_SPEF))
+	$(call handoff_sdc,mpic_tile,SDC_BUILD=$(TILE_DIR) SDC_SPEF=$(HANDOFF_TILE_SPEF),$(TILE_FUNC_SDC),$(TILE_SHIFT_SDC))
 
 # The tile's shift views against the routed tile with the parasitics handed off
 handoff-tile-arcs: handoff-tile-views
@@ -68,7 +89,7 @@ handoff-tile-arcs: handoff-tile-views
 
 handoff-tile: handoff-tile-sdc handoff-tile-arcs
 	python3 scripts/handoff.py manifest --level mpic_tile --out $(HANDOFF_TILE) --database $(TILE_DIR)/final.odb \
-	  $(HANDOFF_TILE_VIEWS) 'mpic_tile.*.sdc=$(STANDALONE_SDC)'
+	  $(call handoff_grade_options,handoff-tile) $(HANDOFF_TILE_VIEWS) 'mpic_tile.*.sdc=$(STANDALONE_SDC)'
 
 # ------------------------------------------------------------------
 # mpic_top
@@ -83,15 +104,24 @@ HANDOFF_TOP_VIEWS := mpic_top.gds=$(TOP_DIR)/final.gds mpic_top.lef=$(TOP_DIR)/v
   $(foreach corner,$(HANDOFF_SHIFT_CORNERS),mpic_top_shift_$(corner).lib=$(TOP_DIR)/views/mpic_top_shift_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),mpic_top_$(corner).spef=$(TOP_DIR)/final.spef)
 HANDOFF_PIN_ORDER := $(TOP_DIR)/pin_order.csv
+HANDOFF_DEFAULT_PIN_ORDER := $(BUILD)/mpic_top/pin_order.csv
 
 # The M1 and M2 rails of the band's bottom row and the strip's top row lie on the outline, as the
 # cells' own rails do, and reach half their width past it.
 TOP_RAIL_OVERHANG := 0.009
 
 # The pin-order file goes out only once every block pin of the routed
-# database matches it, with the block's other floorplan checks.
+# database matches it, with the block's other floorplan checks. The grades
+# share one pin order, so another grade's file must equal the default's.
 handoff-top-views: spare-report-top
 	@mkdir -p $(HANDOFF_LOGS)
+ifneq ($(GRADE_SUFFIX),)
+	$(call need_file,$@,$(HANDOFF_PIN_ORDER),pin-order file)
+	$(call need_file,$@,$(HANDOFF_DEFAULT_PIN_ORDER),pin-order file of the 1.0625 GHz grade)
+	@cmp -s $(HANDOFF_PIN_ORDER) $(HANDOFF_DEFAULT_PIN_ORDER) || { diff $(HANDOFF_DEFAULT_PIN_ORDER) $(HANDOFF_PIN_ORDER) | head -n 10; \
+	  echo "$@: FAIL, $(HANDOFF_PIN_ORDER) differs from $(HANDOFF_DEFAULT_PIN_ORDER)"; exit 1; }
+	@echo "$@: $(HANDOFF_PIN_ORDER) equals $(HANDOFF_DEFAULT_PIN_ORDER)"
+endif
 	python3 scripts/handoff.py gather --level mpic_top --out $(HANDOFF_TOP) --database $(TOP_DIR)/final.odb \
 	  --built-on $(TILE_DIR)/final.odb --stage-input mpic_top.spares.csv=$(TOP_DIR)/5_2_eco.odb $(HANDOFF_TOP_VIEWS)
 	python3 scripts/supply_pins.py --lef $(HANDOFF_TOP)/mpic_top.lef --macro mpic_top --def $(TOP_DIR)/final.def --layer M7 \
@@ -107,7 +137,7 @@ handoff-top-views: spare-report-top
 
 handoff-top-sdc: handoff-top-views
 	$(call need_file,$@,$(STANDALONE_SDC),stand-alone SDC script)
-	$(call handoff_sdc,mpic_top,SDC_BUILD=$(TOP_DIR) SDC_TILE_VIEWS=$(TOP_TILE_VIEWS))
+	$(call handoff_sdc,mpic_top,SDC_BUILD=$(TOP_DIR) SDC_TILE_VIEWS=$(TOP_TILE_VIEWS),$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC))
 
 # The block's models against flat timing of the block with its sixteen tiles, in both modes
 HANDOFF_TOP_ARCS_ENV := ARCS_VIEWS=$(TOP_DIR)/views ARCS_TOP_BUILD=$(TOP_DIR) ARCS_TILE_BUILD=$(TILE_DIR) \
@@ -118,4 +148,5 @@ handoff-top-arcs: handoff-top-views
 
 handoff-top: handoff-top-sdc handoff-top-arcs
 	python3 scripts/handoff.py manifest --level mpic_top --out $(HANDOFF_TOP) --database $(TOP_DIR)/final.odb \
-	  $(HANDOFF_TOP_VIEWS) mpic_top.pin_order.csv=$(HANDOFF_PIN_ORDER) 'mpic_top.*.sdc=$(STANDALONE_SDC)'
+	  $(call handoff_grade_options,handoff-top) $(HANDOFF_BANK_NOTE) $(HANDOFF_TOP_VIEWS) mpic_top.pin_order.csv=$(HANDOFF_PIN_ORDER) \
+	  'mpic_top.*.sdc=$(STANDALONE_SDC)'

@@ -14,6 +14,8 @@ set out_dir $::env(ARCS_OUT)
 set tolerance [expr {[info exists ::env(ARCS_TOLERANCE)] ? $::env(ARCS_TOLERANCE) : 5.0}]
 source flow/common/platform.tcl
 source flow/common/stage.tcl
+set grade_settings [expr {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne "" ? $::env(GRADE_SETTINGS) : "flow/grades/1062.tcl"}]
+source $grade_settings
 set_thread_count [expr {[info exists ::env(ARCS_THREADS)] ? $::env(ARCS_THREADS) : 4}]
 file mkdir $out_dir
 
@@ -45,7 +47,7 @@ if {$level eq "mpic_top" && $mode eq "func"} {
     {prdata[31]} pclk output
     pready pclk output
   }
-  set periods {clk_core 941 pclk 5000}
+  set periods [list clk_core $grade_period_ps pclk 5000]
 } elseif {$level eq "mpic_top" && $mode eq "shift"} {
   # Chains 0 and 11 run through the tiles, 16 and 18 through the top's own clk_core flops.
   set arcs {
@@ -92,6 +94,9 @@ if {![llength $arcs]} {
   error "no arcs for $level in $mode mode"
 }
 set sdc constraints/$level.$mode.sdc
+if {[info exists ::env(ARCS_SDC)] && $::env(ARCS_SDC) ne ""} {
+  set sdc $::env(ARCS_SDC)
+}
 set scan_enable [expr {$mode eq "shift" ? 1 : 0}]
 set tag [string tolower $corner]
 if {$mode ne "func"} {

@@ -35,7 +35,7 @@ name = "mpic_tile"
 lef = "$tile/views/mpic_tile.lef"
 gds = "$tile/final.gds"
 lib = { slow = "$tile/views/mpic_tile_ss.lib", fast = "$tile/views/mpic_tile_ff.lib", typical = "$tile/views/mpic_tile_tt.lib" }
-report = "$tile_run"
+report = "$tile_run/report.json"
 
 # Inserted scan ports, unread inputs and crossings: signoff/mpic_top.lists.toml
 

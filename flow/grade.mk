@@ -1,0 +1,36 @@
+# Speed grades: generated constraints, the 1.0625 GHz grade's release layouts, and the
+# grade's early check in CI. Included by the Makefile after the flows' rules.
+
+# The 1.125 GHz grade's constraints come from the 1.0625 GHz grade's by scripts/grade_sdc.py
+# ($(1) level, $(2) base, $(3) generated file). They are regenerated here and compared with
+# the committed copies.
+GRADE_SDC_DIR := $(BUILD)/grade_sdc
+GRADE_1125_SDCS := tile:constraints/mpic_tile.func.sdc:constraints/mpic_tile_1125.func.sdc \
+  top:constraints/mpic_top.func.sdc:constraints/mpic_top_1125.func.sdc \
+  top:constraints/mpic_top.shift.sdc:constraints/mpic_top_1125.shift.sdc
+
+.PHONY: grade-constraints
+grade-constraints:
+	@mkdir -p $(GRADE_SDC_DIR)
+	@status=0; for entry in $(GRADE_1125_SDCS); do \
+	  IFS=: read level base file <<< "$$entry"; \
+	  python3 scripts/grade_sdc.py --settings flow/grades/1125.tcl --level $$level --base $$base \
+	    --out $(GRADE_SDC_DIR)/$$(basename $$file) > /dev/null || { status=1; continue; }; \
+	  if cmp -s $$file $(GRADE_SDC_DIR)/$$(basename $$file); then echo "grade-constraints: $$file current"; \
+	  else echo "grade-constraints: FAIL, $$file differs from what scripts/grade_sdc.py writes"; status=1; fi; \
+	done; exit $$status
+
+# The 1.0625 GHz grade's final DEFs must stay those of release 1.3's clean run C05.
+RELEASE_DEFS := runs/C05_final_defs.sha256
+
+.PHONY: release-defs
+release-defs:
+	@sha256sum --check $(RELEASE_DEFS) && echo "release-defs: PASS, the tile, 1.2's block and revision 1 as in C05" \
+	  || { echo "release-defs: FAIL, a final DEF differs from C05's"; exit 1; }
+
+# The grade's tile through placement, with its early sign-off
+.PHONY: ci-grade-early
+ci-grade-early:
+	$(MAKE) GRADE=1125 tile-place
+	$(SIGNOFF) run signoff/mpic_tile_1125.toml --early $(BUILD)/mpic_tile_1125/4_place.def -j $(SIGNOFF_JOBS) \
+	  --out $(CI_DIR)/grade-tile-early
