@@ -565,14 +565,18 @@ proc output_net {inst {pin {}}} {
   return NULL
 }
 
+# scan_en, or a net that repair buffered from it, whatever its name
+proc is_enable_net {net} {
+  return [expr {$net ne "NULL" && ([regexp {^scan_en} [$net getName]] || [clock_root $net] eq "scan_en")}]
+}
+
 # an AND gate that holds a chain's end low in functional mode, by scan_en
 proc is_scan_gate {inst} {
   if {![regexp {^AND2} [[$inst getMaster] getName]]} {
     return 0
   }
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && [regexp {^scan_en} [$net getName]]} {
+    if {[$iterm isInputSignal] && [is_enable_net [$iterm getNet]]} {
       return 1
     }
   }
@@ -599,7 +603,7 @@ proc scan_sinks {net} {
       set pin [[$iterm getMTerm] getName]
       if {[is_buffer $master]} {
         lappend todo [output_net $inst]
-      } elseif {[is_scan_gate $inst] && ![regexp {^scan_en} [$net getName]]} {
+      } elseif {[is_scan_gate $inst] && ![is_enable_net $net]} {
         lappend todo [output_net $inst]
       } elseif {[is_flop $master] && $pin eq "SI"} {
         lappend found [list flop $inst]
