@@ -10,9 +10,10 @@ L7 from the closure of the layout (runs/top_closure.rst), rows N1 to N5 from
 the review of the plan for release 1.1 (the block's supply along its edges),
 rows N6 to N9 from the work on that release (runs/supply_edges.rst), rows P1
 to P5 from the review of the plan for release 1.2 (spare cells), rows P6 to
-P9 from the work on that release (runs/spares.rst) and rows Q1 to Q4 from the
+P9 from the work on that release (runs/spares.rst), rows Q1 to Q4 from the
 review of the plan for release 1.3 (register bank revision 1 in metal alone,
-runs/revision1.rst). Test names are runs of the top testbench unless marked
+runs/revision1.rst) and rows V1 to V5 from the review of the plan for release
+1.4 (the 1.125 GHz speed grade, runs/grade_1125.rst). Test names are runs of the top testbench unless marked
 otherwise.
 
 .. list-table::
@@ -463,3 +464,51 @@ otherwise.
        buffer was needed.
      - eco.timing.rpt of E09 and C05; revision 1's sign-off in shift mode
        (slack, C05)
+   * - V1
+     - The setup shortfall at 888 ps was sized from the estimate loop alone,
+       while the top and flat timing read their worst paths outside it.
+     - high
+     - The paths behind each level's and the flat worst slack were named
+       first (H01, H06): the tile's slicer residuals into the sum tree, and
+       lane 0's integrator feedback behind three repair buffers on a 292 um
+       net at the top and flat (+7.9 ps). The repair aims of every stage were
+       then set from each level's measured loss. The loop itself read +51.3 ps
+       at worst, so no hub cluster was needed.
+     - the grade's runs H01 to H08 with their worst paths; the grade's
+       estimate-loop page (doc/estimate_loop_1125.rst)
+   * - V2
+     - The tile's floorplan sizes its core from the synthesized area, and a
+       netlist synthesized for 888 ps can fall outside the window that gives
+       the locked 131.76 um height.
+     - high
+     - The grade's settings give the die height, 131.76 um, so the outline is
+       taken as given. The floorplan reports the starting utilization (58.7%)
+       and the floorplan check holds it within two points of 58%.
+     - the die_area_um2 goals of the grade's sign-off runs (G19, G20); the
+       floorplan check on the grade's tile
+   * - V3
+     - Ideas judged at placement against the final floor miss after routing,
+       since each level loses setup after placement.
+     - medium
+     - Each stage's repair aim is the floor plus that level's measured loss,
+       and every attempt is judged on the routed block by the command and
+       flat timing.
+     - the runs table rows H01 to H08, G18 to G20; runs/grade_1125.rst
+   * - V4
+     - The grade's configurations would have left the locked outline, drop,
+       layer and cell limits outside the lock.
+     - low
+     - signoff/mpic_tile_1125.toml and signoff/mpic_top_1125.toml include the
+       locked limits of their level, whose period of 0.941 ns is the longest
+       allowed, and add the goal period_ns at most 0.888.
+     - the lock check and the period_ns goal in G19 and G20
+   * - V5
+     - Shared stage scripts can't keep their inputs byte for byte while the
+       grade changes period, aims and pitches.
+     - low
+     - Each grade has a settings file (flow/grades/1062.tcl and 1125.tcl,
+       named by make's GRADE). The 1.0625 GHz outputs are compared instead:
+       make signoff ends with make release-defs, which checks the three final
+       DEFs against C05's checksums and fails on a difference.
+     - make release-defs after each change to the shared scripts, and in the
+       release run; seen failing on a changed checksum

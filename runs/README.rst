@@ -7,6 +7,8 @@ timed with placement wires, routed rows with extracted parasitics. Sign-off
 rows (G) give the sign-off command's figures and its DRC deck's count; the
 flow's rows give the router's. The top's cell area counts the sixteen tiles. Each record
 named in the last column gives the report lines, the diagnosis and the fix.
+Rows H01 to H08, G18 to G20 and I11 are the 1.125 GHz grade's (clk_core at
+888 ps); n/r marks a figure that was not read for that run.
 
 .. list-table::
    :header-rows: 1
@@ -862,6 +864,126 @@ named in the last column gives the report lines, the diagnosis and the fix.
      - n/a
      - n/a
      - revision1.rst
+   * - H01
+     - tile
+     - 1.125 GHz grade, 1.0625 GHz repair aims (10/20/15/10 ps), flow to routing: worst paths slicer residuals into the sum tree
+     - +18.5
+     - 0
+     - +7.6
+     - n/r
+     - n/r
+     - 2,942
+     - grade_1125.rst
+   * - H02
+     - tile
+     - as H01 with aims 50/50/40/25 ps: placed +45.1, routed +37.1 (flow); the command's slack +47.8, hold +10.5; drop 1.050% VSS at the clock root on the 4.32 um M5 pitch (fails 1.0%)
+     - +47.8
+     - 0
+     - +10.5
+     - n/r
+     - 0
+     - 2,963
+     - grade_1125.rst
+   * - H03
+     - tile
+     - as H02 with the M5 pitch 2.16 um: drop 0.512%, the command's setup +2.3 ps
+     - +2.3
+     - 0
+     - +11.5
+     - n/r
+     - 0
+     - 2,991
+     - grade_1125.rst
+   * - H04
+     - tile
+     - as H02 with the M5 pitch 3.024 um: drop 0.838%, 132 feed points a net
+     - +57.5
+     - 0
+     - +10.7
+     - n/r
+     - 0
+     - 2,987
+     - grade_1125.rst
+   * - H05
+     - top
+     - 1.125 GHz block on the H02 tile, 1.0625 GHz aims (10/5/5 ps): placed +43.4, tree +30.5, global route +21.5, routed +16.8 (flow)
+     - +16.8
+     - 0
+     - +5.5
+     - n/r
+     - n/r
+     - n/r
+     - grade_1125.rst
+   * - H06
+     - top
+     - as H05 on the H04 tile, to the final stage and flat timing: worst path lane 0's estimate feedback behind three repair buffers (flat and top +7.9 ps); loop least +51.3 ps
+     - +7.9
+     - 0
+     - +7.1
+     - n/r
+     - 0
+     - 77,138
+     - grade_1125.rst
+   * - G18
+     - tile
+     - whole sign-off of H04: every check passes but electrical (7 scan enable pins 0.1% over the slew limit at SS)
+     - +57.5
+     - 0
+     - +10.7
+     - n/a
+     - 0
+     - n/r
+     - grade_1125.rst
+   * - H07
+     - tile
+     - as H04 with the electrical repair at a 20% margin: the command's setup +58.1, hold +9.5, drop 0.848%, electrical PASS
+     - +58.1
+     - 0
+     - +9.5
+     - n/r
+     - 0
+     - 2,984
+     - grade_1125.rst
+   * - H08
+     - top
+     - block on the H07 tile with aims 45/35/25 ps: tree +57.0, global route +40.9, routed +49.8, final +46.5 (flow); flat SS +46.5, FF hold +7.2
+     - +46.5
+     - 0
+     - +7.2
+     - n/r
+     - 0
+     - 77,218
+     - grade_1125.rst
+   * - G19
+     - tile
+     - whole sign-off of H07 (mpic_tile_1125), recorded: SIGNOFF PASS
+     - +58.1
+     - 0
+     - +9.5
+     - n/a
+     - 0
+     - 3,013
+     - grade_1125.rst
+   * - G20
+     - top
+     - whole sign-off of H08 (mpic_top_1125) beside G19, recorded: every check passes but the drop (5.95% VDD, 5.57% VSS at tile centre nodes, tool row)
+     - +58.1
+     - 0
+     - +6.9
+     - n/a
+     - 0
+     - 77,218
+     - grade_1125.rst
+   * - I11
+     - top
+     - own drop check of H08 with the power of G20 and G19 (make GRADE=1125 top-ir): PASS, 0.866% VSS in the strip at worst, at most 1.684% composed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_1125.rst
    * - C05
      - both
      - make signoff of commit 43c819b (release 1.3) from a clean checkout beside the locked limits: tile PASS, 1.2's block OPEN and revision 1 OPEN (each the drop alone, tool: rows), revision 1's frozen check and goals PASS, every own check PASS

@@ -13,6 +13,20 @@ mpic_tile,setup_slack_ns,0.034216
 mpic_tile,synth_cells,15423
 mpic_tile,timed_endpoints,17784
 mpic_tile,wire_length_um,127374
+mpic_tile_1125,bench_cycles,2000
+mpic_tile_1125,bench_tile_symbols_per_cycle,25
+mpic_tile_1125,cell_area_um2,3013.09
+mpic_tile_1125,core_area_um2,4478.98
+mpic_tile_1125,die_area_um2,4610.55
+mpic_tile_1125,excepted_endpoints,0
+mpic_tile_1125,exceptions,2
+mpic_tile_1125,hold_slack_ns,0.009506
+mpic_tile_1125,period_ns,0.888
+mpic_tile_1125,power_mw,19.3227
+mpic_tile_1125,setup_slack_ns,0.058131
+mpic_tile_1125,synth_cells,15378
+mpic_tile_1125,timed_endpoints,17784
+mpic_tile_1125,wire_length_um,127965
 mpic_top,bench_cycles,3141
 mpic_top,bench_symbols_per_cycle,400
 mpic_top,cell_area_um2,3259.97
@@ -28,6 +42,21 @@ mpic_top,setup_slack_ns,0.045294
 mpic_top,synth_cells,12629
 mpic_top,timed_endpoints,33118
 mpic_top,wire_length_um,294825
+mpic_top_1125,bench_cycles,3141
+mpic_top_1125,bench_symbols_per_cycle,400
+mpic_top_1125,cell_area_um2,3512.6
+mpic_top_1125,core_area_um2,97133.1
+mpic_top_1125,die_area_um2,97133.1
+mpic_top_1125,excepted_endpoints,1672
+mpic_top_1125,exceptions,26
+mpic_top_1125,hold_slack_ns,0.006873
+mpic_top_1125,max_delays_ns,10.888
+mpic_top_1125,period_ns,0.888
+mpic_top_1125,power_mw,328.337
+mpic_top_1125,setup_slack_ns,0.058121
+mpic_top_1125,synth_cells,12810
+mpic_top_1125,timed_endpoints,33122
+mpic_top_1125,wire_length_um,300286
 mpic_top_rev1,bench_cycles,3141
 mpic_top_rev1,bench_symbols_per_cycle,400
 mpic_top_rev1,cell_area_um2,3259.97

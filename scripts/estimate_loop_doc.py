@@ -295,10 +295,11 @@ def common_prefix(pins):
 
 
 def write(report, run, commit, out, grade=None):
-    title = f"Estimate loop timing of speed grade {grade}" if grade else "Estimate loop timing"
+    name = f"{int(grade) / 1000:g} GHz" if grade else ""
+    title = f"Estimate loop timing of the {name} grade" if grade else "Estimate loop timing"
     period = f"the {report['period']:.1f} ps clk_core period"
     if grade:
-        period += f" of speed grade {grade} (make GRADE={grade})"
+        period += f" of the {name} grade (make GRADE={grade})"
     design = [
         "Each lane closes its estimate loop over nine register edges. The loop runs from the",
         "local copies of the levels and thresholds in the tiles through the slicers and the sum",
