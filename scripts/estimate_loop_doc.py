@@ -408,7 +408,8 @@ def git_commit(out):
                                 capture_output=True, text=True).stdout.splitlines()
     except (OSError, subprocess.CalledProcessError) as error:
         sys.exit(f"estimate_loop_doc: no commit from git: {error}")
-    changed = [line for line in status if not line.endswith(out)]
+    # The pages of both grades are written one after the other in a release run.
+    changed = [line for line in status if not line.endswith(out) and not re.search(r"doc/estimate_loop(_\w+)?\.rst$", line)]
     return f"{commit} (with uncommitted changes)" if changed else commit
 
 
