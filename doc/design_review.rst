@@ -475,7 +475,7 @@ otherwise.
        then set from each level's measured loss. The loop itself read +51.3 ps
        at worst, so no hub cluster was needed.
      - the grade's runs H01 to H08 with their worst paths; the grade's
-       estimate-loop page (doc/estimate_loop_1125.rst)
+       estimate-loop page from C06 (doc/estimate_loop_1125.rst)
    * - V2
      - The tile's floorplan sizes its core from the synthesized area, and a
        netlist synthesized for 888 ps can fall outside the window that gives
@@ -484,8 +484,8 @@ otherwise.
      - The grade's settings give the die height, 131.76 um, so the outline is
        taken as given. The floorplan reports the starting utilization (58.7%)
        and the floorplan check holds it within two points of 58%.
-     - the die_area_um2 goals of the grade's sign-off runs (G19, G20); the
-       floorplan check on the grade's tile
+     - the die_area_um2 goals of the grade's sign-off runs (G19, G20, C06);
+       the floorplan check on the grade's tile (C06)
    * - V3
      - Ideas judged at placement against the final floor miss after routing,
        since each level loses setup after placement.
@@ -501,7 +501,7 @@ otherwise.
      - signoff/mpic_tile_1125.toml and signoff/mpic_top_1125.toml include the
        locked limits of their level, whose period of 0.941 ns is the longest
        allowed, and add the goal period_ns at most 0.888.
-     - the lock check and the period_ns goal in G19 and G20
+     - the lock check and the period_ns goal in G19, G20 and C06
    * - V5
      - Shared stage scripts can't keep their inputs byte for byte while the
        grade changes period, aims and pitches.
@@ -511,4 +511,4 @@ otherwise.
        make signoff ends with make release-defs, which checks the three final
        DEFs against C05's checksums and fails on a difference.
      - make release-defs after each change to the shared scripts, and in the
-       release run; seen failing on a changed checksum
+       release run C06 (pass); seen failing on a changed checksum

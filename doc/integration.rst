@@ -536,6 +536,65 @@ alone: 1.2's chain 19 inverts the data shifted through it and revision 1's
 does not. The chain list of revision 1's build (scan_chains.txt, written from
 1.2's list and the change table) gives the whole order.
 
+The 1.125 GHz grade
+===================
+
+The block also comes in a second speed grade, for lanes at 112.5 GBd, with
+clk_core at 1.125 GHz (888 ps at SS). It is the same design laid out again:
+the same RTL (with register bank revision 1), pins, pin order, outline, layers
+and port budgets at the block's edge. Its views are in their own folders,
+build/handoff/mpic_tile_1125/ and build/handoff/mpic_top_1125/, under the same
+file names as the 1.0625 GHz grade's, and each MANIFEST names the grade, the
+period and the register bank. The chip picks one grade and takes every view
+of a level from that grade's folder; views of the two grades do not mix.
+
+Clocking. clk_core runs at 888 ps with the 1.0625 GHz grade's 5% OCV, 30 ps of
+setup uncertainty and 8 ps of hold. pclk stays at 200 MHz and scan shift at
+100 MHz. The south budgets stay absolute, 330 ps in and 375 ps out of the
+neighbours' side, and the APB keeps 45% of the pclk period each way. The
+one-period bounds of the resets and crossings shrink with the period to
+888 ps. The port-register skew limit, 5% of the period, is 44.4 ps; the
+registers on the block's clk_core ports, the tiles' among them, lie within
+29.8 ps of their mean at SS and 20.4 ps at FF (make GRADE=1125 port-skew,
+C06). The command reads a clock latency of 234 ps in the tile and 452 ps at
+the block (C06), and the clock trees stay LVT as in the 1.0625 GHz grade.
+
+Power. The grade draws 328.3 mW, of which each tile 19.32 mW, with the
+testbench's workload run at 888 ps (C06; the 1.0625 GHz grade draws 303.9 mW
+and 17.97 mW). The block's grid is the 1.0625 GHz grade's. Inside the tile the
+M5 strap pairs come every 3.024 um instead of 4.32 um, because at 4.32 um the
+tile dropped 1.05% of VSS beside its clock root buffers at this power, so the
+top's M6 straps cross 11 strap pairs a net in each tile and feed it at 132
+points a net. The tile's own drop is 0.848% (C06), and the block's own check
+reads 0.866% of VSS at worst, in the strip, and 1.684% composed with the tile's
+drop, against 1.0% and 2% (``make GRADE=1125 top-ir``).
+
+Differences between the grades' views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - 1.125 GHz grade against 1.0625 GHz
+   * - pin-order file
+     - the same file; the hand-off compares the two and fails on a difference
+   * - block LEF
+     - the same pins and M7 supply straps
+   * - tile LEF
+     - the same signal pins; VDD and VSS on 11 M5 strap pairs instead of 8
+   * - Liberty
+     - every arc differs, since both levels are laid out anew; the tile's
+       models are written from its grade's constraints
+   * - SDC
+     - clk_core at 888 ps and the one-period bounds at 888 ps; the tile's hub
+       budgets are 565 ps instead of 600 ps
+   * - netlists, SPEF, GDS
+     - new layouts of both levels
+   * - spare lists
+     - the same groups and kinds at new places (16 groups a tile, 35 in the
+       block); none is in use
+
 Hand-off views
 ==============
 
@@ -634,7 +693,7 @@ Open items
 
 Two items stand open on the pending list of the sign-off configurations
 (signoff/pending), each with its reason; the drop stands under the names of
-both blocks, 1.2's and revision 1.
+all three blocks, 1.2's, revision 1 and the 1.125 GHz grade's.
 
 The sign-off command's static drop run for the block puts each tile's whole
 current on one node near the tile's centre and spreads it from there through the
@@ -644,11 +703,12 @@ pending list with a reason starting ``tool:``, and the project's own check,
 ``make top-ir`` (scripts/top_ir.tcl), stands in. It draws each tile's current at
 its 96 crossings a net and passes (see Power). Revision 1 keeps the grid, the
 cells and the tiles, and both readings are the same there
-(``make revision1-top-ir``).
+(``make revision1-top-ir``). The 1.125 GHz block reads 5.95% VDD and 5.57% VSS
+in the command, and its own check passes (see The 1.125 GHz grade).
 
 Every block pin shares its x and layer with its tile pin, and every M5 stub runs
 on its pin's layer, but 3,649 of the 14,408 south stubs step a track or two aside
-near the band's buffer rows (1,374 M3 and 2,275 M5 stubs). The pins and the
-neighbours' stubs are unchanged by it.
+near the band's buffer rows (1,374 M3 and 2,275 M5 stubs; 3,660 in the
+1.125 GHz block). The pins and the neighbours' stubs are unchanged by it.
 
 The M8 pitch of the top's drop run is an assumption of the flow (see Power).

@@ -2,6 +2,96 @@
 Tartan-MPIC release notes
 ==========================
 
+Release 1.4
+===========
+
+:Release: 1.4
+:Commit: 14e4402
+:Run: C06, one ``make signoff RUN_NAME=C06`` of that commit from a clean
+      checkout with an empty build folder, beside a copy of the locked files
+      (limits and testbench) so that the lock check runs (runs/clean_run.rst)
+
+Release 1.4 adds a second speed grade for lanes at 112.5 GBd: clk_core at
+1.125 GHz, a period of 888 ps at SS. Both levels are laid out again from the
+frozen sources (the tile from rtl/, the block from revision 1's patched copy),
+with every other requirement of the 1.0625 GHz grade. make still builds the
+1.0625 GHz tile, 1.2's block and revision 1 bit for bit, and the release run
+checks their final DEFs against C05's. Every figure of this section comes from
+run C06.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Level
+     - Verdict of the sign-off command
+     - Items on the pending list
+   * - mpic_tile
+     - SIGNOFF PASS
+     - none
+   * - mpic_top (release 1.2's block)
+     - SIGNOFF OPEN (every check but the drop passes)
+     - ``mpic_top:ir``, with a reason starting ``tool:``
+   * - mpic_top_rev1 (revision 1)
+     - SIGNOFF OPEN (every check but the drop passes)
+     - ``mpic_top_rev1:ir``, with a reason starting ``tool:``
+   * - mpic_tile_1125
+     - SIGNOFF PASS
+     - none
+   * - mpic_top_1125
+     - SIGNOFF OPEN (every check but the drop passes)
+     - ``mpic_top_1125:ir``, with a reason starting ``tool:``
+
+The 1.125 GHz tile has +58.1 ps of setup at SS and +9.5 ps of hold at FF, and
+the block +58.1 ps and +6.9 ps. Flat timing of the block with its sixteen tiles
+reads +46.5 ps of setup at SS and +7.2 ps of hold at FF. The grade's own checks
+pass: scan shift through every chain, the reset simulation, flat timing at SS
+and FF, the floorplan and pin checks, the SLVT share (6.3% in the tile, 10.6%
+at the top), the port-register skew (29.8 ps at SS against 44.4 ps), the spare
+reports, the own drop check (0.866% at worst, 1.684% composed with the tile's
+0.848%) and the hand-off models against flat timing.
+
+What changed since 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+- One settings file per grade (flow/grades/1062.tcl and 1125.tcl), named by
+  make's GRADE variable, gives every stage its period, constraints, repair
+  aims, tile outline and grid pitches. ``make GRADE=1125 ...`` builds the
+  grade into build/mpic_tile_1125 and build/mpic_top_1125.
+- The grade's constraints are generated from the 1.0625 GHz ones by
+  scripts/grade_sdc.py and committed; ``make grade-constraints`` checks them.
+- The grade's tile keeps the frozen outline of 34.992 x 131.76 um, its M5
+  supply straps come every 3.024 um instead of 4.32 um, and its electrical
+  repair keeps a 20% margin. The block's repair aims are 45, 35 and 25 ps.
+- New own check ``make port-skew``: the clk_core arrival at every register on
+  a port path, flat with the tiles, against 5% of the period.
+- The floorplan check follows a chain's end gate to scan_en through buffers.
+- ``make signoff`` builds and signs off both grades and ends with
+  ``make release-defs``; ``make handoff`` gives the grade's own folders.
+
+Interface changes
+~~~~~~~~~~~~~~~~~
+
+None for the 1.0625 GHz grade. The 1.125 GHz grade has the same pins, pin
+order, outline, layers and port budgets at the block's edge, and carries
+register bank revision 1. Its tile has 11 supply strap pairs where the
+1.0625 GHz tile has 8, so its LEF differs in the supply pins, and its timing
+views differ in every arc (integration notes, section The 1.125 GHz grade).
+
+Open
+~~~~
+
+- Static drop in the sign-off command, on all three blocks: rows whose reason
+  starts ``tool:`` (5.95% VDD and 5.57% VSS at the tiles' centre nodes in the
+  1.125 GHz block); the project's own checks stand in and pass.
+- South stubs that step a track aside (row ``south-stubs``): 3,649 in the
+  1.0625 GHz block and 3,660 in the 1.125 GHz block (1,449 M3, 2,211 M5).
+- The loop's hub cluster and SLVT launch and capture flops, two levers of the
+  plan for the grade, were not needed and were not tried.
+
 Release 1.3
 ===========
 

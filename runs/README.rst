@@ -994,3 +994,13 @@ Rows H01 to H08, G18 to G20 and I11 are the 1.125 GHz grade's (clk_core at
      - 0
      - 76,965
      - clean_run.rst
+   * - C06
+     - both
+     - make signoff of commit 14e4402 (release 1.4) from a clean checkout beside the locked files: both grades built; mpic_tile and mpic_tile_1125 PASS, 1.2's block, revision 1 and the 1.125 GHz block OPEN (each the drop alone, tool: rows), every own check of both grades PASS, the 1.0625 GHz final DEFs as C05's; the row gives the 1.125 GHz block
+     - +58.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 77,218
+     - clean_run.rst

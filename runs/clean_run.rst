@@ -1,11 +1,88 @@
-Clean sign-off runs (C01 to C05)
+Clean sign-off runs (C01 to C06)
 ================================
 
 Each is one ``make signoff RUN_NAME=...`` in a fresh clone of the repository,
 with build/ a link to an empty folder, on 15 cores. C02 and C03 ran alone; C01
 shared the machine with a trial of CI for its last half hour, C04 for its
-first 21 minutes and C05 for its first 28. The Makefile's summary,
+first 21 minutes, C05 for its first 28 and C06 for its first 14. The Makefile's summary,
 build/signoff_summary.txt, is copied to runs/excerpts/ for each.
+
+C06: release 1.4
+----------------
+
+Commit 14e4402, started 22:33 UTC, finished 00:01 UTC (88 minutes). The
+clone lay beside a copy of the locked files, the limits of both levels and the
+three testbench files, so the command's lock check ran and passed on all five
+configurations. A trial of CI shared the machine for its first 14 minutes. The
+summary (runs/excerpts/C06_summary.txt), with the lines of the own checks
+shortened::
+
+  Sign-off of commit 14e4402, started 2026-12-22 22:33 UTC
+  tile layout              pass, 2 min
+  1.125 GHz tile layout    pass, 4 min
+  mpic_tile sign-off       SIGNOFF PASS mpic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, 5 min
+  top layout               pass, 6 min
+  revision 1 layout        pass, 1 min
+  own checks               pass, 1 min
+  1.125 GHz top layout     pass, 6 min
+  mpic_top sign-off        SIGNOFF OPEN mpic_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, 23 min
+  revision 1 own checks    pass, 0 min
+  1.125 GHz own checks     pass, 1 min
+  mpic_top_rev1 sign-off   SIGNOFF OPEN mpic_top_rev1 (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults, 22 min
+  mpic_tile_1125 sign-off  SIGNOFF PASS mpic_tile_1125: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, 5 min
+  mpic_top_1125 sign-off   SIGNOFF OPEN mpic_top_1125 (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, 23 min
+  top drop (own)           pass, 1 min
+  revision 1 drop (own)    pass, 1 min
+  1.125 GHz top drop (own) pass, 1 min
+  hand-off views           pass, 2 min
+  1.125 GHz hand-off views pass, 1 min
+  estimate-loop report     pass, 0 min
+  1.125 GHz estimate-loop report pass, 0 min
+  1.0625 GHz DEFs as C05   pass, 0 min
+    ...
+    1.125 GHz: scan-sim-top: PASS (chain trace pass, shift simulation pass) in 5 s
+    1.125 GHz: FLAT PASS SS: setup WNS 46.5 ps, hold WNS 17.2 ps
+    1.125 GHz: FLAT PASS FF: setup WNS 252.5 ps, hold WNS 7.2 ps
+    1.125 GHz: PORT SKEW PASS SS: 29.8 ps from the mean of 436.5 ps (at most 44.4 ps), 7242 registers on 7230 clk_core ports
+    1.125 GHz: PORT SKEW PASS FF: 20.4 ps from the mean of 267.2 ps (at most 44.4 ps), 7242 registers on 7230 clk_core ports
+    1.125 GHz: FLOORPLAN PASS mpic_top: 21 checks
+    1.125 GHz: FLOORPLAN PASS mpic_tile: 12 checks
+    1.125 GHz: SLVT PASS mpic_tile: 1283 of 20517 cells, 6.3% (at most 25%)
+    1.125 GHz: SLVT PASS mpic_top: 2835 of 26716 cells, 10.6% (at most 25%)
+    1.125 GHz: TOP IR PASS
+  finished 2026-12-23 00:01 UTC
+
+The Makefile ends with "not signed off", since three configurations are open.
+
+The 1.0625 GHz grade is release 1.3's: make release-defs found the tile's, 1.2's
+block's and revision 1's final DEFs equal to C05's (sha256 cbbec345...,
+cefe727f... and 470d6498...), and their verdicts and figures are C05's.
+
+The 1.125 GHz tile (final DEF sha256 b71943ed...) ends SIGNOFF PASS with 28
+checks, record among them against G19's figures: setup +58.1 ps at SS, hold
++9.5 ps at FF, period_ns 0.888 as its goal, die area 4,610.5 um2, drop 0.848%,
+port-register skew 30.8 ps, clock slew 53.4 ps, 19.32 mW, 15,378 synthesized
+cells (runs/excerpts/C06_tile_1125_signoff.txt). The 1.125 GHz block (sha256
+43339f69...) ends SIGNOFF OPEN with only the drop open under its 'tool:' row,
+5.95% VDD and 5.57% VSS at the tiles' centre nodes
+(runs/excerpts/C06_top_1125_signoff.txt). Its levels check reads the grade's
+tile run; setup +58.1 ps at SS, hold +6.9 ps at FF, 328.3 mW, 300,286 um of
+signal wire and 12,810 synthesized cells. Both DEFs are those of G19 and G20.
+
+The grade's own checks pass: scan shift through all chains of both levels, the
+reset simulation of the tile and of the patched block RTL, flat timing (SS
+setup +46.5 ps, hold +17.2 ps; FF setup +252.5 ps, hold +7.2 ps), the
+port-register skew (29.8 ps at SS and 20.4 ps at FF from the mean, against
+44.4 ps), the floorplan checks (12 in the tile, 21 at the top), the SLVT
+share (6.3% and 10.6%), the spare reports (19.39 um in the tile, 29.35 um in
+the strip), the own drop check (runs/excerpts/C06_top_1125_ir.txt) and the
+hand-off models against flat timing. The 1.0625 GHz grade's own checks pass as
+in C05, with the new port-register skew check at 28.4 ps (SS) and 20.7 ps (FF)
+against 47.05 ps.
+
+The 1.125 GHz estimate-loop page, written right after the 1.0625 GHz one, says
+"with uncommitted changes" because the run had just rewritten the other page
+in the clone; the generator now leaves both pages out of that test.
 
 C05: release 1.3
 ----------------

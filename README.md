@@ -1,7 +1,8 @@
 # Tartan-MPIC
 
 Tartan-MPIC is the four-lane multipath-interference canceller of a 1.6T PAM4
-module DSP, built on ASAP7 for clk_core at 1.0625 GHz (0.941 ns). Each lane
+module DSP, built on ASAP7 in two speed grades, clk_core at 1.0625 GHz
+(0.941 ns) and at 1.125 GHz (0.888 ns). Each lane
 takes a block of 100 signed 8-bit FFE samples every cycle. Sixteen hardened
 tiles (four a lane, 25 symbols each) slice the samples against the lane's
 current thresholds and sum the residuals per level. The top adds a lane's four
@@ -14,19 +15,21 @@ freeze and reads back a snapshot of the estimates.
 
 ![Routed block (run C04), 660 x 147 um: sixteen tiles in one row, the I/O band along the south edge, the hubs and the register bank in the north strip, and the vertical M7 supply pairs](doc/layout.png)
 
-The picture is made by `make picture` (scripts/layout_picture.tcl) from the routed block of run C04, which C05 rebuilt bit for bit.
+The picture is made by `make picture` (scripts/layout_picture.tcl) from the routed block of run C04, which C05 and C06 rebuilt bit for bit.
 
 ## Status
 
-**Release 1.3 is commit 43c819b. Neither block is signed off at the top.**
-Every figure below comes from run C05, one `make signoff` of that commit from a
+**Release 1.4 is commit 14e4402. Neither grade's block is signed off at the top.**
+Every figure below comes from run C06, one `make signoff` of that commit from a
 clean checkout with an empty build folder, placed beside a copy of the locked
-limits so that the command's lock check runs (runs/clean_run.rst).
+files (limits and testbench) so that the command's lock check runs
+(runs/clean_run.rst).
 
-Release 1.3 is register bank revision 1 (STATUS bit 4 ERROR and the REVISION
-register at 0x14), made in metal alone on release 1.2's routed block from 17 of
-its spare cells. make still builds 1.2's block bit for bit, so the release
-holds both blocks, and the hand-off gives each its own folder.
+Release 1.4 adds the 1.125 GHz grade, a new layout of both levels from the
+frozen sources with clk_core at 888 ps and every other requirement of the
+1.0625 GHz grade. The 1.0625 GHz grade is release 1.3's: make builds its tile,
+1.2's block and revision 1 bit for bit, and the release run checked their
+final DEFs against C05's (`make release-defs`).
 
 - mpic_tile: **SIGNOFF PASS**.
 - mpic_top, release 1.2's block: **SIGNOFF OPEN**. Every check of the command
@@ -36,79 +39,93 @@ holds both blocks, and the hand-off gives each its own folder.
   it and passes: 0.562% of VDD and 0.634% on VSS at worst, on the I/O band, and
   0.788% and 0.521% at the tiles' crossings, against 1.0%.
 - mpic_top_rev1, revision 1: **SIGNOFF OPEN**, with only the drop open under a
-  `tool:` row of the same cause and the same figures; its own drop check passes
-  with 1.2's figures. Its frozen check against 1.2's routed block passes with
-  M5, M6 and M7 held: no cell added, removed, resized or moved, 43 nets
-  rerouted. Equivalence and the RTL proof compare it with the patched RTL.
-- Own checks on revision 1: scan shift through every chain (chain 19 one flop
-  and one inversion longer), the four-state reset simulation of the patched
-  RTL, flat timing at SS and FF, the floorplan and pin checks, the SLVT share,
-  the spare report (which excuses exactly the 17 spares of the change table),
-  the own drop check, the mask check (only V1, M2, V2, M3, V3 and M4 change)
-  and the hand-off models against flat timing pass, as do 1.2's own checks.
+  `tool:` row of the same cause and the same figures. Its frozen check against
+  1.2's routed block passes with M5, M6 and M7 held.
+- mpic_tile_1125, the 1.125 GHz tile: **SIGNOFF PASS**.
+- mpic_top_1125, the 1.125 GHz block: **SIGNOFF OPEN**, with only the drop open
+  under a `tool:` row of the same cause (5.95% VDD, 5.57% VSS at the tiles'
+  centre nodes). Its own drop check passes: 0.866% of VSS at worst, in the
+  strip, and 1.684% composed with the tile's own 0.848%.
+- The own checks of both grades pass: scan shift through every chain, the
+  four-state reset simulation, flat timing at SS and FF, the floorplan and pin
+  checks, the SLVT share, the port-register skew, the spare reports, the own
+  drop checks, the hand-off models against flat timing, and revision 1's mask
+  check.
 
 ![Revision 1's change, 32 x 8 um around the register bank: the shapes that differ from release 1.2, M2 blue, M3 green, M4 red, vias black, over the outlines of the logic cells](doc/revision1_change.png)
 
 The picture is made by scripts/mask_diff.py (`make revision1-picture`) from the GDS files of run C05.
 
+![The 1.125 GHz grade's routed block (run C06), 660 x 147 um, laid out like the 1.0625 GHz block above](doc/layout_1125.png)
+
+The grade's picture is made by `make GRADE=1125 picture` from the routed block of run H08, which C06 rebuilt bit for bit.
+
 What is open, each in signoff/pending with its figure:
 
 | Item | State |
 |---|---|
-| Static drop, the command, both blocks | open, `mpic_top:ir` and `mpic_top_rev1:ir` with a `tool:` reason: 7.03% VDD, 6.75% VSS at the tiles' centre nodes (C05; unchanged with the command's version 1.6d); the own checks `make top-ir` and `make revision1-top-ir` stand in and pass |
-| Straight south stubs (review R7) | open, `south-stubs`: every M5 stub runs on its pin's layer, but 3,649 of the 14,408 stubs step a track or two aside near the band's buffer rows (1,374 M3 and 2,275 M5 stubs; 1.1 had 3,610, 1.0 3,677). The floor of no M5 stub with a jog was never met, by 1.0 either (review row N8) |
+| Static drop, the command, all three blocks | open, `mpic_top:ir`, `mpic_top_rev1:ir` and `mpic_top_1125:ir` with a `tool:` reason: 7.03% VDD, 6.75% VSS at the tiles' centre nodes in the 1.0625 GHz blocks, 5.95% and 5.57% in the 1.125 GHz block (C06); the own checks `make top-ir`, `make revision1-top-ir` and `make GRADE=1125 top-ir` stand in and pass |
+| Straight south stubs (review R7) | open, `south-stubs`: every M5 stub runs on its pin's layer, but 3,649 of the 14,408 stubs step a track or two aside near the band's buffer rows in the 1.0625 GHz block (1,374 M3 and 2,275 M5 stubs; 1.1 had 3,610, 1.0 3,677), and 3,660 in the 1.125 GHz block (1,449 M3, 2,211 M5). The floor of no M5 stub with a jog was never met, by 1.0 either (review row N8) |
+
+Closed in release 1.4 (runs/grade_1125.rst): the 1.125 GHz grade. One settings
+file per grade (flow/grades/) gives the stages their period, constraints,
+repair aims, tile outline and grid pitches, and `make GRADE=1125 ...` builds
+the grade into its own folders. The grade's constraints are generated from the
+1.0625 GHz ones (scripts/grade_sdc.py), its configurations include the locked
+limits and add the goal of a period of at most 0.888 ns, and its tile keeps the
+frozen outline with its M5 supply straps every 3.024 um. The paths behind the
+shortfall at 888 ps were named first; the stages' repair aims, raised to the
+floors plus each level's measured loss, closed both levels, so the hub cluster
+and SLVT in the loop's flops were not needed.
 
 Closed in release 1.3 (runs/revision1.rst): the register bank's revision 1 as
-a change in metal alone. The patches in eco/ give the RTL, testbench and model
-of revision 1 (`make revision1-source` applies them to a copy; rtl/ and tb/
-are unchanged), and eco/revision1.csv the connections that a scripted stage
-makes on 1.2's routed block (`make revision1-final`). Touched nets keep their
-wires, cut back only where a pin leaves them, and only the new branches are
-routed, on M2 to M4, with every other wire held; revision 1 has its own
-sign-off configuration, signoff/mpic_top_rev1.toml, with a [frozen] table and
-goals. The masks that change are VIA12 to M4; M1 and everything from V4 up
-stay as in 1.2.
+a change in metal alone, made by a scripted stage on 1.2's routed block
+(`make revision1-final`), with its own sign-off configuration,
+signoff/mpic_top_rev1.toml. The masks that change are VIA12 to M4.
 
 | Item | State |
 |---|---|
 | RTL | frozen since commit 7e08b28 (RTL freeze, with the block outline); no RTL file has changed since, and revision 1's RTL is a patch in eco/ applied to a copy |
-| Function, both levels and revision 1 | the command's design, testbench, coverage and mutant checks pass (C05, and in CI) |
-| mpic_tile | SIGNOFF PASS (C05; every cell but the spares and fill where G05 placed it) |
-| mpic_top | SIGNOFF OPEN (C05): 29 checks pass, the drop is open |
-| mpic_top_rev1 | SIGNOFF OPEN (C05): every check but the drop passes, frozen and goals among them |
-| Outline | locked: tile 34.992 x 131.76 um, block 660.096 x 147.15 um |
+| Testbench | locked from release 1.4 on; both grades are judged by the same tests |
+| Function, both levels and revision 1 | the command's design, testbench, coverage and mutant checks pass (C06, and in CI) |
+| mpic_tile, mpic_tile_1125 | SIGNOFF PASS (C06) |
+| mpic_top, mpic_top_rev1, mpic_top_1125 | SIGNOFF OPEN (C06): every check but the drop passes |
+| Outline | locked: tile 34.992 x 131.76 um, block 660.096 x 147.15 um, in both grades |
 
 ## Targets and results
 
-Each target is the specification's. Figures are from run C05 unless named;
-slack is the command's, with extracted wires, 5% OCV and the specified
-uncertainty. The mpic_top column is release 1.2's block; revision 1 gives the
-same figures to the precision shown (setup +45.3 ps, hold +6.9 ps, skew 7.2 ps,
+Each target is the specification's; the 1.125 GHz grade keeps every one but the
+period and the skew limit that follows from it. Figures are from run C06;
+C06 rebuilt the 1.0625 GHz grade bit for bit, so its figures are C05's. Slack
+is the command's, with extracted wires, 5% OCV and the specified uncertainty.
+The 1.0625 GHz block column is release 1.2's block; revision 1 gives the same
+figures to the precision shown (setup +45.3 ps, hold +6.9 ps, skew 7.2 ps,
 303.9 mW, 5.9% SLVT, drop as 1.2's) except as the notes below the table say.
+The 1.125 GHz block carries revision 1.
 
-| Target | Specification | mpic_tile | mpic_top |
-|---|---|---|---|
-| clk_core | 1.0625 GHz (0.941 ns), setup met at SS | +34.2 ps | +45.3 ps |
-| hold | met at every corner | +11.4 ps (FF) | +6.9 ps (FF) |
-| modes | func and shift, both signed off | both pass | both pass |
-| port-register skew, clk_core | at most 47.05 ps | 25.6 ps | 7.2 ps at SS, 4.6 ps at FF |
-| clock slew | at most 60 ps | 53.0 ps | 24.2 ps |
-| throughput | 400 symbols a cycle | 25 a tile | 400 (bench) |
-| latency | D + 2 = 12 cycles at D = 10 | checked on every valid block | checked on every valid block |
-| static drop | 2% of VDD, 1.0% a level | 0.991% VDD, 0.920% VSS | own check 0.562% VDD, 0.634% VSS (band), 0.788% and 0.521% at the tiles' crossings, at most 1.778% with a tile's own drop; the command 7.03% VDD, 6.75% VSS (tool row) |
-| SLVT share | at most 25% of cells | 2.0% | 5.9% |
-| tile starting utilization | 58% | 58.6% | |
-| channels | at most 10 um, no rows | | 15 channels of 6.048 um |
-| outline | about 4.5 to 1 | 34.992 x 131.76 um | 660.096 x 147.15 um, 4.486 to 1 |
-| routing layers | tile M1 to M5, top M1 to M7 | M2 to M5 | M2 to M7 |
-| cells | tile about 20,000; top about 10,000 (ceiling 20,000) | 15,423 synthesized, 20,163 routed, 224 spares | 12,629 synthesized, 23,946 routed (7,327 port buffers), 490 spares |
-| south-edge budgets (R6) | 330 ps in, 375 ps out | | all met flat; least hold at FF samples +13.1 ps, results +8.0 ps |
-| flat timing, all sixteen tiles | setup and hold met | | SS setup +37.5 ps, hold +16.8 ps; FF setup +298.5 ps, hold +7.1 ps |
-| scan | every chain shifts; no chain mixes clocks or ends on a synchronizer | 4 chains | 20 chains |
-| reset | no control output unknown after each reset | pass | pass |
-| DRC, LVS | no class of error beyond a stock block's; LVS clean | pass | pass |
-| power | (for the drop run) | 17.97 mW | 303.9 mW, 287.5 mW of it the sixteen tiles |
-| spare cells | groups of 14 within 20 um (tile) and 30 um (strip) of every logic cell | 16 groups, 18.25 um | 35 groups, 27.54 um in the strip |
+| Target | Specification | tile, 1.0625 GHz | block, 1.0625 GHz | tile, 1.125 GHz | block, 1.125 GHz |
+|---|---|---|---|---|---|
+| clk_core, setup at SS | 0.941 ns and 0.888 ns; at least +10 ps for the 1.125 GHz grade | +34.2 ps | +45.3 ps | +58.1 ps | +58.1 ps |
+| hold | met at every corner; at least +5 ps at FF for the 1.125 GHz grade | +11.4 ps (FF) | +6.9 ps (FF) | +9.5 ps (FF) | +6.9 ps (FF) |
+| modes | func and shift, both signed off | both pass | both pass | both pass | both pass |
+| port-register skew, clk_core | 5% of the period: 47.05 ps and 44.4 ps | 25.6 ps | 7.2 ps at SS, 4.6 ps at FF; flat with the tiles 28.4 ps at SS, 20.7 ps at FF | 30.8 ps | 8.3 ps; flat with the tiles 29.8 ps at SS, 20.4 ps at FF |
+| clock slew | at most 60 ps | 53.0 ps | 24.2 ps | 53.4 ps | 26.9 ps |
+| throughput | 400 symbols a cycle | 25 a tile | 400 (bench) | 25 a tile | 400 (bench) |
+| latency | D + 2 = 12 cycles at D = 10 | checked on every valid block | checked on every valid block | the same bench | the same bench |
+| static drop | 2% of VDD, 1.0% a level | 0.991% VDD, 0.920% VSS | own check 0.562% VDD, 0.634% VSS (band), 0.788% and 0.521% at the tiles' crossings, at most 1.778% with a tile's own drop; the command 7.03% VDD, 6.75% VSS (tool row) | 0.848% | own check 0.866% VSS at worst (strip), 0.837% and 0.546% at the tiles' crossings, at most 1.684% with the tile's own; the command 5.95% VDD, 5.57% VSS (tool row) |
+| SLVT share | at most 25% of cells | 2.0% | 5.9% | 6.3% | 10.6% |
+| tile starting utilization | 58% | 58.6% | | 58.7% | |
+| channels | at most 10 um, no rows | | 15 channels of 6.048 um | | 15 channels of 6.048 um |
+| outline | about 4.5 to 1 | 34.992 x 131.76 um | 660.096 x 147.15 um, 4.486 to 1 | 34.992 x 131.76 um | 660.096 x 147.15 um |
+| routing layers | tile M1 to M5, top M1 to M7 | M2 to M5 | M2 to M7 | M2 to M5 | M2 to M7 |
+| cells | tile about 20,000; top about 10,000 (ceiling 20,000) | 15,423 synthesized, 20,163 routed, 224 spares | 12,629 synthesized, 23,946 routed (7,327 port buffers), 490 spares | 15,378 synthesized, 20,517 routed, 224 spares | 12,810 synthesized, 26,716 routed, 490 spares |
+| south-edge budgets (R6) | 330 ps in, 375 ps out | | all met flat; least hold at FF samples +13.1 ps, results +8.0 ps | | all met flat; least setup at SS +179.2 ps (valids), least hold at FF +13.2 ps (samples) |
+| flat timing, all sixteen tiles | setup and hold met; at least +10 ps setup and +3 ps hold for the 1.125 GHz grade | | SS setup +37.5 ps, hold +16.8 ps; FF setup +298.5 ps, hold +7.1 ps | | SS setup +46.5 ps, hold +17.2 ps; FF setup +252.5 ps, hold +7.2 ps |
+| scan | every chain shifts; no chain mixes clocks or ends on a synchronizer | 4 chains | 20 chains | 4 chains | 20 chains |
+| reset | no control output unknown after each reset | pass | pass | pass | pass |
+| DRC, LVS | no class of error beyond a stock block's; LVS clean | pass | pass | pass | pass |
+| power | (for the drop run) | 17.97 mW | 303.9 mW, 287.5 mW of it the sixteen tiles | 19.32 mW | 328.3 mW, 309.2 mW of it the sixteen tiles |
+| spare cells | groups of 14 within 20 um (tile) and 30 um (strip) of every logic cell | 16 groups, 18.25 um | 35 groups, 27.54 um in the strip | 16 groups, 19.39 um | 35 groups, 29.35 um in the strip |
 
 Revision 1 differs in these figures: 12,686 synthesized cells from the
 patched RTL (1.2: 12,629), 295,089 um of signal wire (294,825 um), flat setup
@@ -118,9 +135,12 @@ are no longer whole (the 30 um limit is the base's). Its changed cells have
 26.8 ps of hold at FF at worst (runs/excerpts/C05_rev1_timing.txt).
 
 The estimate loop's worst paths, lane by lane and edge by edge, are in
-[doc/estimate_loop.rst](doc/estimate_loop.rst), generated from C05's flat timing
-by `make estimate-loop-doc` in that run (the same block as C04's). The loop's least slack is 51.5 ps, in
-lane 2's hub; the tiles keep 72.1 ps.
+[doc/estimate_loop.rst](doc/estimate_loop.rst) for the 1.0625 GHz block and
+[doc/estimate_loop_1125.rst](doc/estimate_loop_1125.rst) for the 1.125 GHz
+block, each generated from its grade's flat timing by `make estimate-loop-doc`
+in run C06. At 1.0625 GHz the loop's least slack is 51.5 ps, in lane 2's hub,
+and the tiles keep 72.1 ps; at 1.125 GHz it is 46.5 ps, at edge 7 of lane 0's
+hub, and the tiles keep 81.8 ps.
 
 ## Hand-off
 
@@ -131,6 +151,12 @@ checksums. Revision 1's folder holds the block's views under the same names,
 its spare list with the used spares marked, and mpic_top.masks.rpt, the masks
 that differ from 1.2's; its MANIFEST names the base, release 1.2 at commit
 3167a8b.
+`make GRADE=1125 handoff` gathers the 1.125 GHz grade's views into
+`build/handoff/mpic_tile_1125/` and `build/handoff/mpic_top_1125/` under the
+same file names, and `make signoff` runs both. Their MANIFESTs name the grade,
+the clk_core period of 888 ps and the block's register bank, revision 1. The
+pin-order file is the same in both grades, and the grade's hand-off fails if it
+is not; the integration notes list how the grades' views differ.
 
 | View | Tile | Block |
 |---|---|---|
@@ -146,7 +172,8 @@ that differ from 1.2's; its MANIFEST names the base, release 1.2 at commit
 
 The functional models meet flat timing within 1.2 ps on 46 arcs a corner, and
 the shift models within 0.5 ps (tile, 28 arcs) and 2.4 ps (block, 36 arcs), 5 ps
-being allowed (C05; revision 1's models alike). The block's south pins are those of release 1.0
+being allowed (C06; revision 1's models alike). The 1.125 GHz grade's models
+meet flat timing within 1.1 ps (functional) and 1.4 ps (shift). The block's south pins are those of release 1.0
 (constraints/mpic_top.south_pins.csv) and its north pins those of release 1.1.
 The spare lists give every spare cell's group, kind and place, and go out only
 after each level's spare report passes; the integration notes tell how a change
@@ -169,23 +196,31 @@ It runs the sign-off command's function checks on both levels and on
 revision 1's patched copy (design, testbench, coverage and mutants), the tile's
 flow through placement with the equivalence check of its netlist, the early
 sign-off of both levels, and the floorplan and SLVT checks on the placed tile.
-A trial of `.ci/run` on a clean copy of commit 43c819b passed in 14.2 minutes
-on 15 cores beside the release run C05.
+For the 1.125 GHz grade it checks that the generated constraints are current
+and takes the grade's tile through placement with its early sign-off; CI
+validates all six configurations. The grade's block is covered by `make
+signoff` alone.
+A trial of `.ci/run` on a clean copy of commit 14e4402 passed in 14.3 minutes
+on 15 cores beside the release run C06.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and views and
-runs the whole sign-off: the tile's flow, then the tile's sign-off beside the
-top's flow and revision 1's change on it, then 1.2's block's sign-off beside
-the project's own checks (scan shift through every chain, the four-state reset
-simulation, flat timing of the block with all sixteen tiles, the floorplan,
-pin-order and SLVT checks, the spare reports and the tile's places against
-release 1.1), then revision 1's sign-off beside its own checks, the own drop
-checks of both blocks (`make top-ir`, `make revision1-top-ir`), the hand-off
-views with the functional and shift models checked against flat timing and
-revision 1's mask check, and the estimate-loop report. No part stops the
-others; `build/signoff_summary.txt` lists each verdict, and the command ends
-with an error unless every level is signed off and every own check passes.
-`make signoff RUN_NAME=C05` names the run in the generated report. On 15 cores
-it took 67 minutes (C05, beside CI trials for its first 28 minutes).
+`make signoff` rebuilds both grades from a clean checkout to GDS and views and
+runs the whole sign-off. The 1.0625 GHz tile's flow comes first. Its sign-off
+then runs beside the top's flow, revision 1's change on it and the 1.125 GHz
+tile's flow. 1.2's block's sign-off runs beside the project's own checks (scan
+shift through every chain, the four-state reset simulation, flat timing of the
+block with all sixteen tiles, the port-register skew, the floorplan, pin-order
+and SLVT checks, the spare reports and the tile's places against release 1.1)
+and the 1.125 GHz block's flow. Revision 1's sign-off runs beside its own
+checks and the 1.125 GHz grade's own checks, and the 1.125 GHz tile's and
+block's sign-offs follow, one at a time. Then come the own drop checks of the
+three blocks, the hand-off views of both grades with the models checked against
+flat timing and revision 1's mask check, the estimate-loop reports of both
+grades, and the comparison of the 1.0625 GHz final DEFs with C05's. No part
+stops the others; `build/signoff_summary.txt` lists each verdict, and the
+command ends with an error unless every level is signed off and every own check
+passes. `make signoff RUN_NAME=C06` names the run in the generated reports. On
+15 cores it took 88 minutes (C06, beside a CI trial for its first
+14.3 minutes).
 `make revision1-final` applies the change alone to the block that make built,
 and `make top-metal-trial` runs the same stage on a small trial table on a
 scratch copy, with the frozen check; neither needs the sign-off.
@@ -206,8 +241,8 @@ one runs each step. `build/` holds every result and is never committed.
 | eco/ | revision 1: the RTL and bench patches, the change table, and the trial table |
 | tb/ | testbenches of tile and top, the reference model, pending list |
 | tests/ | scan shift and four-state reset benches |
-| constraints/ | SDC by level and mode |
-| flow/ | floorplan, power grid, placement, clock tree, routing, ECO, finish and view scripts per level; the hand-off and report rules |
+| constraints/ | SDC by level and mode; the 1.125 GHz grade's files generated by scripts/grade_sdc.py |
+| flow/ | floorplan, power grid, placement, clock tree, routing, ECO, finish and view scripts per level; the grades' settings (flow/grades/); the hand-off and report rules |
 | tools/ | tool settings, synthesis script, hooks, versions |
 | signoff/ | sign-off configurations, locked limits, pending list |
 | designs/ | design descriptions for the sign-off command |
