@@ -20,13 +20,18 @@ grade-constraints:
 	  else echo "grade-constraints: FAIL, $$file differs from what scripts/grade_sdc.py writes"; status=1; fi; \
 	done; exit $$status
 
-# The 1.0625 GHz grade's final DEFs must stay those of release 1.3's clean run C05.
-RELEASE_DEFS := runs/C05_final_defs.sha256
+# The 1.0625 GHz grade's final DEFs must stay those of release 1.3's clean run C05, and
+# the 1.125 GHz grade's those of release 1.4's clean run C06.
+RELEASE_DEFS := runs/C05_final_defs.sha256 runs/C06_final_defs.sha256
 
 .PHONY: release-defs
 release-defs:
-	@sha256sum --check $(RELEASE_DEFS) && echo "release-defs: PASS, the tile, 1.2's block and revision 1 as in C05" \
-	  || { echo "release-defs: FAIL, a final DEF differs from C05's"; exit 1; }
+	@status=0; \
+	sha256sum --check runs/C05_final_defs.sha256 && echo "release-defs: PASS, the tile, 1.2's block and revision 1 as in C05" \
+	  || { echo "release-defs: FAIL, a 1.0625 GHz final DEF differs from C05's"; status=1; }; \
+	sha256sum --check runs/C06_final_defs.sha256 && echo "release-defs: PASS, the 1.125 GHz tile and block as in C06" \
+	  || { echo "release-defs: FAIL, a 1.125 GHz final DEF differs from C06's"; status=1; }; \
+	exit $$status
 
 # The grade's tile through placement, with its early sign-off
 .PHONY: ci-grade-early
