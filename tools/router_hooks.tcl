@@ -32,8 +32,8 @@ proc keep_nets_on_layer {layers nets} {
 # registers; at 60 ps it left 34 ps, and hold repair needed a third fewer
 # cells. With a slew aim of 50 ps the extracted clock pins reached 62 ps,
 # over the 60 ps that sign-off allows at the typical corner.
-proc clock_tree_limits {} {
-  return {-max_skew 60 -max_slew 40}
+proc clock_tree_limits {{max_skew 60}} {
+  return [list -max_skew $max_skew -max_slew 40]
 }
 
 # Extraction handed straight to the timer
@@ -43,14 +43,31 @@ proc extract_for_timing {rules} {
 
 # Setup and hold on extracted wires in rounds, each routed again and
 # undone if it loses
-proc repair_after_routing {setup_margin hold_margin route_args} {
+# (with recover 1, the first round also gives slack over the margin for area)
+proc repair_after_routing {setup_margin hold_margin route_args {recover 0}} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::rcx_rules] -route_args $route_args \
-    -design_args {-case_ports -slew_margin 10}
+    -design_args {-case_ports -slew_margin 10} {*}[expr {$recover ? {-recover} : {}}]
 }
 
 # Worst late path of each register that misses, split into logic, buffers
 # and wire
 proc report_late_paths {file} {
   report_failing_paths -format tsv -max_count 200 -file $file
+}
+
+# Power priced by placement and repair: set_opt_config -area_per_power (registers'
+# clock pins priced by their clocks, and from 1 on registers lined up for their
+# clock by placement) and -spend_slack
+proc price_power {area_per_power spend_slack} {
+  set options {}
+  if {$area_per_power > 0} {
+    lappend options -area_per_power $area_per_power
+  }
+  if {$spend_slack} {
+    lappend options -spend_slack 1
+  }
+  if {$options ne ""} {
+    set_opt_config {*}$options
+  }
 }

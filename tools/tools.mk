@@ -9,8 +9,9 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 # 5%. Placement timed at the sign-off aim lost about 100 ps against the
 # synthesis estimate, mostly on RVT gates of the correction path, and an aim
 # of 95% left it 60 ps short.
+# A build's settings file may give another aim (tile_synth_aim).
 TILE_SYNTH_EFFORT := high
-TILE_SYNTH_FIGURES := derate 0.05 aim 0.85
+TILE_SYNTH_FIGURES = derate 0.05 aim $(call grade_setting,tile_synth_aim)
 
 # layout: laypnr runs the OpenROAD Tcl of flow/
 ROUTER := laypnr
