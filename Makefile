@@ -7,9 +7,10 @@ BUILD := build
 
 include tools/tools.mk
 
-# Speed grade: 1062 (clk_core at 1.0625 GHz, the default) or 1125 (1.125 GHz). Its
-# settings file gives the period, the constraints, the repair aims and the grid
-# pitches; a grade other than the default builds into folders named with its suffix.
+# Build: 1062 (clk_core at 1.0625 GHz, the default), 1125 (1.125 GHz) or lp (the
+# low-power layout of the 1.0625 GHz product). Its settings file gives the name,
+# period, constraints, repair aims, grid pitches and power settings; a build other
+# than the default goes into folders named with its suffix.
 GRADE ?= 1062
 GRADE_SETTINGS := flow/grades/$(GRADE).tcl
 ifeq ($(wildcard $(GRADE_SETTINGS)),)
@@ -81,12 +82,13 @@ TILE_SETUP := flow/tile/setup.tcl $(GRADE_SETTINGS) $(COMMON_TCL) $(TILE_FUNC_SD
 TILE_ENV = TILE_BUILD=$(TILE_DIR) TILE_THREADS=$(THREADS) ROUTER_HOOKS=$(ROUTER_HOOKS) GRADE_SETTINGS=$(GRADE_SETTINGS)
 TILE_LONG_ENV = TILE_BUILD=$(TILE_DIR) TILE_THREADS=$(LONG_THREADS) ROUTER_HOOKS=$(ROUTER_HOOKS) GRADE_SETTINGS=$(GRADE_SETTINGS)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-equivalence tile-cts tile-route tile-spares tile-final tile-views tile-clean
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-equivalence tile-equivalence-final tile-cts tile-route tile-spares tile-final tile-views tile-clean
 tile-synth: $(TILE_DIR)/synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 tile-pdn: $(TILE_DIR)/3_pdn.odb
 tile-place: $(TILE_DIR)/4_place.odb
 tile-equivalence: $(TILE_DIR)/equivalence.pass
+tile-equivalence-final: $(TILE_DIR)/equivalence_final.pass
 tile-cts: $(TILE_DIR)/5_cts.odb
 tile-route: $(TILE_DIR)/6_route.odb
 tile-spares: $(TILE_DIR)/6_2_spares.odb
@@ -96,7 +98,7 @@ TILE_SHIFT_VIEW_LIBS := $(foreach corner,ss ff,$(TILE_DIR)/views/$(TILE)_shift_$
 tile-views: $(TILE_DIR)/views/$(TILE).lef $(TILE_DIR)/views/$(TILE).gds $(TILE_VIEW_LIBS) $(TILE_SHIFT_VIEW_LIBS) \
   $(TILE_DIR)/views_6_route/$(TILE)_ss.lib $(TILE_DIR)/views_6_route/$(TILE).lef
 
-$(TILE_DIR)/synth.v: $(call signature,tile-synth,$(TILE_FILES) $(TILE_FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/platform.tcl)
+$(TILE_DIR)/synth.v: $(call signature,tile-synth,$(TILE_FILES) $(TILE_FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/platform.tcl $(GRADE_SETTINGS))
 	$(call run_step,SYNTH_TOP=$(TILE) SYNTH_FILES="$(TILE_FILES)" SYNTH_SDC=$(TILE_FUNC_SDC) \
 	  SYNTH_OUT=$@ SYNTH_STAGES=$(TILE_DIR)/synth_stages SYNTH_STAT=$(TILE_DIR)/synth.stat \
 	  SYNTH_EFFORT="$(TILE_SYNTH_EFFORT)" SYNTH_FIGURES="$(TILE_SYNTH_FIGURES)" \
@@ -173,6 +175,17 @@ $(TILE_DIR)/equivalence.pass: $(TILE_DIR)/place.v $(TILE_DIR)/synth.v $(call sig
 	@tail -n 1 $(TILE_DIR)/equivalence.log
 	@touch $@
 
+# The routed netlist against the RTL, by the same proof as the placed one
+$(TILE_DIR)/equivalence_final.pass: $(TILE_DIR)/final.v $(TILE_DIR)/synth.v $(call signature,tile-equivalence,$(TILE_FILES) $(EQUIV_SCRIPT))
+	@rm -f $@
+	$(call run_step,EQ_DIR=$(TILE_DIR)/eq_final EQ_TOP=$(TILE) EQ_NETLIST=$(TILE_DIR)/final.v \
+	  EQ_STAGES=$(TILE_DIR)/synth_stages EQ_CLOCKS=clk_core EQ_CONSTANTS="scan_en=0" \
+	  EQ_REMOVE_PORTS=scan_out EQ_LIBS="$(PLATFORM_LIBS_SS)" EQ_FILES="$(TILE_FILES)" \
+	  SYNTH=$(SYNTH) THREADS=$(THREADS) $(EQUIV_RUN),$(TILE_DIR)/equivalence_final.log,tile routed equivalence,$(TILE_DIR))
+	@tail -n 1 $(TILE_DIR)/equivalence_final.log
+	@echo "EQUIVALENCE PASS: $(TILE_DIR)/final.v equals the RTL at every output but scan_out, with scan_en held at 0"
+	@touch $@
+
 tile-clean:
 	rm -rf $(TILE_DIR)
 
@@ -222,8 +235,9 @@ ci-floorplan: tile-place
 
 # ------------------------------------------------------------------
 # Sign-off: every level from the sources to GDS, then the command and the
-# project's own checks, for both speed grades. Run it alone, from a clean
-# checkout.
+# project's own checks, for both speed grades and the low-power build. Run it
+# alone, from a clean checkout. The low-power block's run starts after its
+# tile's has ended, because the block counts each tile at that run's power.
 # ------------------------------------------------------------------
 
 .PHONY: signoff signoff-tile signoff-top own-checks power-sources-tile power-sources-top floorplan-top picture
@@ -249,33 +263,44 @@ signoff:
 	( $(call signoff_part,top layout,$(MAKE) top-final top-views power-sources-top,$(BUILD)/logs/top_layout.log) && \
 	  $(call signoff_part,revision 1 layout,$(MAKE) revision1-final revision1-synth revision1-views,$(BUILD)/logs/revision1_layout.log) ) & \
 	( $(call signoff_part,1.125 GHz tile layout,$(MAKE) GRADE=1125 grade-constraints tile-final tile-views power-sources-tile,$(BUILD)/logs/tile_1125_layout.log) ) & \
+	( $(call signoff_part,low-power tile layout,$(MAKE) GRADE=lp tile-final tile-views power-sources-tile,$(BUILD)/logs/tile_lp_layout.log) ) & \
 	wait
 	@( $(call signoff_part,mpic_top sign-off,$(SIGNOFF) run signoff/mpic_top.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top.log) ) & \
 	( $(call signoff_part,own checks,$(MAKE) -k own-checks,$(BUILD)/logs/own_checks.log) ) & \
 	( $(call signoff_part,1.125 GHz top layout,$(MAKE) GRADE=1125 top-final top-views power-sources-top,$(BUILD)/logs/top_1125_layout.log) ) & \
+	( $(call signoff_part,low-power top layout,$(MAKE) GRADE=lp top-final top-views power-sources-top,$(BUILD)/logs/top_lp_layout.log) ) & \
 	wait
 	@( $(call signoff_part,mpic_top_rev1 sign-off,$(SIGNOFF) run signoff/mpic_top_rev1.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_rev1.log) ) & \
 	( $(call signoff_part,revision 1 own checks,$(MAKE) -k revision1-own-checks,$(BUILD)/logs/revision1_own_checks.log) ) & \
 	( $(call signoff_part,1.125 GHz own checks,$(MAKE) -k GRADE=1125 own-checks,$(BUILD)/logs/own_checks_1125.log) ) & \
+	( $(call signoff_part,low-power own checks,$(MAKE) -k GRADE=lp own-checks,$(BUILD)/logs/own_checks_lp.log) ) & \
 	wait
 	@$(call signoff_part,mpic_tile_1125 sign-off,$(SIGNOFF) run signoff/mpic_tile_1125.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_tile_1125.log)
 	@$(call signoff_part,mpic_top_1125 sign-off,$(SIGNOFF) run signoff/mpic_top_1125.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top_1125.log)
+	@$(call signoff_part,mpic_tile_lp sign-off,$(SIGNOFF) run signoff/mpic_tile_lp.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_tile_lp.log)
+	@$(call signoff_part,mpic_top_lp sign-off,$(SIGNOFF) run signoff/mpic_top_lp.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top_lp.log)
 	@$(call signoff_part,top drop (own),$(MAKE) top-ir,$(BUILD)/logs/top_ir.log)
 	@$(call signoff_part,revision 1 drop (own),$(MAKE) revision1-top-ir,$(BUILD)/logs/revision1_top_ir.log)
 	@$(call signoff_part,1.125 GHz top drop (own),$(MAKE) GRADE=1125 top-ir,$(BUILD)/logs/top_ir_1125.log)
+	@$(call signoff_part,low-power top drop (own),$(MAKE) GRADE=lp top-ir,$(BUILD)/logs/top_ir_lp.log)
 	@$(call signoff_part,hand-off views,$(MAKE) handoff,$(BUILD)/logs/handoff.log)
 	@$(call signoff_part,1.125 GHz hand-off views,$(MAKE) GRADE=1125 handoff,$(BUILD)/logs/handoff_1125.log)
+	@$(call signoff_part,low-power hand-off views,$(MAKE) GRADE=lp handoff,$(BUILD)/logs/handoff_lp.log)
 	@$(call signoff_part,estimate-loop report,$(MAKE) estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop.log)
 	@$(call signoff_part,1.125 GHz estimate-loop report,$(MAKE) GRADE=1125 estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop_1125.log)
-	@$(call signoff_part,1.0625 GHz DEFs as C05,$(MAKE) release-defs,$(BUILD)/logs/release_defs.log)
-	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PLACES|PORT SKEW)' $(BUILD)/logs/own_checks.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@$(call signoff_part,low-power estimate-loop report,$(MAKE) GRADE=lp estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop_lp.log)
+	@$(call signoff_part,earlier DEFs as C05 and C06,$(MAKE) release-defs,$(BUILD)/logs/release_defs.log)
+	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PLACES|PORT SKEW|EQUIVALENCE)' $(BUILD)/logs/own_checks.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^(revision1|scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|CHAINS)' $(BUILD)/logs/revision1_own_checks.log | sed 's/^/  revision 1: /' | tee -a $(SIGNOFF_SUMMARY) || true
-	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PORT SKEW)' $(BUILD)/logs/own_checks_1125.log | sed 's/^/  1.125 GHz: /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PORT SKEW|EQUIVALENCE)' $(BUILD)/logs/own_checks_1125.log | sed 's/^/  1.125 GHz: /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PORT SKEW|EQUIVALENCE)' $(BUILD)/logs/own_checks_lp.log | sed 's/^/  low power: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^TOP IR' $(BUILD)/logs/top_ir.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^TOP IR' $(BUILD)/logs/revision1_top_ir.log | sed 's/^/  revision 1: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^TOP IR' $(BUILD)/logs/top_ir_1125.log | sed 's/^/  1.125 GHz: /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^TOP IR' $(BUILD)/logs/top_ir_lp.log | sed 's/^/  low power: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^ARCS' $(BUILD)/logs/handoff.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^ARCS' $(BUILD)/logs/handoff_1125.log | sed 's/^/  1.125 GHz: /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^ARCS' $(BUILD)/logs/handoff_lp.log | sed 's/^/  low power: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^changed:' $(BUILD)/logs/handoff.log | sed 's/^/  revision 1 masks /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $(SIGNOFF_SUMMARY)
 	@if grep -qE 'FAIL|SIGNOFF (OPEN|PARTIAL)' $(SIGNOFF_SUMMARY); then echo "not signed off"; exit 1; fi
@@ -309,7 +334,7 @@ power-sources-top: top-final
 
 # port-skew reads the tile's parasitics that flat-timing extracts, so it comes after it. The
 # places of release 1.1's tile hold for the 1.0625 GHz grade alone.
-own-checks: scan-sim-tile scan-sim-top reset-sim flat-timing port-skew floorplan-top spare-report-tile spare-report-top \
+own-checks: scan-sim-tile scan-sim-top reset-sim flat-timing port-skew floorplan-top spare-report-tile spare-report-top tile-equivalence-final \
   $(if $(filter 1062,$(GRADE)),tile-places)
 	CHECK_DB=$(TILE_DIR)/final.odb SCAN_STITCHED=1 $(ROUTER_RUN) scripts/check_floorplan.tcl
 	CHECK_DB=$(TILE_DIR)/final.odb $(ROUTER_RUN) scripts/slvt_share.tcl

@@ -21,11 +21,12 @@ handoff: handoff-tile handoff-top
 # The grade's constraints of a level and mode; $(1) level, $(2) mode
 level_sdc = $(if $(filter mpic_top,$(1)),$(if $(filter func,$(2)),$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC)),$(if $(filter func,$(2)),$(TILE_FUNC_SDC),$(TILE_SHIFT_SDC)))
 
-# A grade other than the default names itself, its clk_core period and the command of its
-# level's hand-off in the MANIFEST and README of both levels, and the top its register bank.
+# A build other than the default gives its name (from its settings file), its clk_core period
+# and the command of its level's hand-off in the MANIFEST and README of both levels, and the top
+# its register bank.
 ifneq ($(GRADE_SUFFIX),)
 HANDOFF_PERIOD_PS := $(call grade_setting,grade_period_ps)
-handoff_grade_options = --note "speed grade $(GRADE): clk_core period $(HANDOFF_PERIOD_PS) ps in functional mode" \
+handoff_grade_options = --note "build: $(call grade_setting,grade_name), clk_core period $(HANDOFF_PERIOD_PS) ps in functional mode" \
   --make "make GRADE=$(GRADE) $(1)"
 ifeq ($(TOP_SOURCES),revision1)
 HANDOFF_BANK_NOTE = --note "register bank: revision 1, synthesized and laid out with the block from the patched RTL ($(REV1_RTL_PATCH))"

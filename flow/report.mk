@@ -6,10 +6,11 @@ RUN_NAME ?=
 
 # The estimate loop, from the SS report of flat timing. The report is a plain prerequisite with no
 # rule here, so the target reads whatever flat timing last left and never starts a layout step.
-# A grade other than the default has a page of its own, which names the grade and its period.
+# A build other than the default has a page of its own, which gives the build's name from its
+# settings file, and its period.
 ESTIMATE_LOOP_REPORT ?= $(TOP_FLAT_DIR)/estimate_loop_ss.rpt
 ESTIMATE_LOOP_DOC := doc/estimate_loop$(GRADE_SUFFIX).rst
-ESTIMATE_LOOP_GRADE := $(if $(GRADE_SUFFIX),--grade $(GRADE) --period-ps $(call grade_setting,grade_period_ps))
+ESTIMATE_LOOP_GRADE := $(if $(GRADE_SUFFIX),--grade $(GRADE) --name "$(call grade_setting,grade_name)" --period-ps $(call grade_setting,grade_period_ps))
 ESTIMATE_LOOP_MAKE := make$(if $(GRADE_SUFFIX), GRADE=$(GRADE))
 
 .PHONY: estimate-loop-doc

@@ -17,6 +17,7 @@ CLASSES = [
     ("timing repair", r"^(rebuffer|remap|split|wire|max_length|gate_clone)\d+$"),
     ("electrical repair", r"^(load_slew|max_cap|fanout)\d+$"),
     ("ties", r"TIE"),
+    ("scan output gates", r"^scan_out_\d+_gate$"),
     ("registers and clock gates", None),
     ("synthesized logic", r"^_\d+_$"),
     ("spares", None),
@@ -65,6 +66,22 @@ def enable_tree(cells, pins_of, port):
     return tree
 
 
+# The class of one standard cell, or None
+def classify_cell(name, master, tree):
+    plain = name.replace("\\", "")
+    if plain.startswith("spare_"):
+        return "spares"
+    if name in tree:
+        return "scan_en tree"
+    for label, pattern in CLASSES:
+        if label == "registers and clock gates":
+            if REGISTER.match(master) and not plain.startswith("_"):
+                return label
+        elif pattern and re.search(pattern, plain if label != "ties" else master):
+            return label
+    return None
+
+
 def classify(cells, pins_of, eco_spares=frozenset()):
     tree = enable_tree(cells, pins_of, "scan_en")
     counts = collections.Counter()
@@ -78,22 +95,11 @@ def classify(cells, pins_of, eco_spares=frozenset()):
         if plain in eco_spares:
             counts["spares in use"] += 1
             continue
-        if plain.startswith("spare_"):
-            counts["spares"] += 1
-            continue
-        if name in tree:
-            counts["scan_en tree"] += 1
-            continue
-        for label, pattern in CLASSES:
-            if label == "registers and clock gates":
-                if REGISTER.match(master) and not plain.startswith("_"):
-                    counts[label] += 1
-                    break
-            elif pattern and re.search(pattern, plain if label != "ties" else master):
-                counts[label] += 1
-                break
-        else:
+        label = classify_cell(name, master, tree)
+        if label is None:
             unknown.append(plain)
+        else:
+            counts[label] += 1
     return counts, unknown
 
 

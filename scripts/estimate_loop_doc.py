@@ -294,12 +294,11 @@ def common_prefix(pins):
     return ""
 
 
-def write(report, run, commit, out, grade=None):
-    name = f"{int(grade) / 1000:g} GHz" if grade else ""
-    title = f"Estimate loop timing of the {name} grade" if grade else "Estimate loop timing"
+def write(report, run, commit, out, grade=None, name=None):
+    title = f"Estimate loop timing of the {name}" if grade else "Estimate loop timing"
     period = f"the {report['period']:.1f} ps clk_core period"
     if grade:
-        period += f" of the {name} grade (make GRADE={grade})"
+        period += f" of the {name} (make GRADE={grade})"
     design = [
         "Each lane closes its estimate loop over nine register edges. The loop runs from the",
         "local copies of the levels and thresholds in the tiles through the slicers and the sum",
@@ -419,8 +418,11 @@ def main():
     parser.add_argument("--run", required=True, help="name of the run the report comes from")
     parser.add_argument("--out", default="doc/estimate_loop.rst")
     parser.add_argument("--grade", help="speed grade other than the default, as make's GRADE names it")
+    parser.add_argument("--name", help="the build's name, as its settings file gives it (grade_name)")
     parser.add_argument("--period-ps", type=float, help="the grade's clk_core period, which the report must have")
     options = parser.parse_args()
+    if options.grade and not options.name:
+        sys.exit("estimate_loop_doc: a build other than the default needs its --name")
     if not re.fullmatch(r"\S+", options.run):
         sys.exit(f"estimate_loop_doc: bad run name {options.run!r}")
     try:
@@ -430,7 +432,7 @@ def main():
     if options.period_ps is not None and abs(report["period"] - options.period_ps) > 0.05:
         sys.exit(f"estimate_loop_doc: {options.report} is timed at a clk_core period of {report['period']:.1f} ps, "
                  f"not the grade's {options.period_ps:.1f} ps")
-    failed = write(report, options.run, git_commit(options.out), options.out, options.grade)
+    failed = write(report, options.run, git_commit(options.out), options.out, options.grade, options.name)
     for reason in failed:
         print(f"estimate_loop_doc: the reading of the loop no longer holds: {reason}", file=sys.stderr)
     worst = ", ".join(f"lane {lane} edge {path['edge']} {path['values']['slack']:.1f} ps"

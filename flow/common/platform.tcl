@@ -78,3 +78,32 @@ set scan_twins {
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
+
+# Scan flops of another threshold flavour, as a build's settings may name: the scan
+# twins become that flavour's, which the barred cells then let through in place of
+# LVT. Synthesis keeps its LVT plain flops; the floorplan swaps them.
+proc use_flop_flavour {vt} {
+  global scan_twins dont_use_cells
+  if {$vt eq "L"} {
+    return
+  }
+  set twins {}
+  foreach {plain scan} $scan_twins {
+    lappend twins $plain [regsub {_L$} $scan _$vt]
+  }
+  set scan_twins $twins
+  set barred {}
+  foreach pattern $dont_use_cells {
+    if {$pattern eq "SDF*_ASAP7_75t_$vt"} {
+      set pattern SDF*_ASAP7_75t_L
+    }
+    lappend barred $pattern
+  }
+  set dont_use_cells $barred
+}
+
+# A cell of the kit in another threshold flavour: BUFx4_ASAP7_75t_L and R give
+# BUFx4_ASAP7_75t_R
+proc cell_flavour {cell vt} {
+  return [regsub {_(L|R|SL)$} $cell _$vt]
+}

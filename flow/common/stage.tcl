@@ -98,7 +98,7 @@ proc aim_at_signoff_by_tables {} {
 proc foretell_extraction {rules} {
 }
 
-proc clock_tree_limits {} {
+proc clock_tree_limits {{max_skew 60}} {
   return {}
 }
 
@@ -110,7 +110,7 @@ proc extract_for_timing {rules} {
 }
 
 # Setup and hold on extracted wires, with the changed nets routed again
-proc repair_after_routing {setup_margin hold_margin route_args} {
+proc repair_after_routing {setup_margin hold_margin route_args {recover 0}} {
   extract_for_timing $::rcx_rules
   global_route -start_incremental
   repair_design -case_ports -slew_margin 10
@@ -132,4 +132,28 @@ proc source_router_hooks {} {
   if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
     uplevel #0 [list source $::env(ROUTER_HOOKS)]
   }
+}
+
+# Power recovery after a stage's last setup repair: the given share of the paths
+# with slack gives it for power, keeping the setup aim, and hold is repaired
+# again to its aim with the hold cells
+proc recover_power {percent setup_margin hold_margin} {
+  repair_timing -recover_power $percent -setup_margin $setup_margin
+  use_hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  use_all_cells
+}
+
+# Steps that price power beside area and period: the area that 1% of power is
+# worth (percent; 0: none) and slack beyond the aims given for area and power
+# (1: yes). Plain OpenROAD prices no power; the router's hook file gives its own.
+proc price_power {area_per_power spend_slack} {
+}
+
+# Setup slack that power recovery keeps: the build's own figure, else the stage's aim
+proc recovery_aim {setting stage_aim} {
+  if {$setting eq ""} {
+    return $stage_aim
+  }
+  return $setting
 }

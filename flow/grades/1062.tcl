@@ -6,6 +6,8 @@
 # scripts/grade_sdc.py can read them too.
 
 set grade 1062
+# Name of the build in reports and in the hand-off's MANIFEST
+set grade_name {1.0625 GHz grade}
 # Added to the build folders' and configurations' names
 set grade_suffix {}
 set grade_period_ps 941
@@ -21,6 +23,11 @@ set top_shift_sdc constraints/mpic_top.shift.sdc
 # Tile outline: the core is sized from the synthesized area (empty), or the die
 # takes this height in um
 set tile_die_height {}
+
+# Share of the period that the tile's synthesis aims at
+set tile_synth_aim 0.85
+# Global placement's target density of the tile
+set tile_place_density 0.70
 
 # Repair aims in ps: the stages repair setup and hold to these slacks
 set tile_place_setup_margin 10
@@ -44,3 +51,28 @@ set tile_slew_margin 10
 # over the tiles, in um. The tile's feed points follow the M6 pitch.
 set tile_m5_pitch 4.32
 set top_m6_pitch 10.8
+
+# Power
+# Threshold flavour of the scan flops (both levels) and of the tile's clock-tree
+# buffers: L or R
+set flop_vt L
+set tile_clock_vt L
+# The tile's clock tree: its buffers, named in LVT (the root takes BUFx12f), the skew
+# it may spend in ps, and its leaves' clusters (most sinks, largest span in um;
+# empty: the builder's choice)
+set tile_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tile_clock_max_skew 60
+set tile_clock_cluster_size {}
+set tile_clock_cluster_diameter {}
+# The tile's steps price power: the area that 1% of power is worth (percent; 0:
+# none), and slack beyond the aims given for area and power (1: yes)
+set tile_power_price 0
+set tile_spend_slack 0
+# Share of the paths with slack that gives it for power after each level's last setup
+# repair before routing (percent; 0: none), the setup slack in ps that the tile's
+# recovery keeps (empty: the stage's aim), and a first round of area recovery in the
+# repair after detailed routing (1: yes)
+set tile_power_recovery 0
+set tile_recovery_setup_margin {}
+set tile_route_recover 0
+set top_power_recovery 0

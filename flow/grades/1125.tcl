@@ -6,6 +6,8 @@
 # scripts/grade_sdc.py can read them too.
 
 set grade 1125
+# Name of the build in reports and in the hand-off's MANIFEST
+set grade_name {1.125 GHz grade}
 # Added to the build folders' and configurations' names
 set grade_suffix _1125
 set grade_period_ps 888
@@ -21,6 +23,11 @@ set top_shift_sdc constraints/mpic_top_1125.shift.sdc
 # Tile outline: the frozen outline of the 1.0625 GHz grade (34.992 x 131.76 um) is
 # taken as given, whatever area synthesis at 888 ps gives
 set tile_die_height 131.76
+
+# Share of the period that the tile's synthesis aims at
+set tile_synth_aim 0.85
+# Global placement's target density of the tile
+set tile_place_density 0.70
 
 # Repair aims in ps: the stages repair setup and hold to these slacks. The tile's
 # setup aims stand above the floor of +10 ps by what its runs lose after each stage
@@ -55,3 +62,28 @@ set top_m6_pitch 10.8
 # Port budgets of the tile in functional mode, in ps outside the tile, by the
 # port group that its constraints name (see scripts/grade_sdc.py)
 set tile_port_budgets {ffe_ports 470 mlse_ports 450 hub_inputs 565 hub_outputs 565}
+
+# Power
+# Threshold flavour of the scan flops (both levels) and of the tile's clock-tree
+# buffers: L or R
+set flop_vt L
+set tile_clock_vt L
+# The tile's clock tree: its buffers, named in LVT (the root takes BUFx12f), the skew
+# it may spend in ps, and its leaves' clusters (most sinks, largest span in um;
+# empty: the builder's choice)
+set tile_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tile_clock_max_skew 60
+set tile_clock_cluster_size {}
+set tile_clock_cluster_diameter {}
+# The tile's steps price power: the area that 1% of power is worth (percent; 0:
+# none), and slack beyond the aims given for area and power (1: yes)
+set tile_power_price 0
+set tile_spend_slack 0
+# Share of the paths with slack that gives it for power after each level's last setup
+# repair before routing (percent; 0: none), the setup slack in ps that the tile's
+# recovery keeps (empty: the stage's aim), and a first round of area recovery in the
+# repair after detailed routing (1: yes)
+set tile_power_recovery 0
+set tile_recovery_setup_margin {}
+set tile_route_recover 0
+set top_power_recovery 0

@@ -3,6 +3,9 @@
 set corners {SS FF}
 source flow/tile/setup.tcl
 load_stage 4_place
+if {$tile_power_price > 0 || $tile_spend_slack} {
+  price_power $tile_power_price $tile_spend_slack
+}
 read_scenes $modes $corners
 
 set_routing_layers -signal M2-M5 -clock M4-M5
@@ -12,12 +15,23 @@ aim_at_signoff
 # LVT buffers from the north clock pin, and the branches behind the 38 clock
 # gates balanced against the free-running registers, within the skew and
 # slew limits of the router's hook file
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# (the build's settings may name RVT, and bound the leaves' clusters)
+set clock_buffers {}
+foreach cell $tile_clock_buffers {
+  lappend clock_buffers [cell_flavour $cell $tile_clock_vt]
+}
+set cluster_args {}
+if {$tile_clock_cluster_size ne ""} {
+  lappend cluster_args -sink_clustering_size $tile_clock_cluster_size
+}
+if {$tile_clock_cluster_diameter ne ""} {
+  lappend cluster_args -sink_clustering_max_diameter $tile_clock_cluster_diameter
+}
 estimate_parasitics -placement
 clock_tree_synthesis \
   -buf_list $clock_buffers \
-  -root_buf BUFx12f_ASAP7_75t_L \
-  {*}[clock_tree_limits]
+  -root_buf [cell_flavour BUFx12f_ASAP7_75t_L $tile_clock_vt] \
+  {*}$cluster_args {*}[clock_tree_limits $tile_clock_max_skew]
 adopt_into_regions
 detailed_placement
 
@@ -29,7 +43,7 @@ estimate_parasitics -placement
 # Each slicer's gate drives its eleven registers directly, and the builder
 # hung some of these gates at the level of the delay stages' gates, which
 # have whole subtrees below them: their registers came 30 ps early.
-balance_gated_branches clk_core func_ss 8 BUFx2_ASAP7_75t_L
+balance_gated_branches clk_core func_ss 8 [cell_flavour BUFx2_ASAP7_75t_L $tile_clock_vt]
 adopt_into_regions
 detailed_placement
 
@@ -53,6 +67,12 @@ use_hold_cells
 repair_timing -hold -hold_margin $tile_cts_hold_margin
 use_all_cells
 repair_timing -setup -setup_margin $tile_cts_setup_margin
+
+# Power recovery, where the build asks for it: paths with slack over the stage's
+# aims give it for power, and hold is repaired again for what that took
+if {$tile_power_recovery > 0} {
+  recover_power $tile_power_recovery [recovery_aim $tile_recovery_setup_margin $tile_cts_setup_margin] $tile_cts_hold_margin
+}
 
 adopt_into_regions
 detailed_placement

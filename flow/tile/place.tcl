@@ -2,6 +2,9 @@
 
 source flow/tile/setup.tcl
 load_stage 3_pdn
+if {$tile_power_price > 0 || $tile_spend_slack} {
+  price_power $tile_power_price $tile_spend_slack
+}
 read_constraints $func_sdc
 
 # The tile routes on M1 to M5; M6 and above belong to the top
@@ -27,7 +30,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set band_registers [format {^(input_sample|input_valid|g_symbol\[\d+\]\.u_slicer\.|u_bcast\.g_group\[\d+\]\.|u_correct\.|u_delay\.g_stage\[%d\]\.)} $last_stage]
 south_region south_band [registers_and_cones $band_registers] 0.58
 
-global_placement -timing_driven -virtual_cts -density 0.70
+global_placement -timing_driven -virtual_cts -density $tile_place_density
 save_stage 4_1_global
 
 # Port buffers and electrical repair. Every port gets a buffer, also those

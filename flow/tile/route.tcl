@@ -3,6 +3,9 @@
 set corners {SS FF}
 source flow/tile/setup.tcl
 load_stage 5_cts
+if {$tile_power_price > 0 || $tile_spend_slack} {
+  price_power $tile_power_price $tile_spend_slack
+}
 read_scenes $modes $corners
 reread_constraints $modes
 
@@ -34,6 +37,9 @@ use_hold_cells
 repair_timing -hold -hold_margin $tile_groute_hold_margin
 use_all_cells
 repair_timing -setup -setup_margin $tile_groute_setup_margin
+if {$tile_power_recovery > 0} {
+  recover_power $tile_power_recovery [recovery_aim $tile_recovery_setup_margin $tile_groute_setup_margin] $tile_groute_hold_margin
+}
 adopt_into_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion.rpt
@@ -55,7 +61,7 @@ detailed_route {*}$route_args -output_drc $build_dir/route_drc.rpt -verbose 1
 # Repair on extracted wires, with hold cells as before. Hold at the fast
 # corner lost up to 10 ps from global to detailed routes.
 use_hold_cells
-repair_after_routing $tile_route_setup_margin $tile_route_hold_margin $route_args
+repair_after_routing $tile_route_setup_margin $tile_route_hold_margin $route_args $tile_route_recover
 use_all_cells
 
 # Extraction drops the router's patches, so the routes are finished again

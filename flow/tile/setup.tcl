@@ -36,4 +36,5 @@ if {![info exists corners]} {
   set corners SS
 }
 read_platform $corners
+use_flop_flavour $flop_vt
 set_dont_use $dont_use_cells

@@ -486,6 +486,9 @@ puts [scene_slacks]
 
 # Setup and hold repair
 repair_setup_and_hold $top_cts_setup_margin $top_cts_hold_margin
+if {$top_power_recovery > 0} {
+  recover_top_power $top_power_recovery $top_cts_setup_margin $top_cts_hold_margin
+}
 estimate_parasitics -placement
 save_stage 4_cts
 

@@ -34,6 +34,9 @@ puts [scene_slacks]
 # electrical repair here: under the router's default aim it buffered nets over the tiles against
 # crosstalk, which no limit asks for, and took over 4,000 buffers.
 repair_setup_and_hold $top_groute_setup_margin $top_groute_hold_margin
+if {$top_power_recovery > 0} {
+  recover_top_power $top_power_recovery $top_groute_setup_margin $top_groute_hold_margin
+}
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
 estimate_parasitics -global_routing

@@ -57,6 +57,7 @@ read_lef $tile_views/mpic_tile.lef
 foreach corner $corners {
   read_liberty [tile_lib $corner]
 }
+use_flop_flavour $flop_vt
 set_dont_use $dont_use_cells
 
 # One scene for each mode and corner, named MODE_CORNER in lower case, with the
@@ -220,6 +221,13 @@ proc repair_setup_and_hold {setup_margin hold_margin} {
   set_dont_use $::dont_use_cells
   detailed_placement
   check_placement
+}
+
+# Power recovery where the build asks for it: paths with slack over the stage's aims give it
+# for power, then setup and hold are repaired again to the aims
+proc recover_top_power {percent setup_margin hold_margin} {
+  repair_timing -recover_power $percent -setup_margin $setup_margin
+  repair_setup_and_hold $setup_margin $hold_margin
 }
 
 # Markers that the router's report lists

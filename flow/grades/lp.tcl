@@ -1,0 +1,77 @@
+# Low-power build of the 1.0625 GHz product: clk_core period 941 ps at SS in
+# functional mode, with the 1.0625 GHz grade's constraints, outline, pins, grid and
+# every other requirement, laid out again for less power on the bench's workload.
+# Built with make GRADE=lp: the tile from rtl/, the block from the copy of register
+# bank revision 1.
+# Lines are plain 'set NAME VALUE' (a list in braces at most), so that make and
+# scripts/grade_sdc.py can read them too.
+
+set grade lp
+# Name of the build in reports and in the hand-off's MANIFEST
+set grade_name {1.0625 GHz low-power build}
+# Added to the build folders' and configurations' names
+set grade_suffix _lp
+set grade_period_ps 941
+# Sources of the top: released rtl/, or the copy of register bank revision 1
+set top_sources revision1
+
+# Constraints: the 1.0625 GHz grade's, budgets, drivers and loads as they are
+set tile_func_sdc constraints/mpic_tile.func.sdc
+set tile_shift_sdc constraints/mpic_tile.shift.sdc
+set top_func_sdc constraints/mpic_top.func.sdc
+set top_shift_sdc constraints/mpic_top.shift.sdc
+
+# Tile outline: the frozen outline of the 1.0625 GHz grade (34.992 x 131.76 um)
+set tile_die_height 131.76
+
+# Share of the period that the tile's synthesis aims at
+set tile_synth_aim 0.85
+# Global placement's target density of the tile
+set tile_place_density 0.70
+
+# Repair aims in ps: the stages repair setup and hold to these slacks
+set tile_place_setup_margin 10
+set tile_cts_setup_margin 20
+set tile_cts_hold_margin 10
+set tile_groute_setup_margin 15
+set tile_groute_hold_margin 10
+set tile_route_setup_margin 10
+set tile_route_hold_margin 8
+set top_cts_setup_margin 10
+set top_cts_hold_margin 5
+set top_groute_setup_margin 5
+set top_groute_hold_margin 5
+set top_route_setup_margin 5
+set top_route_hold_margin 5
+
+# Margin of the tile's electrical repair before routing, in percent of each limit
+set tile_slew_margin 10
+
+# Power grid: the 1.0625 GHz grade's pitches and feed points
+set tile_m5_pitch 4.32
+set top_m6_pitch 10.8
+
+# Power
+# Threshold flavour of the scan flops (both levels) and of the tile's clock-tree
+# buffers: L or R
+set flop_vt R
+set tile_clock_vt R
+# The tile's clock tree: its buffers, named in LVT (the root takes BUFx12f), the skew
+# it may spend in ps, and its leaves' clusters (most sinks, largest span in um;
+# empty: the builder's choice)
+set tile_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tile_clock_max_skew 60
+set tile_clock_cluster_size {}
+set tile_clock_cluster_diameter {}
+# The tile's steps price power: the area that 1% of power is worth (percent; 0:
+# none), and slack beyond the aims given for area and power (1: yes)
+set tile_power_price 1
+set tile_spend_slack 1
+# Share of the paths with slack that gives it for power after each level's last setup
+# repair before routing (percent; 0: none), the setup slack in ps that the tile's
+# recovery keeps (empty: the stage's aim), and a first round of area recovery in the
+# repair after detailed routing (1: yes)
+set tile_power_recovery 100
+set tile_recovery_setup_margin {}
+set tile_route_recover 0
+set top_power_recovery 100
