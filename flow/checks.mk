@@ -182,11 +182,18 @@ PORT_SKEW_ENV = SKEW_TOP_BUILD=$(PORT_SKEW_TOP_DIR) SKEW_TILE_BUILD=$(PORT_SKEW_
   SKEW_SDC=$(TOP_FUNC_SDC) SKEW_PERIOD_PS=$(call grade_setting,grade_period_ps) SKEW_LIMIT_PS=$(PORT_SKEW_LIMIT_PS) \
   SKEW_OUT=$(PORT_SKEW_DIR)
 
-# The script names its own missing inputs, so every corner ends on one verdict line.
+# Inputs count by their content, not their dates: first each level's final database writes its
+# netlist, its parasitics and the tile's abstract again into sources/, and every corner then holds
+# its inputs against them. The script names its own missing inputs, so every corner ends on one
+# verdict line.
 .PHONY: port-skew
 port-skew:
-	@mkdir -p $(PORT_SKEW_DIR)
-	@status=0; \
+	@rm -rf $(PORT_SKEW_DIR)/sources
+	@mkdir -p $(PORT_SKEW_DIR)/sources
+	@for level in tile top; do \
+	  SKEW_LEVEL=$$level $(PORT_SKEW_ENV) $(ROUTER_RUN) scripts/port_skew.tcl > $(PORT_SKEW_DIR)/sources/$$level.log 2>&1; \
+	done; \
+	status=0; \
 	for corner in ss ff; do \
 	  log=$(PORT_SKEW_DIR)/port_skew_$$corner.log; \
 	  SKEW_CORNER=$$corner $(PORT_SKEW_ENV) $(ROUTER_RUN) scripts/port_skew.tcl > $$log 2>&1; result=$$?; \

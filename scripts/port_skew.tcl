@@ -7,6 +7,61 @@ proc fail {message} {
   exit 1
 }
 
+source flow/common/platform.tcl
+
+# Level step, run ahead of the corners for the tile and the top (SKEW_LEVEL): what the level's
+# final database gives now, for the corners to hold their inputs against
+if {[info exists ::env(SKEW_LEVEL)]} {
+  set level $::env(SKEW_LEVEL)
+  set sources $::env(SKEW_OUT)/sources
+  set build [dict get [list tile $::env(SKEW_TILE_BUILD) top $::env(SKEW_TOP_BUILD)] $level]
+  file mkdir $sources
+  read_db $build/final.odb
+
+  # Netlist without the fill and tap cells, as the finish stages write it
+  set physical_cells [list $tap_cell]
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      foreach pattern $filler_cells {
+        if {[string match $pattern [$master getName]]} {
+          lappend physical_cells [$master getName]
+        }
+      }
+    }
+  }
+  write_verilog -remove_cells [lsort -unique $physical_cells] $sources/$level.v
+
+  # The tile's abstract, as the tile writes it for the top and as the top's database holds it
+  if {$level eq "tile"} {
+    write_abstract_lef -bloat_occupied_layers $sources/tile_abstract.lef
+    read_lef $sources/tile_abstract.lef
+  }
+  set master [[ord::get_db] findMaster mpic_tile]
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [$mterm getName] $box
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend boxes obstruction $box
+  }
+  set shapes {}
+  foreach {name box} $boxes {
+    lappend shapes "$name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  set out [open $sources/$level.abstract w]
+  puts $out "size [$master getWidth] [$master getHeight]"
+  puts $out [join [lsort $shapes] \n]
+  close $out
+
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $sources/$level.spef
+  exit 0
+}
+
 # Inputs
 foreach name {SKEW_CORNER SKEW_TOP_BUILD SKEW_TILE_BUILD SKEW_TILE_SPEF SKEW_SDC SKEW_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -32,17 +87,53 @@ if {![file readable $tile_spef]} {
   fail "$tile_spef is missing (flat timing extracts it)"
 }
 
-# Netlists and parasitics must come from the final databases' own runs: each file no older
-# than the database it was written from, and the top no older than the tile it was built on.
-foreach {file database} [list $top_build/final.v $top_db $top_build/final.spef $top_db \
-                              $tile_build/final.v $tile_db $tile_spef $tile_db $top_db $tile_db] {
-  if {[file mtime $file] < [file mtime $database]} {
-    fail "$file is older than $database, so it is left from an earlier run"
+# Netlists and parasitics must be what the final databases give now, as the level step wrote
+# them again, and the top's database must hold the abstract that the tile's database gives.
+set sources $out_dir/sources
+foreach file [list $sources/tile.v $sources/tile.spef $sources/tile.abstract \
+                   $sources/top.v $sources/top.spef $sources/top.abstract] {
+  if {![file readable $file]} {
+    fail "$file is missing, see [file rootname $file].log"
+  }
+}
+proc contents {file} {
+  set channel [open $file rb]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+foreach {file database source} [list $top_build/final.v $top_db $sources/top.v \
+                                     $tile_build/final.v $tile_db $sources/tile.v] {
+  if {[contents $file] ne [contents $source]} {
+    fail "$file is not the netlist that $database writes, so it is left from an earlier run"
+  }
+}
+if {[contents $sources/top.abstract] ne [contents $sources/tile.abstract]} {
+  fail "$top_db holds another abstract of mpic_tile than $tile_db gives, so the top was built on another tile"
+}
+
+# The finish stage extracts the block still in memory. An extraction of the saved database
+# numbers the nodes of a few nets otherwise and rounds some of their coupling values apart in
+# the last digit, while the nets, their connections and their totals agree. So parasitics are
+# held against the database's extraction from the name map on, without the node lines.
+proc nets {file} {
+  set text [contents $file]
+  set start [string first "\n*NAME_MAP" $text]
+  if {$start < 0} {
+    fail "$file holds no name map"
+  }
+  set text [string range $text $start end]
+  regsub -all -line {^[0-9].*\n} $text {} text
+  return $text
+}
+foreach {file database source} [list $top_build/final.spef $top_db $sources/top.spef \
+                                     $tile_spef $tile_db $sources/tile.spef] {
+  if {[nets $file] ne [nets $source]} {
+    fail "$file is not the extraction of $database, so it is left from an earlier run"
   }
 }
 
 # Flat design
-source flow/common/platform.tcl
 foreach lib [platform_libs $corner] {
   read_liberty $lib
 }
