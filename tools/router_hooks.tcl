@@ -58,8 +58,12 @@ proc report_late_paths {file} {
 
 # Power priced by placement and repair: set_opt_config -area_per_power (registers'
 # clock pins priced by their clocks, and from 1 on registers lined up for their
-# clock by placement) and -spend_slack
-proc price_power {area_per_power spend_slack} {
+# clock by placement) and -spend_slack; with activity random, the steps price the
+# power of random inputs (set_power_test -vectorless) in place of the estimate
+proc price_power {area_per_power spend_slack {activity {}}} {
+  if {$activity eq "random"} {
+    set_power_test -vectorless
+  }
   set options {}
   if {$area_per_power > 0} {
     lappend options -area_per_power $area_per_power
