@@ -176,7 +176,7 @@ $(TILE_DIR)/equivalence.pass: $(TILE_DIR)/place.v $(TILE_DIR)/synth.v $(call sig
 	@touch $@
 
 # The routed netlist against the RTL, by the same proof as the placed one
-$(TILE_DIR)/equivalence_final.pass: $(TILE_DIR)/final.v $(TILE_DIR)/synth.v $(call signature,tile-equivalence,$(TILE_FILES) $(EQUIV_SCRIPT))
+$(TILE_DIR)/equivalence_final.pass: $(TILE_DIR)/final.v $(TILE_DIR)/synth.v $(call signature,tile-equivalence-final,$(TILE_FILES) $(EQUIV_SCRIPT))
 	@rm -f $@
 	$(call run_step,EQ_DIR=$(TILE_DIR)/eq_final EQ_TOP=$(TILE) EQ_NETLIST=$(TILE_DIR)/final.v \
 	  EQ_STAGES=$(TILE_DIR)/synth_stages EQ_CLOCKS=clk_core EQ_CONSTANTS="scan_en=0" \

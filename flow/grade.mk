@@ -1,5 +1,5 @@
-# Speed grades: generated constraints, the 1.0625 GHz grade's release layouts, and the
-# grade's early check in CI. Included by the Makefile after the flows' rules.
+# Speed grades and the low-power build: generated constraints, the earlier releases' layouts,
+# and the early checks in CI. Included by the Makefile after the flows' rules.
 
 # The 1.125 GHz grade's constraints come from the 1.0625 GHz grade's by scripts/grade_sdc.py
 # ($(1) level, $(2) base, $(3) generated file). They are regenerated here and compared with
@@ -33,9 +33,13 @@ release-defs:
 	  || { echo "release-defs: FAIL, a 1.125 GHz final DEF differs from C06's"; status=1; }; \
 	exit $$status
 
-# The grade's tile through placement, with its early sign-off
+# The 1.125 GHz grade's tile and the low-power tile through placement, each with its early
+# sign-off
 .PHONY: ci-grade-early
 ci-grade-early:
 	$(MAKE) GRADE=1125 tile-place
 	$(SIGNOFF) run signoff/mpic_tile_1125.toml --early $(BUILD)/mpic_tile_1125/4_place.def -j $(SIGNOFF_JOBS) \
 	  --out $(CI_DIR)/grade-tile-early
+	$(MAKE) GRADE=lp tile-place
+	$(SIGNOFF) run signoff/mpic_tile_lp.toml --early $(BUILD)/mpic_tile_lp/4_place.def -j $(SIGNOFF_JOBS) \
+	  --out $(CI_DIR)/lp-tile-early

@@ -113,9 +113,10 @@ if {[contents $sources/top.abstract] ne [contents $sources/tile.abstract]} {
 }
 
 # The finish stage extracts the block still in memory. An extraction of the saved database
-# numbers the nodes of a few nets otherwise and rounds some of their coupling values apart in
-# the last digit, while the nets, their connections and their totals agree. So parasitics are
-# held against the database's extraction from the name map on, without the node lines.
+# numbers the nodes of a few nets otherwise and rounds some values apart in the last digit, while
+# the nets, their connections and their totals agree. So parasitics are held against the
+# database's extraction from the name map on, without the node lines, and each net's total
+# capacitance within a millionth of itself and one unit of the last printed digit.
 proc nets {file} {
   set text [contents $file]
   set start [string first "\n*NAME_MAP" $text]
@@ -124,11 +125,38 @@ proc nets {file} {
   }
   set text [string range $text $start end]
   regsub -all -line {^[0-9].*\n} $text {} text
-  return $text
+  set lines {}
+  set totals {}
+  foreach line [split $text \n] {
+    if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> net total]} {
+      lappend lines "*D_NET $net"
+      lappend totals $total
+    } else {
+      lappend lines $line
+    }
+  }
+  return [list $lines $totals]
+}
+proc same_totals {first second} {
+  if {[llength $first] != [llength $second]} {
+    return 0
+  }
+  foreach a $first b $second {
+    if {![string is double -strict $a] || ![string is double -strict $b]} {
+      return 0
+    }
+    set scale [expr {max(abs($a), abs($b))}]
+    if {abs($a - $b) > 1e-6 * $scale + 1.5e-9} {
+      return 0
+    }
+  }
+  return 1
 }
 foreach {file database source} [list $top_build/final.spef $top_db $sources/top.spef \
                                      $tile_spef $tile_db $sources/tile.spef] {
-  if {[nets $file] ne [nets $source]} {
+  lassign [nets $file] file_lines file_totals
+  lassign [nets $source] source_lines source_totals
+  if {$file_lines ne $source_lines || ![same_totals $file_totals $source_totals]} {
     fail "$file is not the extraction of $database, so it is left from an earlier run"
   }
 }

@@ -145,9 +145,11 @@ proc recover_power {percent setup_margin hold_margin} {
 }
 
 # Steps that price power beside area and period: the area that 1% of power is
-# worth (percent; 0: none) and slack beyond the aims given for area and power
-# (1: yes). Plain OpenROAD prices no power; the router's hook file gives its own.
-proc price_power {area_per_power spend_slack} {
+# worth (percent; 0: none), slack beyond the aims given for area and power (1:
+# yes), and the activity that power is priced with (empty: the default estimate;
+# random: random inputs). Plain OpenROAD prices no power; the router's hook file
+# gives its own.
+proc price_power {area_per_power spend_slack {activity {}}} {
 }
 
 # Setup slack that power recovery keeps: the build's own figure, else the stage's aim

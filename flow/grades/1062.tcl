@@ -53,9 +53,10 @@ set tile_m5_pitch 4.32
 set top_m6_pitch 10.8
 
 # Power
-# Threshold flavour of the scan flops (both levels) and of the tile's clock-tree
-# buffers: L or R
-set flop_vt L
+# Threshold flavour of the tile's and the top's scan flops and of the tile's
+# clock-tree buffers: L or R
+set tile_flop_vt L
+set top_flop_vt L
 set tile_clock_vt L
 # The tile's clock tree: its buffers, named in LVT (the root takes BUFx12f), the skew
 # it may spend in ps, and its leaves' clusters (most sinks, largest span in um;
@@ -65,9 +66,11 @@ set tile_clock_max_skew 60
 set tile_clock_cluster_size {}
 set tile_clock_cluster_diameter {}
 # The tile's steps price power: the area that 1% of power is worth (percent; 0:
-# none), and slack beyond the aims given for area and power (1: yes)
+# none), slack beyond the aims given for area and power (1: yes), and the activity
+# that power is priced with (empty: the default estimate; random: random inputs)
 set tile_power_price 0
 set tile_spend_slack 0
+set tile_power_activity {}
 # Share of the paths with slack that gives it for power after each level's last setup
 # repair before routing (percent; 0: none), the setup slack in ps that the tile's
 # recovery keeps (empty: the stage's aim), and a first round of area recovery in the
@@ -75,4 +78,7 @@ set tile_spend_slack 0
 set tile_power_recovery 0
 set tile_recovery_setup_margin {}
 set tile_route_recover 0
+# Lead in ps of the tiles' clock pins over what balances them with the top's
+# registers (below 0: the tiles clock later)
+set top_tile_clock_lead 0.0
 set top_power_recovery 0

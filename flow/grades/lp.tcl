@@ -52,10 +52,11 @@ set tile_m5_pitch 4.32
 set top_m6_pitch 10.8
 
 # Power
-# Threshold flavour of the scan flops (both levels) and of the tile's clock-tree
-# buffers: L or R
-set flop_vt R
-set tile_clock_vt R
+# Threshold flavour of the tile's and the top's scan flops and of the tile's
+# clock-tree buffers: L or R
+set tile_flop_vt R
+set top_flop_vt L
+set tile_clock_vt L
 # The tile's clock tree: its buffers, named in LVT (the root takes BUFx12f), the skew
 # it may spend in ps, and its leaves' clusters (most sinks, largest span in um;
 # empty: the builder's choice)
@@ -64,9 +65,11 @@ set tile_clock_max_skew 60
 set tile_clock_cluster_size {}
 set tile_clock_cluster_diameter {}
 # The tile's steps price power: the area that 1% of power is worth (percent; 0:
-# none), and slack beyond the aims given for area and power (1: yes)
+# none), slack beyond the aims given for area and power (1: yes), and the activity
+# that power is priced with (empty: the default estimate; random: random inputs)
 set tile_power_price 1
 set tile_spend_slack 1
+set tile_power_activity {}
 # Share of the paths with slack that gives it for power after each level's last setup
 # repair before routing (percent; 0: none), the setup slack in ps that the tile's
 # recovery keeps (empty: the stage's aim), and a first round of area recovery in the
@@ -74,4 +77,9 @@ set tile_spend_slack 1
 set tile_power_recovery 100
 set tile_recovery_setup_margin {}
 set tile_route_recover 0
-set top_power_recovery 100
+# Lead in ps of the tiles' clock pins over what balances them with the top's
+# registers (below 0: the tiles clock later). The low-power tile's partial sums
+# leave it 28 ps sooner at FF, and the hubs' registers that take them needed twice
+# the hold buffers with the tiles balanced.
+set top_tile_clock_lead -20.0
+set top_power_recovery 0

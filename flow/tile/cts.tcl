@@ -3,10 +3,10 @@
 set corners {SS FF}
 source flow/tile/setup.tcl
 load_stage 4_place
-if {$tile_power_price > 0 || $tile_spend_slack} {
-  price_power $tile_power_price $tile_spend_slack
-}
 read_scenes $modes $corners
+if {$tile_power_price > 0 || $tile_spend_slack} {
+  price_power $tile_power_price $tile_spend_slack $tile_power_activity
+}
 
 set_routing_layers -signal M2-M5 -clock M4-M5
 aim_at_signoff

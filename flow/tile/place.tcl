@@ -2,10 +2,10 @@
 
 source flow/tile/setup.tcl
 load_stage 3_pdn
-if {$tile_power_price > 0 || $tile_spend_slack} {
-  price_power $tile_power_price $tile_spend_slack
-}
 read_constraints $func_sdc
+if {$tile_power_price > 0 || $tile_spend_slack} {
+  price_power $tile_power_price $tile_spend_slack $tile_power_activity
+}
 
 # The tile routes on M1 to M5; M6 and above belong to the top
 set_routing_layers -signal M2-M5 -clock M4-M5

@@ -3,11 +3,11 @@
 set corners {SS FF}
 source flow/tile/setup.tcl
 load_stage 5_cts
-if {$tile_power_price > 0 || $tile_spend_slack} {
-  price_power $tile_power_price $tile_spend_slack
-}
 read_scenes $modes $corners
 reread_constraints $modes
+if {$tile_power_price > 0 || $tile_spend_slack} {
+  price_power $tile_power_price $tile_spend_slack $tile_power_activity
+}
 
 # M6 and above belong to the top
 set_routing_layers -signal M2-M5 -clock M4-M5

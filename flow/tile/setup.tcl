@@ -36,5 +36,5 @@ if {![info exists corners]} {
   set corners SS
 }
 read_platform $corners
-use_flop_flavour $flop_vt
+use_flop_flavour $tile_flop_vt
 set_dont_use $dont_use_cells

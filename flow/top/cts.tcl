@@ -472,7 +472,7 @@ feed_tile_clocks $tile_nets
 estimate_parasitics -placement
 set tap_balance [balance_lane_taps func_ss 4.0 2]
 puts $tap_balance
-set tile_lead 0.0
+set tile_lead $top_tile_clock_lead
 delay_register_taps func_ff FF $tile_lead 8.0 6
 set tile_balance [level_tile_taps func_ff FF $tile_lead 1.5]
 puts $tile_balance

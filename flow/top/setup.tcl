@@ -57,7 +57,7 @@ read_lef $tile_views/mpic_tile.lef
 foreach corner $corners {
   read_liberty [tile_lib $corner]
 }
-use_flop_flavour $flop_vt
+use_flop_flavour $top_flop_vt
 set_dont_use $dont_use_cells
 
 # One scene for each mode and corner, named MODE_CORNER in lower case, with the
