@@ -232,6 +232,7 @@ ci-floorplan: tile-place
 
 -include flow/checks.mk
 -include flow/handoff.mk
+include flow/drc.mk
 
 # ------------------------------------------------------------------
 # Sign-off: every level from the sources to GDS, then the command and the
@@ -255,6 +256,21 @@ verdict=$$(grep -h '^SIGNOFF ' $(3) | tail -n 1); \
 printf '%-24s %s, %d min\n' "$(1)" "$$verdict" $$(( ($$(date +%s) - start + 30) / 60 )) | tee -a $(SIGNOFF_SUMMARY)
 endef
 
+# The DRC draws of the low-power levels, each within its budget in minutes, start as soon as
+# their level is laid out and run beside the rest; the summary waits for them. A tile draw takes
+# about 5 minutes and the tile about 16 draws. A block draw takes about 27 minutes, and the
+# block would need about 80 draws, so its draws stop at their budget and name the share covered.
+DRC_DRAWS_TILE_MIN := 110
+DRC_DRAWS_TOP_MIN := 60
+
+# A level's DRC draws in the background, its verdict into the summary and a mark when done
+# $(1) level, $(2) configuration, $(3) budget in minutes
+define drc_draws_part
+rm -f $(BUILD)/logs/drc_draws_$(1).done; \
+( ( $(call signoff_part,$(2) DRC draws,$(MAKE) drc-draws DRC_CONFIG=$(2) DRC_DRAWS_BUDGET_MIN=$(3),$(BUILD)/logs/drc_draws_$(1).log) ); \
+  touch $(BUILD)/logs/drc_draws_$(1).done ) > /dev/null 2>&1 &
+endef
+
 signoff:
 	@mkdir -p $(BUILD)/logs
 	@echo "Sign-off of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee $(SIGNOFF_SUMMARY)
@@ -265,20 +281,23 @@ signoff:
 	( $(call signoff_part,1.125 GHz tile layout,$(MAKE) GRADE=1125 grade-constraints tile-final tile-views power-sources-tile,$(BUILD)/logs/tile_1125_layout.log) ) & \
 	( $(call signoff_part,low-power tile layout,$(MAKE) GRADE=lp tile-final tile-views power-sources-tile,$(BUILD)/logs/tile_lp_layout.log) ) & \
 	wait
+	@$(call drc_draws_part,tile,mpic_tile_lp,$(DRC_DRAWS_TILE_MIN))
 	@( $(call signoff_part,mpic_top sign-off,$(SIGNOFF) run signoff/mpic_top.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top.log) ) & \
 	( $(call signoff_part,own checks,$(MAKE) -k own-checks,$(BUILD)/logs/own_checks.log) ) & \
 	( $(call signoff_part,1.125 GHz top layout,$(MAKE) GRADE=1125 top-final top-views power-sources-top,$(BUILD)/logs/top_1125_layout.log) ) & \
 	( $(call signoff_part,low-power top layout,$(MAKE) GRADE=lp top-final top-views power-sources-top,$(BUILD)/logs/top_lp_layout.log) ) & \
 	wait
+	@$(call drc_draws_part,top,mpic_top_lp,$(DRC_DRAWS_TOP_MIN))
 	@( $(call signoff_part,mpic_top_rev1 sign-off,$(SIGNOFF) run signoff/mpic_top_rev1.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_rev1.log) ) & \
 	( $(call signoff_part,revision 1 own checks,$(MAKE) -k revision1-own-checks,$(BUILD)/logs/revision1_own_checks.log) ) & \
 	( $(call signoff_part,1.125 GHz own checks,$(MAKE) -k GRADE=1125 own-checks,$(BUILD)/logs/own_checks_1125.log) ) & \
 	( $(call signoff_part,low-power own checks,$(MAKE) -k GRADE=lp own-checks,$(BUILD)/logs/own_checks_lp.log) ) & \
 	wait
-	@$(call signoff_part,mpic_tile_1125 sign-off,$(SIGNOFF) run signoff/mpic_tile_1125.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_tile_1125.log)
-	@$(call signoff_part,mpic_top_1125 sign-off,$(SIGNOFF) run signoff/mpic_top_1125.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top_1125.log)
-	@$(call signoff_part,mpic_tile_lp sign-off,$(SIGNOFF) run signoff/mpic_tile_lp.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_tile_lp.log)
-	@$(call signoff_part,mpic_top_lp sign-off,$(SIGNOFF) run signoff/mpic_top_lp.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top_lp.log)
+	@( $(call signoff_part,mpic_tile_1125 sign-off,$(SIGNOFF) run signoff/mpic_tile_1125.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_tile_1125.log) && \
+	  $(call signoff_part,mpic_top_1125 sign-off,$(SIGNOFF) run signoff/mpic_top_1125.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top_1125.log) && \
+	  $(call signoff_part,mpic_tile_lp sign-off,$(SIGNOFF) run signoff/mpic_tile_lp.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_tile_lp.log) && \
+	  $(call signoff_part,mpic_top_lp sign-off,$(SIGNOFF) run signoff/mpic_top_lp.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top_lp.log) ) & \
+	wait
 	@$(call signoff_part,top drop (own),$(MAKE) top-ir,$(BUILD)/logs/top_ir.log)
 	@$(call signoff_part,revision 1 drop (own),$(MAKE) revision1-top-ir,$(BUILD)/logs/revision1_top_ir.log)
 	@$(call signoff_part,1.125 GHz top drop (own),$(MAKE) GRADE=1125 top-ir,$(BUILD)/logs/top_ir_1125.log)
@@ -301,6 +320,8 @@ signoff:
 	@grep -E '^ARCS' $(BUILD)/logs/handoff.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^ARCS' $(BUILD)/logs/handoff_1125.log | sed 's/^/  1.125 GHz: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^ARCS' $(BUILD)/logs/handoff_lp.log | sed 's/^/  low power: /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@while [ ! -f $(BUILD)/logs/drc_draws_tile.done ] || [ ! -f $(BUILD)/logs/drc_draws_top.done ]; do sleep 30; done
+	@grep -hE '^drc-draws' $(BUILD)/logs/drc_draws_tile.log $(BUILD)/logs/drc_draws_top.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^changed:' $(BUILD)/logs/handoff.log | sed 's/^/  revision 1 masks /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $(SIGNOFF_SUMMARY)
 	@if grep -qE 'FAIL|SIGNOFF (OPEN|PARTIAL)' $(SIGNOFF_SUMMARY); then echo "not signed off"; exit 1; fi

@@ -7,6 +7,9 @@
 # once. Clean draws of unchanged inputs are kept, so a run stopped by its budget
 # goes on from there the next time.
 #
+# At -j 4 a tile draw takes 5 minutes and its 56 windows take 16 draws from
+# seed 0; a block draw takes 27 minutes and its 1005 windows take 83 draws.
+#
 #   make drc-draws DRC_CONFIG=mpic_top DRC_DRAWS_BUDGET_MIN=240
 
 SIGNOFF ?= signoff
@@ -15,15 +18,19 @@ DRC_CONFIG_FILE = signoff/$(DRC_CONFIG).toml
 DRC_DRAWS_DIR = $(BUILD)/drc_draws/$(DRC_CONFIG)
 DRC_DRAWS_JOBS ?= 4
 DRC_DRAWS_FIRST_SEED ?= 0
-DRC_DRAWS_MAX ?= 100
+DRC_DRAWS_MAX ?= 200
 DRC_DRAWS_BUDGET_MIN ?=
 DRC_DRAWS_KEEP_GOING ?=
 DRC_WINDOWS := python3 scripts/drc_windows.py
 
 .PHONY: drc-draws
 
-# A draw cut short by the budget leaves no record and is run again next time.
+# A draw cut short by the budget leaves no record and is run again next time. The
+# command passes the stop on to its deck runs, which take a few seconds to end.
 # Without DRC_DRAWS_KEEP_GOING the draws stop at the first one that fails.
+#
+# A clean draw drops its window cuts and database copy once recorded: a block draw
+# holds 1.7 GB, and full coverage of mpic_top would fill the disk.
 drc-draws:
 	@test -f "$(DRC_CONFIG_FILE)" -a $(words $(DRC_CONFIG)) -eq 1 || \
 	  { echo "drc-draws $(DRC_CONFIG): FAIL, configuration '$(DRC_CONFIG_FILE)' is missing"; exit 1; }
@@ -52,9 +59,12 @@ drc-draws:
 	  if [ -n "$$limit" ] && [ $$status -eq 124 -o $$status -eq 137 ]; then \
 	    stopped="the $(DRC_DRAWS_BUDGET_MIN) min budget ran out during seed $$seed"; break; \
 	  fi; \
-	  $(DRC_WINDOWS) record $$run --seed $$seed --exit $$status --config $(DRC_CONFIG_FILE) \
-	    --seconds $$(( $$(date +%s) - began )) -o $$run.json || \
-	    [ -n "$(DRC_DRAWS_KEEP_GOING)" ] || { stopped="seed $$seed failed"; break; }; \
+	  if $(DRC_WINDOWS) record $$run --seed $$seed --exit $$status --config $(DRC_CONFIG_FILE) \
+	      --seconds $$(( $$(date +%s) - began )) -o $$run.json; then \
+	    rm -f $$run/drc/window*.gds $$run/layout/final.odb; \
+	  elif [ -z "$(DRC_DRAWS_KEEP_GOING)" ]; then \
+	    stopped="seed $$seed failed"; break; \
+	  fi; \
 	  seed=$$(( seed + 1 )); \
 	done; \
 	$(DRC_WINDOWS) summary $(DRC_DRAWS_DIR) --name $(DRC_CONFIG) --stopped "$$stopped" --seconds $$(( $$(date +%s) - start ))
