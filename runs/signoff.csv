@@ -27,6 +27,20 @@ mpic_tile_1125,setup_slack_ns,0.058131
 mpic_tile_1125,synth_cells,15378
 mpic_tile_1125,timed_endpoints,17784
 mpic_tile_1125,wire_length_um,127965
+mpic_tile_lp,bench_cycles,2000
+mpic_tile_lp,bench_tile_symbols_per_cycle,25
+mpic_tile_lp,cell_area_um2,2907.51
+mpic_tile_lp,core_area_um2,4478.98
+mpic_tile_lp,die_area_um2,4610.55
+mpic_tile_lp,excepted_endpoints,0
+mpic_tile_lp,exceptions,2
+mpic_tile_lp,hold_slack_ns,0.013394
+mpic_tile_lp,period_ns,0.941
+mpic_tile_lp,power_mw,17.0609
+mpic_tile_lp,setup_slack_ns,0.040518
+mpic_tile_lp,synth_cells,15423
+mpic_tile_lp,timed_endpoints,17784
+mpic_tile_lp,wire_length_um,125063
 mpic_top,bench_cycles,3141
 mpic_top,bench_symbols_per_cycle,400
 mpic_top,cell_area_um2,3259.97
@@ -57,6 +71,21 @@ mpic_top_1125,setup_slack_ns,0.058121
 mpic_top_1125,synth_cells,12810
 mpic_top_1125,timed_endpoints,33122
 mpic_top_1125,wire_length_um,300286
+mpic_top_lp,bench_cycles,3141
+mpic_top_lp,bench_symbols_per_cycle,400
+mpic_top_lp,cell_area_um2,3285.36
+mpic_top_lp,core_area_um2,97133.1
+mpic_top_lp,die_area_um2,97133.1
+mpic_top_lp,excepted_endpoints,1672
+mpic_top_lp,exceptions,26
+mpic_top_lp,hold_slack_ns,0.007099
+mpic_top_lp,max_delays_ns,10.941
+mpic_top_lp,period_ns,0.941
+mpic_top_lp,power_mw,289.601
+mpic_top_lp,setup_slack_ns,0.046694
+mpic_top_lp,synth_cells,12903
+mpic_top_lp,timed_endpoints,33122
+mpic_top_lp,wire_length_um,296758
 mpic_top_rev1,bench_cycles,3141
 mpic_top_rev1,bench_symbols_per_cycle,400
 mpic_top_rev1,cell_area_um2,3259.97
