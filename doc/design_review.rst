@@ -12,8 +12,10 @@ rows N6 to N9 from the work on that release (runs/supply_edges.rst), rows P1
 to P5 from the review of the plan for release 1.2 (spare cells), rows P6 to
 P9 from the work on that release (runs/spares.rst), rows Q1 to Q4 from the
 review of the plan for release 1.3 (register bank revision 1 in metal alone,
-runs/revision1.rst) and rows V1 to V5 from the review of the plan for release
-1.4 (the 1.125 GHz speed grade, runs/grade_1125.rst). Test names are runs of the top testbench unless marked
+runs/revision1.rst), rows V1 to V5 from the review of the plan for release
+1.4 (the 1.125 GHz speed grade, runs/grade_1125.rst) and rows W1 to W5 from
+the review of the plan for release 1.5 (the low-power build,
+runs/power_lp.rst). Test names are runs of the top testbench unless marked
 otherwise.
 
 .. list-table::
@@ -512,3 +514,53 @@ otherwise.
        DEFs against C05's checksums and fails on a difference.
      - make release-defs after each change to the shared scripts, and in the
        release run C06 (pass); seen failing on a changed checksum
+   * - W1
+     - The block's target binds, not the tile's: with every tile at 16.53 mW
+       and the top's own cells at C06's 16.45 mW, the block reads 280.9 mW,
+       over its 279.6 mW.
+     - high
+     - The top's own cells have their own breakdown by cell class, and each
+       attempt was judged at both levels. The top's levers were its flops'
+       threshold, power recovery and the tiles' clock lead; none brought its
+       own cells under C06's, and the block's goal stays open with its best
+       figure.
+     - runs J20 to J23 with their breakdowns (runs/power_lp.rst); the power
+       goals of the block's sign-off (G22, C07)
+   * - W2
+     - A power-only run of the block that finds no judged tile run counts the
+       tiles at no power and passes at most 279.6 mW.
+     - high
+     - signoff/mpic_top_lp.toml adds the goal power_mw at least 200, every
+       block run that judged power ran the levels check with the tile's run
+       named, and make signoff starts the block's run after the tile's has
+       ended.
+     - J24: a block run pointed at a tile run that had not judged the tile's
+       GDS read 16.626 mW and failed the goal at least 200 (levels failed
+       too); G22 and C07 name their tile runs
+   * - W3
+     - The hold lever has almost no room: a tile repaired to the +5 ps level
+       floor reads -1 to +1 ps flat.
+     - medium
+     - The tile's hold aims stay the 1.0625 GHz grade's (10 ps before
+       routing, 8 ps after). The tile's hold buffers fell from 2,722 to 1,273
+       with RVT flops and no aim lowered; the top's rose with the low-power
+       tile's faster outputs until its tiles were clocked 20 ps later.
+     - flat timing at FF of the build (own checks, C07); the hold-buffer
+       class of each attempt (runs/power_lp.rst)
+   * - W4
+     - Only the three 1.0625 GHz final DEFs had a full digest, so a shared
+       script change could alter the 1.125 GHz layouts unseen.
+     - medium
+     - The full digests of C06's 1.125 GHz final DEFs, which match the
+       prefixes of its record, were committed as runs/C06_final_defs.sha256
+       before any shared script changed, and make release-defs checks both
+       files.
+     - make release-defs after each change to the shared scripts and in C07;
+       seen failing on a changed DEF
+   * - W5
+     - The estimate-loop page and the hand-off MANIFEST derived a clock from
+       the grade's number, which a build that is not a speed grade breaks.
+     - medium
+     - Each settings file gives the build's name (grade_name), which both
+       print with the build's period.
+     - the estimate-loop pages and MANIFESTs of all three builds in C07

@@ -8,7 +8,10 @@ rows (G) give the sign-off command's figures and its DRC deck's count; the
 flow's rows give the router's. The top's cell area counts the sixteen tiles. Each record
 named in the last column gives the report lines, the diagnosis and the fix.
 Rows H01 to H08, G18 to G20 and I11 are the 1.125 GHz grade's (clk_core at
-888 ps); n/r marks a figure that was not read for that run.
+888 ps), and rows J01 to J24, G21, G22 and I12 the low-power build's (the J
+rows are routed levels judged by the command's power check with its slack,
+and their WNS and hold are the command's); n/r marks a figure that was not
+read for that run.
 
 .. list-table::
    :header-rows: 1
@@ -984,6 +987,256 @@ Rows H01 to H08, G18 to G20 and I11 are the 1.125 GHz grade's (clk_core at
      - n/a
      - n/a
      - grade_1125.rst
+   * - J01
+     - tile
+     - RVT scan flops, RVT clock tree, power recovery after the tree's and global routing's last setup repair; power run: 17.450 mW
+     - +42.7
+     - n/r
+     - +10.7
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J02
+     - tile
+     - J01 with power priced in placement and repair (area per power 1, slack spent for power): 17.324 mW
+     - +11.5
+     - n/r
+     - +12.6
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J03
+     - tile
+     - J01 with leaf clusters of 30 sinks within 25 um: 17.767 mW
+     - +26.9
+     - n/r
+     - +14.1
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J04
+     - tile
+     - J02 with placement density 0.85, measured before the spare stage, which found no room: 17.253 mW
+     - +36.2
+     - n/r
+     - +9.6
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J05
+     - tile
+     - J02 with synthesis aimed at the whole period: 17.499 mW
+     - +22.3
+     - n/r
+     - +12.9
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J06
+     - tile
+     - J02 with a clock tree of BUFx4 and BUFx6f: 484 tree cells, 18.084 mW
+     - +27.8
+     - n/r
+     - +11.6
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J07
+     - tile
+     - J02 with a clock tree of BUFx4 alone: 62 ps clock slew at placement, global routing stopped (GRT-0116)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J08
+     - tile
+     - J02 with a skew bound of 100 ps: the same tree and layout as J02
+     - as J02
+     - n/r
+     - as J02
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J09
+     - tile
+     - J02 with area recovery in the first round after detailed routing: 2 cells more than J02, not measured
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J10
+     - tile
+     - J02 with recovery keeping 0 ps and -10 ps of setup: the same layout as J02
+     - as J02
+     - n/r
+     - as J02
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J11
+     - tile
+     - J02 with a tree of BUFx4 to BUFx12 without BUFx12f: 17.421 mW
+     - +39.0
+     - n/r
+     - +12.9
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J12
+     - tile
+     - J02 with a tree of BUFx8, BUFx10 and BUFx12: 17.632 mW
+     - +42.5
+     - n/r
+     - +3.8
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J13
+     - tile
+     - J02 with placement density 0.80, measured before the spare stage, which found no room: 17.349 mW
+     - +19.0
+     - n/r
+     - +13.3
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J14
+     - tile
+     - J02 with placement density 0.75: 17.565 mW
+     - +30.9
+     - n/r
+     - +13.4
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J15
+     - tile
+     - J02 with the LVT clock tree: 17.061 mW, the build's tile
+     - +40.5
+     - n/r
+     - +13.4
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J16
+     - tile
+     - J15 with power worth twice the area: 17.092 mW
+     - +37.7
+     - n/r
+     - +13.1
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J17
+     - tile
+     - J15 with power priced on random inputs: 17.110 mW
+     - +43.7
+     - n/r
+     - +10.6
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J20
+     - top
+     - block on the J02 tile, RVT flops and power recovery at the top: own cells 17.152 mW, block 294.34 mW; setup missed on u_cfg_cdc.config_copy[39] to lane 3's config_gain[3]
+     - -13.7
+     - n/r
+     - +8.8
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J21
+     - top
+     - block on the J15 tile, LVT flops, no recovery: own cells 17.151 mW, 3,212 hold buffers
+     - +42.6
+     - n/r
+     - +7.9
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J22
+     - top
+     - J21 with the tiles clocked 10 ps later: own cells 17.094 mW, 2,870 hold buffers
+     - +44.7
+     - n/r
+     - +9.0
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J23
+     - top
+     - J21 with the tiles clocked 20 ps later: own cells 16.626 mW, 1,134 hold buffers; flat SS +33.1 ps, FF hold +8.9 ps; port-register skew 37.9 ps; the build's block
+     - +46.7
+     - n/r
+     - +7.1
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - J24
+     - top
+     - J23 pointed at J15's power run, which had not judged the tile's GDS: 16.626 mW with the tiles at no power, goal power_mw at least 200 FAIL, levels FAIL
+     - n/a
+     - n/r
+     - n/a
+     - n/r
+     - n/r
+     - n/r
+     - power_lp.rst
+   * - G21
+     - tile
+     - whole sign-off of J15 (mpic_tile_lp), recorded: every check passes but the power goal, 17.061 mW against 16.53 mW (pending row)
+     - +40.5
+     - 0
+     - +13.4
+     - n/a
+     - 0
+     - 2,908
+     - power_lp.rst
+   * - G22
+     - top
+     - whole sign-off of J23 (mpic_top_lp) beside G21, recorded: every check passes but the drop (6.68% VDD, 6.41% VSS at tile centre nodes, tool row) and the power goal, 289.6 mW against 279.6 mW (pending row)
+     - +46.7
+     - 0
+     - +7.1
+     - n/a
+     - 0
+     - 76,990
+     - power_lp.rst
+   * - I12
+     - top
+     - own drop check of J23 with the power of G22 and G21 (make GRADE=lp top-ir): PASS, 0.748% VDD at the tiles' crossings at worst, at most 1.606% composed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power_lp.rst
    * - C05
      - both
      - make signoff of commit 43c819b (release 1.3) from a clean checkout beside the locked limits: tile PASS, 1.2's block OPEN and revision 1 OPEN (each the drop alone, tool: rows), revision 1's frozen check and goals PASS, every own check PASS
