@@ -56,8 +56,7 @@ SHARED_SIGNATURES := $(BUILD)/signatures
 define signature_rule
 $(3)/$(1).md5: FORCE
 	@mkdir -p $$(@D)
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; md5sum $(2) > $$$$new && if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 signature = $(eval $(call signature_rule,$(1),$(2),$(SIGNATURES)))$(SIGNATURES)/$(1).md5
 shared_signature = $(eval $(call signature_rule,$(1),$(2),$(SHARED_SIGNATURES)))$(SHARED_SIGNATURES)/$(1).md5
@@ -263,6 +262,9 @@ endef
 DRC_DRAWS_TILE_MIN := 110
 DRC_DRAWS_TOP_MIN := 60
 
+# The two blocks' layouts run one after the other, since both first bring the shared copy of
+# revision 1's sources up to date and two makes at once race on its checksum file.
+
 # A level's DRC draws in the background, its verdict into the summary and a mark when done
 # $(1) level, $(2) configuration, $(3) budget in minutes
 define drc_draws_part
@@ -284,8 +286,8 @@ signoff:
 	@$(call drc_draws_part,tile,mpic_tile_lp,$(DRC_DRAWS_TILE_MIN))
 	@( $(call signoff_part,mpic_top sign-off,$(SIGNOFF) run signoff/mpic_top.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top.log) ) & \
 	( $(call signoff_part,own checks,$(MAKE) -k own-checks,$(BUILD)/logs/own_checks.log) ) & \
-	( $(call signoff_part,1.125 GHz top layout,$(MAKE) GRADE=1125 top-final top-views power-sources-top,$(BUILD)/logs/top_1125_layout.log) ) & \
-	( $(call signoff_part,low-power top layout,$(MAKE) GRADE=lp top-final top-views power-sources-top,$(BUILD)/logs/top_lp_layout.log) ) & \
+	( $(call signoff_part,1.125 GHz top layout,$(MAKE) GRADE=1125 top-final top-views power-sources-top,$(BUILD)/logs/top_1125_layout.log); \
+	  $(call signoff_part,low-power top layout,$(MAKE) GRADE=lp top-final top-views power-sources-top,$(BUILD)/logs/top_lp_layout.log) ) & \
 	wait
 	@$(call drc_draws_part,top,mpic_top_lp,$(DRC_DRAWS_TOP_MIN))
 	@( $(call signoff_part,mpic_top_rev1 sign-off,$(SIGNOFF) run signoff/mpic_top_rev1.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_rev1.log) ) & \

@@ -60,8 +60,7 @@ top-views: $(TOP_DIR)/views/mpic_top.lef $(TOP_DIR)/views/mpic_top_ss.lib $(TOP_
 define built_signature_rule
 $(SIGNATURES)/$(1).md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; md5sum $(2) > $$$$new && if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 built_signature = $(eval $(call built_signature_rule,$(1),$(2)))$(SIGNATURES)/$(1).md5
 
