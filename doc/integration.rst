@@ -595,6 +595,59 @@ Differences between the grades' views:
      - the same groups and kinds at new places (16 groups a tile, 35 in the
        block); none is in use
 
+The low-power build
+===================
+
+The 1.0625 GHz product also comes in a low-power layout, built with make
+GRADE=lp. It is the same design at the same period: the same RTL (with
+register bank revision 1), pins, pin order, outline, layers, grid, feed points,
+constraints and port budgets as the 1.0625 GHz block. Its views are in
+build/handoff/mpic_tile_lp/ and build/handoff/mpic_top_lp/ under the same file
+names, and each MANIFEST names the build (1.0625 GHz low-power build), the
+941 ps period and the register bank. As with the grades, the chip takes every
+view of a level from one build's folder.
+
+Power. The block draws 289.6 mW on the testbench's workload, each tile
+17.06 mW and the top's own cells 16.63 mW (C07), against 303.9 mW, 17.97 mW
+and 16.45 mW for the 1.0625 GHz block. That is 4.7% less at the block and 5.05%
+less in the tile, short of the 8% that was asked, so both power goals stand
+open. The tile's own drop is 0.858% of VSS, and the block's own check reads
+0.748% of VDD at worst, at the tiles' crossings, and 1.606% composed
+(``make GRADE=lp top-ir``).
+
+Clocking. The tile's scan flops are RVT, and its clock tree stays LVT. The
+tile's clock reaches its registers earlier than the 1.0625 GHz tile's (the
+command reads a latency of 220 ps against 246 ps at SS, C07), so its outputs
+leave about 28 ps sooner at FF; the top clocks the tiles 20 ps later to match.
+The registers on the block's clk_core ports, the tiles' among them, lie within
+37.9 ps of their mean at SS and 26.7 ps at FF (limit 47.05 ps; 28.4 ps and
+20.7 ps in the 1.0625 GHz block). A chip that balances its own clk_core
+against the block's ports sees the same port arrivals in the models.
+
+Differences between the low-power build's views and the 1.0625 GHz grade's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - low-power build against 1.0625 GHz
+   * - pin-order file
+     - the same file; the hand-off compares the two and fails on a difference
+   * - block and tile LEF
+     - the same pins and supply straps
+   * - Liberty
+     - every arc differs, since both levels are laid out anew; the tile's
+       clock-to-output arcs are about 28 ps faster (171 ps against 199 ps on
+       ps_sum[12] at FF)
+   * - SDC
+     - the same constraints and budgets
+   * - netlists, SPEF, GDS
+     - new layouts of both levels; the tile's scan flops are SDFHx1_ASAP7_75t_R
+   * - spare lists
+     - the same groups and kinds at new places (16 groups a tile, 35 in the
+       block); none is in use
+
 Hand-off views
 ==============
 
@@ -691,9 +744,11 @@ of the block's M1 and M2 rails, at y = 0 on VSS and at y = 147.15 um on VDD.
 Open items
 ==========
 
-Two items stand open on the pending list of the sign-off configurations
+Three items stand open on the pending list of the sign-off configurations
 (signoff/pending), each with its reason; the drop stands under the names of
-all three blocks, 1.2's, revision 1 and the 1.125 GHz grade's.
+all four blocks, 1.2's, revision 1, the 1.125 GHz grade's and the low-power
+build's, and the power goals under the low-power tile's and block's (see The
+low-power build).
 
 The sign-off command's static drop run for the block puts each tile's whole
 current on one node near the tile's centre and spreads it from there through the
@@ -704,11 +759,12 @@ pending list with a reason starting ``tool:``, and the project's own check,
 its 96 crossings a net and passes (see Power). Revision 1 keeps the grid, the
 cells and the tiles, and both readings are the same there
 (``make revision1-top-ir``). The 1.125 GHz block reads 5.95% VDD and 5.57% VSS
-in the command, and its own check passes (see The 1.125 GHz grade).
+in the command, and its own check passes (see The 1.125 GHz grade). The
+low-power block reads 6.68% VDD and 6.41% VSS, and its own check passes too.
 
 Every block pin shares its x and layer with its tile pin, and every M5 stub runs
 on its pin's layer, but 3,649 of the 14,408 south stubs step a track or two aside
 near the band's buffer rows (1,374 M3 and 2,275 M5 stubs; 3,660 in the
-1.125 GHz block). The pins and the neighbours' stubs are unchanged by it.
+1.125 GHz block and 3,669 in the low-power block). The pins and the neighbours' stubs are unchanged by it.
 
 The M8 pitch of the top's drop run is an assumption of the flow (see Power).

@@ -2,6 +2,112 @@
 Tartan-MPIC release notes
 ==========================
 
+Release 1.5
+===========
+
+:Release: 1.5
+:Commit: 7e3255f
+:Run: C07, one ``make signoff RUN_NAME=C07`` of that commit from a clean
+      checkout with an empty build folder, beside a copy of the locked files
+      (limits and testbench) so that the lock check runs (runs/clean_run.rst)
+
+Release 1.5 lays out the 1.0625 GHz product again for less power, as a third
+build beside the two speed grades (``make GRADE=lp``). The tile is built from
+rtl/ and the block from revision 1's patched copy, with the 1.0625 GHz period,
+constraints, outline, pins, grid, workload and power corner. The target was 8%
+less power at each level, at most 16.53 mW for the tile and 279.6 mW for the
+block. The build reaches 17.061 mW and 289.6 mW, 5.05% and 4.7% under the
+1.0625 GHz figures, and both power goals stay open. make still builds the
+earlier releases bit for bit, and the release run checks all five of their
+final DEFs. Every figure of this section comes from run C07.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Level
+     - Verdict of the sign-off command
+     - Items on the pending list
+   * - mpic_tile, mpic_tile_1125
+     - SIGNOFF PASS
+     - none
+   * - mpic_top, mpic_top_rev1, mpic_top_1125
+     - SIGNOFF OPEN (every check but the drop passes)
+     - ``mpic_top:ir``, ``mpic_top_rev1:ir``, ``mpic_top_1125:ir``, with a
+       reason starting ``tool:``
+   * - mpic_tile_lp
+     - SIGNOFF OPEN (every check but the power goal passes)
+     - ``mpic_tile_lp:goals:power_mw``: 17.061 mW against 16.53 mW
+   * - mpic_top_lp
+     - SIGNOFF OPEN (every check but the drop, the power goal and the levels
+       check passes; levels is open because the tile's run is)
+     - ``mpic_top_lp:ir``, with a reason starting ``tool:``;
+       ``mpic_top_lp:goals:power_mw``: 289.6 mW against 279.6 mW
+
+The low-power tile has +40.5 ps of setup at SS and +13.4 ps of hold at FF, and
+the block +46.7 ps and +7.1 ps. Flat timing of the block with its sixteen
+tiles reads +33.1 ps of setup at SS and +8.9 ps of hold at FF. The build's own
+checks pass: scan shift through every chain, the reset simulation, flat timing
+at SS and FF, the floorplan and pin checks, the SLVT share (2.0% in the tile,
+9.1% at the top), the port-register skew (37.9 ps at SS against 47.05 ps), the
+spare reports, the proof of the routed tile netlist against the RTL, the own
+drop check (0.748% at worst, 1.606% composed with the tile's 0.858%) and the
+hand-off models against flat timing.
+
+What changed since 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+- flow/grades/lp.tcl, the low-power build's settings: RVT scan flops in the
+  tile, power recovery after the last setup repair of the tile's tree and
+  global routing, power priced in the tile's placement and repairs, and the
+  tiles clocked 20 ps later at the top. Every settings file gains the power
+  settings, with defaults that rebuild the earlier layouts unchanged, and the
+  build's name, which the estimate-loop page and the hand-off MANIFEST print.
+- signoff/mpic_tile_lp.toml and mpic_top_lp.toml with the power targets as
+  goals; the block's goal of at least 200 mW fails a run that counted the
+  tiles at no power, and make signoff starts the block's run after the tile's.
+- runs/C06_final_defs.sha256: full digests of the 1.125 GHz final DEFs, which
+  ``make release-defs`` checks beside C05's.
+- The port-register skew check judges its inputs by content instead of file
+  times.
+- ``make tile-equivalence-final`` proves the routed tile netlist against the
+  RTL; every build's own checks run it.
+- ``make drc-draws`` runs the command's DRC with successive seeds until every
+  window of the die has been checked or a budget ends, and make signoff runs
+  it on the low-power tile and block.
+- scripts/power_breakdown.py gives a routed level's power by cell class.
+
+Interface changes
+~~~~~~~~~~~~~~~~~
+
+None for the earlier builds. The low-power build has the 1.0625 GHz block's
+pins, pin order, outline, layers, grid and port budgets and carries register
+bank revision 1. Its timing views differ in every arc, and the tile's outputs
+leave about 28 ps sooner at FF (integration notes, section The low-power
+build).
+
+Open
+~~~~
+
+- Power of the low-power tile (17.061 mW against 16.53 mW) and block
+  (289.6 mW against 279.6 mW): seventeen tile attempts and five block attempts
+  are recorded in runs/power_lp.rst. Half the tile is its scan flops, whose
+  clock gates stay enabled through the workload.
+- Static drop in the sign-off command, on all four blocks: rows whose reason
+  starts ``tool:`` (6.68% VDD and 6.41% VSS at the tiles' centre nodes in the
+  low-power block); the project's own checks stand in and pass.
+- DRC coverage: each sign-off run checks a draw of windows. C07's draws
+  covered all 56 windows of the low-power tile (11 draws) but only 201 of the
+  low-power block's 1,005 (one draw in the hour it was given, seed 0, the same
+  windows as its sign-off run's); the other
+  builds had one draw each, 36 of a tile's 56 windows and 201 of a block's
+  1,005.
+- South stubs that step a track aside (row ``south-stubs``): 3,669 in the
+  low-power block (1,397 M3, 2,272 M5).
+
 Release 1.4
 ===========
 

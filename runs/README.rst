@@ -1257,3 +1257,13 @@ read for that run.
      - 0
      - 77,218
      - clean_run.rst
+   * - C07
+     - both
+     - make signoff of commit 7e3255f (release 1.5) from a clean checkout beside the locked files: all three builds; mpic_tile and mpic_tile_1125 PASS, 1.2's block, revision 1 and the 1.125 GHz block OPEN (the drop alone, tool: rows), the low-power tile OPEN (its power goal, 17.061 mW) and block OPEN (drop, power goal 289.6 mW, levels with the tile), every own check of the three builds PASS, the five earlier final DEFs as C05's and C06's; the low-power tile's DRC draws covered all 56 windows, the block's 201 of 1,005; the row gives the low-power block
+     - +46.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 76,990
+     - clean_run.rst

@@ -1,11 +1,92 @@
-Clean sign-off runs (C01 to C06)
+Clean sign-off runs (C01 to C07)
 ================================
 
 Each is one ``make signoff RUN_NAME=...`` in a fresh clone of the repository,
-with build/ a link to an empty folder, on 15 cores. C02 and C03 ran alone; C01
-shared the machine with a trial of CI for its last half hour, C04 for its
-first 21 minutes, C05 for its first 28 and C06 for its first 14. The Makefile's summary,
+with an empty build folder, on 15 cores. C02 and C03 ran alone; C01 shared
+the machine with a trial of CI for its last half hour, C04 for its first 21
+minutes, C05 for its first 28, C06 for its first 14 and C07 for its first 20. The Makefile's summary,
 build/signoff_summary.txt, is copied to runs/excerpts/ for each.
+
+C07: release 1.5
+----------------
+
+Commit 7e3255f, started 03:35 UTC, finished 05:46 UTC (131 minutes). The
+clone lay beside a copy of the locked files, the limits of both levels and the
+three testbench files, so the command's lock check ran and passed on all seven
+configurations. A trial of CI shared the machine for its first 20 minutes, and
+the low-power tile's and block's DRC draws ran beside the rest from their
+layouts on. A first start, on commit 6ce0d4e, stopped at the low-power block's
+layout: it ran beside the 1.125 GHz block's, both makes brought the shared copy
+of revision 1's sources up to date, and the second one found the other's
+temporary checksum file gone. 7e3255f lays the two blocks out one after the
+other and gives each checksum rule a file of its own. The summary
+(runs/excerpts/C07_summary.txt), with the own checks' lines left out::
+
+  Sign-off of commit 7e3255f, started 2026-12-23 03:35 UTC
+  tile layout              pass, 2 min
+  low-power tile layout    pass, 4 min
+  1.125 GHz tile layout    pass, 4 min
+  mpic_tile sign-off       SIGNOFF PASS mpic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, 6 min
+  top layout               pass, 7 min
+  revision 1 layout        pass, 1 min
+  own checks               pass, 2 min
+  1.125 GHz top layout     pass, 9 min
+  low-power top layout     pass, 7 min
+  mpic_top sign-off        SIGNOFF OPEN mpic_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, 28 min
+  revision 1 own checks    pass, 1 min
+  low-power own checks     pass, 1 min
+  1.125 GHz own checks     pass, 1 min
+  mpic_top_rev1 sign-off   SIGNOFF OPEN mpic_top_rev1 (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults, 26 min
+  mpic_tile_1125 sign-off  SIGNOFF PASS mpic_tile_1125: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, 6 min
+  mpic_top_1125 sign-off   SIGNOFF OPEN mpic_top_1125 (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, 24 min
+  mpic_tile_lp sign-off    SIGNOFF OPEN mpic_tile_lp (not signed off): 27 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults, 5 min
+  mpic_top_lp sign-off     SIGNOFF OPEN mpic_top_lp (not signed off): 27 passed; open: ir, levels, goals; not applicable: frozen, antenna, rebuilt, faults, 24 min
+  ...
+  earlier DEFs as C05 and C06 pass, 0 min
+    ...
+    drc-draws mpic_tile_lp: PASS, 56 of 56 windows covered (100.0%), 11 draws (seeds 0 to 10), 0 failed, 67 min
+    drc-draws mpic_top_lp: coverage not complete, 20.0% of the windows: the 60 min budget ran out during seed 1
+    drc-draws mpic_top_lp: FAIL, 201 of 1005 windows covered (20.0%), 1 draws (seed 0), 0 failed, 60 min
+  finished 2026-12-23 05:46 UTC
+
+The Makefile ends with "not signed off", since five configurations are open
+and the block's DRC draws did not cover the die.
+
+make release-defs found the five earlier final DEFs equal to C05's and C06's
+(sha256 cbbec345..., cefe727f..., 470d6498..., b71943ed... and 43339f69...),
+so the 1.0625 GHz and 1.125 GHz builds give those runs' verdicts and figures,
+and both grades' own checks pass as before, now with the routed tile netlist
+proved against the RTL in each.
+
+The low-power tile (final DEF sha256 65580a74..., J15's) ends SIGNOFF OPEN
+with only its power goal open: 17.061 mW against 16.53 mW. Its record check
+passes against G21's figures; setup +40.5 ps at SS, hold +13.4 ps at FF, drop
+0.858% of VSS, port-register skew 28.6 ps, clock slew 54.8 ps, 15,423
+synthesized cells (runs/excerpts/C07_tile_lp_signoff.txt). The low-power block
+(7c62f763..., J23's) ends SIGNOFF OPEN with its drop under its tool: row (6.68%
+VDD, 6.41% VSS at tile centre nodes), its power goal (289.6 mW against
+279.6 mW, the tiles counted at their run's 17.06 mW) and its levels check,
+which is open because the tile's run is; setup +46.7 ps, hold +7.1 ps
+(runs/excerpts/C07_top_lp_signoff.txt).
+
+The build's own checks pass: scan shift through every chain of both levels,
+the reset simulation, flat timing (SS setup +33.1 ps, hold +13.4 ps; FF setup
++307.1 ps, hold +8.9 ps), the port-register skew (37.9 ps at SS and 26.7 ps at
+FF against 47.05 ps), the floorplan checks (12 in the tile, 21 at the top), the
+SLVT share (2.0% and 9.1%), the spare reports, the routed tile netlist proved
+against the RTL, the own drop check (runs/excerpts/C07_top_lp_ir.txt: 0.748%
+of VDD at the tiles' crossings at worst, 1.606% composed) and the hand-off
+models against flat timing (within 1.6 ps).
+
+Each sign-off run's DRC checks a draw of 10 um windows: 36 of a tile's 56 and
+201 of a block's 1,005. The low-power tile's draws covered all 56 windows in 11
+draws, and the low-power block's hour gave one draw, 201 windows (20%), a block
+draw taking 32 minutes beside the run (runs/excerpts/C07_drc_draws.txt). That
+draw was seed 0, the same as the block's sign-off run's own, so the block's
+draws checked no window that the sign-off run had not; the draws should start
+at seed 1. No
+draw found a marker outside the nine rules that stock blocks break too. The
+other builds had their sign-off run's one draw each.
 
 C06: release 1.4
 ----------------

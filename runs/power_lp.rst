@@ -32,18 +32,18 @@ tiles (16 x 17.968)        n/a             287.483
 total                      17.968          303.937
 =========================  ==============  ==============
 
-==========================  ========  ========  ========  ========
-By cell class, C06          tile      mW        block     mW
-==========================  ========  ========  ========  ========
-registers and clock gates   4,300     9.444     3,686     5.493
-clock tree                  285       3.541     347       2.850
-synthesized logic           11,103    2.977     8,273     2.048
-timing repair               828       0.945     2,175     1.148
-hold buffers                2,722     0.503     1,507     0.370
-port buffers                650       0.499     7,327     4.235
-electrical repair           85        0.058     365       0.308
-scan_en tree, spares, other 414       0.000     756       0.001
-==========================  ========  ========  ========  ========
+============================  ========  ========  ========  ========
+By cell class, C06            tile      mW        block     mW
+============================  ========  ========  ========  ========
+registers and clock gates     4,300     9.444     3,686     5.493
+clock tree                    285       3.541     347       2.850
+synthesized logic             11,103    2.977     8,273     2.048
+timing repair                 828       0.945     2,175     1.148
+hold buffers                  2,722     0.503     1,507     0.370
+port buffers                  650       0.499     7,327     4.235
+electrical repair             85        0.058     365       0.308
+scan_en tree, spares, other   414       0.000     756       0.001
+============================  ========  ========  ========  ========
 
 Half the tile is its 4,262 scan flops. A flop whose data never changes still
 draws 1.26 uW on its clock pin alone, one with data 2.2 uW, and the 2,000
@@ -149,7 +149,10 @@ so the block's lower bound catches such a run.
 Result
 ------
 
-See the runs table and the release run for the final figures. Neither power
-target is met: the tile reads 5% under C06 and the block about 4.6% under,
-against 8% each. Both goals stay open in signoff/pending with their best
-figures and this cause.
+The release run C07 rebuilt J15's tile and J23's block bit for bit, and its
+figures are those of G21 and G22: the tile 17.061 mW, 5.05% under C06, and the
+block 289.6 mW, 4.7% under, against 8% each. Both goals stay open in
+signoff/pending with these figures and this cause. Not tried: fences that keep
+each delay stage's registers in a band of their own, so that each stage's gated
+clock subtree stays small (the tile's clock wire is about 10 mm for 4,262 sinks),
+and pricing power on the bench's own activity rather than random inputs.
