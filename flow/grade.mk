@@ -20,9 +20,10 @@ grade-constraints:
 	  else echo "grade-constraints: FAIL, $$file differs from what scripts/grade_sdc.py writes"; status=1; fi; \
 	done; exit $$status
 
-# The 1.0625 GHz grade's final DEFs must stay those of release 1.3's clean run C05, and
-# the 1.125 GHz grade's those of release 1.4's clean run C06.
-RELEASE_DEFS := runs/C05_final_defs.sha256 runs/C06_final_defs.sha256
+# The 1.0625 GHz grade's final DEFs must stay those of release 1.3's clean run C05, the
+# 1.125 GHz grade's those of release 1.4's clean run C06, and the low-power build's those
+# of release 1.5's clean run C07.
+RELEASE_DEFS := runs/C05_final_defs.sha256 runs/C06_final_defs.sha256 runs/C07_final_defs.sha256
 
 .PHONY: release-defs
 release-defs:
@@ -31,6 +32,8 @@ release-defs:
 	  || { echo "release-defs: FAIL, a 1.0625 GHz final DEF differs from C05's"; status=1; }; \
 	sha256sum --check runs/C06_final_defs.sha256 && echo "release-defs: PASS, the 1.125 GHz tile and block as in C06" \
 	  || { echo "release-defs: FAIL, a 1.125 GHz final DEF differs from C06's"; status=1; }; \
+	sha256sum --check runs/C07_final_defs.sha256 && echo "release-defs: PASS, the low-power tile and block as in C07" \
+	  || { echo "release-defs: FAIL, a low-power final DEF differs from C07's"; status=1; }; \
 	exit $$status
 
 # The 1.125 GHz grade's tile and the low-power tile through placement, each with its early
