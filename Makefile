@@ -226,7 +226,7 @@ ci-early: tile-place tile-views top-synth
 	$(SIGNOFF) run signoff/mpic_top.toml --early $(TOP_DIR)/synth.v -j $(SIGNOFF_JOBS)
 
 ci-floorplan: tile-place
-	CHECK_DB=$(TILE_DIR)/4_place.odb SCAN_STITCHED=1 $(ROUTER_RUN) scripts/check_floorplan.tcl
+	CHECK_DB=$(TILE_DIR)/4_place.odb SCAN_STITCHED=1 CHECK_SYNTH=$(TILE_DIR)/synth.v $(ROUTER_RUN) scripts/check_floorplan.tcl
 	CHECK_DB=$(TILE_DIR)/4_place.odb $(ROUTER_RUN) scripts/slvt_share.tcl
 
 -include flow/checks.mk
@@ -359,17 +359,55 @@ power-sources-top: top-final
 # places of release 1.1's tile hold for the 1.0625 GHz grade alone.
 own-checks: scan-sim-tile scan-sim-top reset-sim flat-timing port-skew floorplan-top spare-report-tile spare-report-top tile-equivalence-final \
   $(if $(filter 1062,$(GRADE)),tile-places)
-	CHECK_DB=$(TILE_DIR)/final.odb SCAN_STITCHED=1 $(ROUTER_RUN) scripts/check_floorplan.tcl
+	CHECK_DB=$(TILE_DIR)/final.odb SCAN_STITCHED=1 CHECK_SYNTH=$(TILE_DIR)/synth.v $(ROUTER_RUN) scripts/check_floorplan.tcl
 	CHECK_DB=$(TILE_DIR)/final.odb $(ROUTER_RUN) scripts/slvt_share.tcl
 	CHECK_DB=$(TOP_DIR)/final.odb CHECK_LEFS=$(TILE_DIR)/views/$(TILE).lef $(ROUTER_RUN) scripts/slvt_share.tcl
 
-# South pins of release 1.0, where the FFE and the MLSE abut; the routed block keeps them
-TOP_SOUTH_PINS := constraints/mpic_top.south_pins.csv
+# South pins where the FFE and the MLSE abut, as the build's settings name them (release 1.0's
+# for the product's builds). The routed block keeps them, and the committed file must be what
+# scripts/south_pins.py writes from the build's pin order; its comment lines are left out.
+TOP_SOUTH_PINS := $(call grade_setting,top_south_pins)
+SOUTH_PINS_BUILT := $(BUILD)/south_pins/$(notdir $(TOP_SOUTH_PINS))
+south_pins_diff = diff <(grep -v '^\#' $(TOP_SOUTH_PINS)) <(grep -v '^\#' $(SOUTH_PINS_BUILT))
+
+define south_pins_current
+	$(call need_file,$(1),$(TOP_DIR)/pin_order.csv,pin-order file)
+	$(call need_file,$(1),$(TOP_SOUTH_PINS),south-pin file)
+	@mkdir -p $(dir $(SOUTH_PINS_BUILT))
+	@python3 scripts/south_pins.py $(TOP_DIR)/pin_order.csv -o $(SOUTH_PINS_BUILT) --placed-by "the build in $(TOP_DIR)" > /dev/null
+	@if $(south_pins_diff) > /dev/null; then \
+	  echo "$(1): PASS, $(TOP_SOUTH_PINS) is what scripts/south_pins.py writes from $(TOP_DIR)/pin_order.csv"; \
+	else \
+	  $(south_pins_diff) | head -n 10; \
+	  echo "$(1): FAIL, $(TOP_SOUTH_PINS) differs from what scripts/south_pins.py writes from $(TOP_DIR)/pin_order.csv"; exit 1; \
+	fi
+endef
+
+.PHONY: south-pins south-pins-current
+south-pins-current:
+	$(call south_pins_current,$@)
 
 floorplan-top: top-final
+	$(call south_pins_current,$@)
 	CHECK_DB=$(TOP_DIR)/final.odb CHECK_LEFS=$(TILE_DIR)/views/$(TILE).lef SCAN_STITCHED=1 \
 	  CHECK_CROSSINGS=$(TILE_DIR)/pdn_crossings.csv CHECK_PIN_ORDER=$(TOP_DIR)/pin_order.csv \
 	  CHECK_SOUTH_PINS=$(TOP_SOUTH_PINS) $(ROUTER_RUN) scripts/check_floorplan.tcl
+
+# The build's south-pin file from its pin order, to be committed. A committed file is the interface
+# that the neighbours are drawn to, so one with other pins is replaced only with SOUTH_PINS_REPLACE=1.
+south-pins: $(TOP_DIR)/pin_order.csv
+	@mkdir -p $(dir $(SOUTH_PINS_BUILT))
+	python3 scripts/south_pins.py $< -o $(SOUTH_PINS_BUILT) \
+	  --placed-by "the $(call grade_setting,grade_name) at commit $$(git rev-parse --short HEAD)"
+	@if [ -f $(TOP_SOUTH_PINS) ] && $(south_pins_diff) > /dev/null; then \
+	  echo "$@: $(TOP_SOUTH_PINS) already lists these pins and is left as it is"; \
+	elif [ -f $(TOP_SOUTH_PINS) ] && [ "$(SOUTH_PINS_REPLACE)" != 1 ]; then \
+	  $(south_pins_diff) | head -n 10; \
+	  echo "$@: FAIL, $(TOP_SOUTH_PINS) lists other pins than $<, and SOUTH_PINS_REPLACE=1 would replace it"; exit 1; \
+	else \
+	  cp $(SOUTH_PINS_BUILT) $(TOP_SOUTH_PINS); \
+	  echo "$@: wrote $(TOP_SOUTH_PINS) with the $$(grep -c ',S,' $<) south pins of $<"; \
+	fi
 
 # The block's drop with each tile drawing its current at its crossings, from the
 # power of the block's and the tile's sign-off runs (run them first)

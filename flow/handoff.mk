@@ -21,12 +21,14 @@ handoff: handoff-tile handoff-top
 # The grade's constraints of a level and mode; $(1) level, $(2) mode
 level_sdc = $(if $(filter mpic_top,$(1)),$(if $(filter func,$(2)),$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC)),$(if $(filter func,$(2)),$(TILE_FUNC_SDC),$(TILE_SHIFT_SDC)))
 
-# A build other than the default gives its name (from its settings file), its clk_core period
-# and the command of its level's hand-off in the MANIFEST and README of both levels, and the top
-# its register bank.
+# A build other than the default gives its name (from its settings file), its clk_core period,
+# the delay depth of its sources and the command of its level's hand-off in the MANIFEST and
+# README of both levels, and the top its register bank.
 ifneq ($(GRADE_SUFFIX),)
 HANDOFF_PERIOD_PS := $(call grade_setting,grade_period_ps)
+HANDOFF_DELAY_DEPTH = $(shell sed -n 's/^ *localparam int DELAY_DEPTH = \([0-9]*\);.*/\1/p' $(filter %/mpic_pkg.sv,$(TILE_FILES)))
 handoff_grade_options = --note "build: $(call grade_setting,grade_name), clk_core period $(HANDOFF_PERIOD_PS) ps in functional mode" \
+  --note "delay depth: D = $(HANDOFF_DELAY_DEPTH), a latency of $$(( $(HANDOFF_DELAY_DEPTH) + 2 )) cycles from the FFE's samples to the MLSE's" \
   --make "make GRADE=$(GRADE) $(1)"
 ifeq ($(TOP_SOURCES),revision1)
 HANDOFF_BANK_NOTE = --note "register bank: revision 1, synthesized and laid out with the block from the patched RTL ($(REV1_RTL_PATCH))"
@@ -106,22 +108,26 @@ HANDOFF_TOP_VIEWS := mpic_top.gds=$(TOP_DIR)/final.gds mpic_top.lef=$(TOP_DIR)/v
   $(foreach corner,$(HANDOFF_CORNERS),mpic_top_$(corner).spef=$(TOP_DIR)/final.spef)
 HANDOFF_PIN_ORDER := $(TOP_DIR)/pin_order.csv
 HANDOFF_DEFAULT_PIN_ORDER := $(BUILD)/mpic_top/pin_order.csv
+HANDOFF_DEFAULT_SOUTH_PINS := $(shell echo 'source flow/grades/1062.tcl; puts $$top_south_pins' | tclsh)
 
 # The M1 and M2 rails of the band's bottom row and the strip's top row lie on the outline, as the
 # cells' own rails do, and reach half their width past it.
 TOP_RAIL_OVERHANG := 0.009
 
 # The pin-order file goes out only once every block pin of the routed
-# database matches it, with the block's other floorplan checks. The grades
-# share one pin order, so another grade's file must equal the default's.
+# database matches it, with the block's other floorplan checks. Every build
+# keeps the product's pins by name, edge, layer and order. A build that holds
+# to the product's south-pin file shares its whole pin order, so its file must
+# equal the default's; a build with its own outline has its south pins at the
+# x of its own south-pin file.
 handoff-top-views: spare-report-top
 	@mkdir -p $(HANDOFF_LOGS)
 ifneq ($(GRADE_SUFFIX),)
 	$(call need_file,$@,$(HANDOFF_PIN_ORDER),pin-order file)
 	$(call need_file,$@,$(HANDOFF_DEFAULT_PIN_ORDER),pin-order file of the 1.0625 GHz grade)
-	@cmp -s $(HANDOFF_PIN_ORDER) $(HANDOFF_DEFAULT_PIN_ORDER) || { diff $(HANDOFF_DEFAULT_PIN_ORDER) $(HANDOFF_PIN_ORDER) | head -n 10; \
-	  echo "$@: FAIL, $(HANDOFF_PIN_ORDER) differs from $(HANDOFF_DEFAULT_PIN_ORDER)"; exit 1; }
-	@echo "$@: $(HANDOFF_PIN_ORDER) equals $(HANDOFF_DEFAULT_PIN_ORDER)"
+	$(call need_file,$@,$(TOP_SOUTH_PINS),south-pin file)
+	python3 scripts/handoff.py pin-order $(HANDOFF_PIN_ORDER) --reference $(HANDOFF_DEFAULT_PIN_ORDER) \
+	  --south-pins $(TOP_SOUTH_PINS) $(if $(filter $(HANDOFF_DEFAULT_SOUTH_PINS),$(TOP_SOUTH_PINS)),--identical)
 endif
 	python3 scripts/handoff.py gather --level mpic_top --out $(HANDOFF_TOP) --database $(TOP_DIR)/final.odb \
 	  --built-on $(TILE_DIR)/final.odb --stage-input mpic_top.spares.csv=$(TOP_DIR)/5_2_eco.odb $(HANDOFF_TOP_VIEWS)

@@ -99,7 +99,12 @@ $(REVISION1_FLAT_DIR)/flat_ff.rpt: $(REVISION1_FLAT_DIR)/mpic_tile.spef $(REVISI
 # Floorplan, SLVT share and spares of the database
 # ------------------------------------------------------------------
 
+# Revision 1 is the 1.0625 GHz grade's block and keeps that grade's pin order and south pins, which
+# another build's settings do not name.
 revision1-floorplan:
+ifneq ($(GRADE_SUFFIX),)
+	@echo "$@: FAIL, revision 1 is the 1.0625 GHz grade's block: check it without GRADE=$(GRADE)"; exit 1
+endif
 	$(call need_file,$@,$(REVISION1_DB),revision 1 database)
 	$(call need_file,$@,$(REVISION1_TABLE),ECO table)
 	CHECK_DB=$(REVISION1_DB) CHECK_LEFS=$(TILE_DIR)/views/$(TILE).lef SCAN_STITCHED=1 \

@@ -314,11 +314,11 @@ if {$design eq "mpic_tile"} {
   # The start utilization counts the cells of the synthesized netlist and the taps, as
   # placed. Port buffers and repair buffers that the layout adds later are left out,
   # and so is fill.
-  set netlist build/mpic_tile/synth.v
-  if {[info exists ::env(CHECK_SYNTH)]} {
-    set netlist $::env(CHECK_SYNTH)
-  }
-  if {![file readable $netlist]} {
+  # Each build names its own netlist, since the builds' tiles differ in size
+  set netlist [expr {[info exists ::env(CHECK_SYNTH)] ? $::env(CHECK_SYNTH) : ""}]
+  if {$netlist eq ""} {
+    result tile/utilization 0 "CHECK_SYNTH names no synthesized netlist of the tile"
+  } elseif {![file readable $netlist]} {
     result tile/utilization 0 "no synthesized netlist $netlist to tell the start cells from those that the layout added"
   } else {
     set synthesized {}

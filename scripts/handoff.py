@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Gather the hand-off views of one level from its final run, and write their manifest."""
+"""Gather the hand-off views of one level from its final run, write their manifest, and compare
+a build's pin-order file with the product's."""
 
 import argparse
 import csv
@@ -172,26 +173,140 @@ def manifest(options):
     print(f"handoff: {len(rows)} files of {options.level} listed in {out / 'MANIFEST'}")
 
 
+def read_pin_order(path):
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        rows = list(reader)
+    if header is None or header[:4] != ["port", "edge", "layer", "x_um"]:
+        sys.exit(f"handoff: FAIL, {path} has the header {header}, not port,edge,layer,x_um,...")
+    for number, row in enumerate(rows, 2):
+        try:
+            if len(row) != len(header) or row[1] not in ("N", "S"):
+                raise ValueError
+            float(row[3])
+        except ValueError:
+            sys.exit(f"handoff: FAIL, line {number} of {path} is unreadable: {','.join(row)}")
+    if not rows:
+        sys.exit(f"handoff: FAIL, {path} lists no pins")
+    return header, rows
+
+
+def read_south_pins(path):
+    with open(path, newline="") as stream:
+        lines = [line for line in stream if line.strip() and not line.startswith("#")]
+    reader = csv.reader(lines)
+    header = next(reader, None)
+    if header != ["port", "layer", "x_um"]:
+        sys.exit(f"handoff: FAIL, {path} has the header {header}, not port,layer,x_um")
+    pins = {}
+    for row in reader:
+        try:
+            port, layer, x = row
+            if port in pins:
+                raise ValueError
+            pins[port] = (layer, float(x))
+        except ValueError:
+            sys.exit(f"handoff: FAIL, {path} has the unreadable or repeated line {','.join(row)}")
+    if not pins:
+        sys.exit(f"handoff: FAIL, {path} lists no pins")
+    return pins
+
+
+def some(items, count=5):
+    return "; ".join(items[:count]) + (f"; and {len(items) - count} more" if len(items) > count else "")
+
+
+def pin_order(options):
+    header, rows = read_pin_order(options.pin_order)
+    reference_header, reference_rows = read_pin_order(options.reference)
+    interface = read_south_pins(options.south_pins)
+    faults = []
+
+    # A build that keeps the product's south pins keeps its whole pin order.
+    if options.identical and Path(options.pin_order).read_bytes() != Path(options.reference).read_bytes():
+        faults.append(f"{options.pin_order} is not byte for byte {options.reference}, "
+                      f"although both hold to the same south pins")
+
+    # every column but x, line by line
+    if header != reference_header:
+        faults.append(f"header {','.join(header)} where the product's is {','.join(reference_header)}")
+    if len(rows) != len(reference_rows):
+        faults.append(f"{len(rows)} pins where the product has {len(reference_rows)}")
+    apart = [f"line {number} {','.join(row[:3])}, product {','.join(reference[:3])}"
+             for number, (row, reference) in enumerate(zip(rows, reference_rows), 2)
+             if row[:3] + row[4:] != reference[:3] + reference[4:]]
+    if apart:
+        faults.append(f"name, edge, layer or tile pin differ from the product's on {len(apart)} lines: {some(apart)}")
+
+    # south pins west to east
+    def along_edge(pins):
+        return [row[0] for row in sorted((row for row in pins if row[1] == "S"), key=lambda row: float(row[3]))]
+    south = along_edge(rows)
+    reference_south = along_edge(reference_rows)
+    out_of_order = [f"pin {index + 1} from the west {port}, product {reference}"
+                    for index, (port, reference) in enumerate(zip(south, reference_south)) if port != reference]
+    if out_of_order or len(south) != len(reference_south):
+        faults.append(f"south pins in another order: {some(out_of_order) or 'another count'}")
+    xs = sorted(float(row[3]) for row in rows if row[1] == "S")
+    shared = sum(1 for west, east in zip(xs, xs[1:]) if east - west < 1e-6)
+    if shared:
+        faults.append(f"{shared} south pins share an x with their west neighbour")
+
+    # south pins at the layer and x of the build's own interface
+    moved = []
+    for row in rows:
+        if row[1] != "S":
+            continue
+        port, layer, x = row[0], row[2], float(row[3])
+        if port not in interface:
+            moved.append(f"{port} not in {options.south_pins}")
+        elif interface[port][0] != layer or abs(interface[port][1] - x) > 1e-6:
+            moved.append(f"{port} at {layer} {x:.4f}, listed at {interface[port][0]} {interface[port][1]:.4f}")
+    unlisted = sorted(set(interface) - {row[0] for row in rows if row[1] == "S"})
+    moved += [f"{port} of {options.south_pins} not a south pin" for port in unlisted]
+    if moved:
+        faults.append(f"{len(moved)} south pins differ from {options.south_pins}: {some(moved)}")
+
+    if faults:
+        for fault in faults:
+            print(f"handoff: FAIL, {fault}")
+        sys.exit(f"handoff: FAIL, {options.pin_order} against {options.reference} and {options.south_pins}")
+    print(f"handoff: {options.pin_order} lists the {len(rows)} pins of {options.reference} by name, edge and layer, "
+          f"the {len(south)} south pins in its order, and each south pin at the layer and x of {options.south_pins}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("step", choices=("gather", "manifest"))
-    parser.add_argument("--level", required=True)
-    parser.add_argument("--out", required=True, help="the level's hand-off folder")
-    parser.add_argument("--database", required=True, help="the level's final database")
-    parser.add_argument("--built-on", action="append", default=[],
-                        help="gather: a database that the level's own must not be older than")
-    parser.add_argument("--stage-input", action="append", default=[],
-                        help="gather: NAME=DATABASE, a view written ahead of the level's database by a stage "
-                             "that starts from DATABASE")
-    parser.add_argument("--note", action="append", default=[],
-                        help="a line for the MANIFEST and README, such as the base of a revision")
-    parser.add_argument("--make", default="make handoff", help="manifest: the command that writes the hand-off again")
-    parser.add_argument("views", nargs="+", help="NAME=SOURCE; in the manifest NAME may be a pattern")
+    steps = parser.add_subparsers(dest="step", required=True)
+    level = argparse.ArgumentParser(add_help=False)
+    level.add_argument("--level", required=True)
+    level.add_argument("--out", required=True, help="the level's hand-off folder")
+    level.add_argument("--database", required=True, help="the level's final database")
+    level.add_argument("--built-on", action="append", default=[],
+                       help="gather: a database that the level's own must not be older than")
+    level.add_argument("--stage-input", action="append", default=[],
+                       help="gather: NAME=DATABASE, a view written ahead of the level's database by a stage "
+                            "that starts from DATABASE")
+    level.add_argument("--note", action="append", default=[],
+                       help="a line for the MANIFEST and README, such as the base of a revision")
+    level.add_argument("--make", default="make handoff", help="manifest: the command that writes the hand-off again")
+    level.add_argument("views", nargs="+", help="NAME=SOURCE; in the manifest NAME may be a pattern")
+    steps.add_parser("gather", parents=[level])
+    steps.add_parser("manifest", parents=[level])
+    order = steps.add_parser("pin-order", help="a build's pin-order file against the product's")
+    order.add_argument("pin_order", help="the build's pin-order file")
+    order.add_argument("--reference", required=True, help="the product's pin-order file")
+    order.add_argument("--south-pins", required=True, help="the south-pin file that the build's settings name")
+    order.add_argument("--identical", action="store_true",
+                       help="the build holds to the product's south-pin file, so its pin order must equal the product's")
     options = parser.parse_args()
     if options.step == "gather":
         gather(options)
-    else:
+    elif options.step == "manifest":
         manifest(options)
+    else:
+        pin_order(options)
 
 
 if __name__ == "__main__":

@@ -36,8 +36,9 @@ def read_tile_pins_csv(path):
     return pins
 
 
-def read_tile_pins_lef(path, macro):
-    """Tile pin centres from the first rectangle of each signal pin in the abstract."""
+def read_tile_abstract(path, macro):
+    """Width of the macro and the centre of the first rectangle of each of its pins."""
+    width = None
     pins = {}
     inside = False
     pin = layer = None
@@ -50,6 +51,10 @@ def read_tile_pins_lef(path, macro):
                 inside = words[1] == macro
             elif not inside:
                 continue
+            elif words[0] == "SIZE" and pin is None:
+                if len(words) < 4 or words[2] != "BY":
+                    sys.exit(f"pin_order: unreadable SIZE line in {path}: {line.strip()}")
+                width = float(words[1])
             elif words[0] == "PIN":
                 pin, layer = words[1], None
             elif words[0] == "LAYER" and pin:
@@ -59,7 +64,9 @@ def read_tile_pins_lef(path, macro):
                 pins[pin] = (layer, round((x0 + x1) / 2, 4))
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
-    return pins
+    if width is None:
+        sys.exit(f"pin_order: no SIZE of {macro} in {path}")
+    return width, pins
 
 
 def top_port(tile_pin, lane, tile):
@@ -75,27 +82,38 @@ def top_port(tile_pin, lane, tile):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--tile-pins", help="tile pin table (CSV)")
-    source.add_argument("--tile-lef", help="tile abstract (LEF)")
-    parser.add_argument("--tile-width", type=float, default=34.992)
+    parser.add_argument("--tile-lef", required=True, help="tile abstract (LEF), which gives the tile's width")
+    parser.add_argument("--tile-pins", help="tile pin table (CSV); without it the pins come from the abstract")
+    parser.add_argument("--tile-width-steps", type=int, help="the tile's width in grid steps by the build's settings")
+    # channel and end margin as the top's floorplan sets them
     parser.add_argument("--channel", type=float, default=6.048)
     parser.add_argument("--end-margin", type=float, default=4.752)
     parser.add_argument("--north-pitch", type=float, default=0.192)
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
-    for value in (args.tile_width, args.channel, args.end_margin):
+    tile_width, abstract_pins = read_tile_abstract(args.tile_lef, "mpic_tile")
+    for value in (tile_width, args.channel, args.end_margin):
         if abs(value / GRID - round(value / GRID)) > 1e-6:
             sys.exit(f"pin_order: {value} um is off the {GRID} um grid")
+    if args.tile_width_steps is not None and round(tile_width / GRID) != args.tile_width_steps:
+        sys.exit(f"pin_order: the tile of {args.tile_lef} is {tile_width} um wide, "
+                 f"not the {args.tile_width_steps} steps of the build's settings")
 
-    if args.tile_pins:
-        tile_pins = read_tile_pins_csv(args.tile_pins)
-    else:
-        tile_pins = read_tile_pins_lef(args.tile_lef, "mpic_tile")
+    tile_pins = read_tile_pins_csv(args.tile_pins) if args.tile_pins else abstract_pins
     missing = [pin for pin in SOUTH_TILE_ORDER if pin not in tile_pins]
     if missing:
         sys.exit(f"pin_order: the tile lacks {len(missing)} south pins, first {missing[0]}")
+
+    # pin table and abstract of one tile
+    if args.tile_pins:
+        apart = [pin for pin in SOUTH_TILE_ORDER if pin not in abstract_pins
+                 or abstract_pins[pin][0] != tile_pins[pin][0] or abs(abstract_pins[pin][1] - tile_pins[pin][1]) > 1e-6]
+        if apart:
+            sys.exit(f"pin_order: {len(apart)} south pins of {args.tile_pins} differ from {args.tile_lef}, first {apart[0]}")
+    outside = [pin for pin in SOUTH_TILE_ORDER if not 0 < tile_pins[pin][1] < tile_width]
+    if outside:
+        sys.exit(f"pin_order: {len(outside)} south pins lie outside the tile's {tile_width} um, first {outside[0]}")
 
     # the tile's own pins must already follow the neighbours' order from west to east
     xs = [tile_pins[pin][1] for pin in SOUTH_TILE_ORDER]
@@ -103,7 +121,7 @@ def main():
         sys.exit("pin_order: the tile's south pins are not in the neighbours' order")
 
     rows = []
-    pitch = args.tile_width + args.channel
+    pitch = tile_width + args.channel
     for lane in range(LANES):
         for tile in range(TILES_PER_LANE):
             index = lane * TILES_PER_LANE + tile
@@ -131,7 +149,7 @@ def main():
     # the strip's second rail beside a north pin, and a rail without them is fed only from the next
     # pairs, 20 um apart (the block's drop check read 1.360% there in run T11). A pin that would
     # break a rule moves on to the next free track away from the centre channel (tile chains: east).
-    die_width = 2 * args.end_margin + 16 * args.tile_width + 15 * args.channel
+    die_width = 2 * args.end_margin + 16 * tile_width + 15 * args.channel
     track = 0.048
     pin_width = 0.024
     taken = []
@@ -191,9 +209,9 @@ def main():
             x = free_track(origin + tile_pins[tile_pin][1])
             rows.append([port, "N", "M5", f"{x:.4f}", "", ""])
 
-    # every north pin clear of the pairs, as above
+    # every north pin clear of the pairs, as above, allowing for the rounding of x as written
     for row in rows:
-        if row[1] == "N" and any(abs(float(row[3]) - centre) < keep_out for centre in pairs):
+        if row[1] == "N" and any(abs(float(row[3]) - centre) < keep_out - 1e-4 for centre in pairs):
             sys.exit(f"pin_order: {row[0]} at {row[3]} um within {M7_CLEARANCE} um of an M7 pair")
 
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)

@@ -13,16 +13,22 @@ set grade_suffix {}
 set grade_period_ps 941
 # Sources of the top: released rtl/, or the copy of register bank revision 1
 set top_sources rtl
+# Patch applied to a copy of the sources of both levels (empty: none)
+set source_patch {}
 
 # Constraints
 set tile_func_sdc constraints/mpic_tile.func.sdc
 set tile_shift_sdc constraints/mpic_tile.shift.sdc
 set top_func_sdc constraints/mpic_top.func.sdc
 set top_shift_sdc constraints/mpic_top.shift.sdc
+# South-edge interface that the block's floorplan and hand-off checks hold it to
+set top_south_pins constraints/mpic_top.south_pins.csv
 
 # Tile outline: the core is sized from the synthesized area (empty), or the die
 # takes this height in um
 set tile_die_height {}
+# Tile width in 0.432 um grid steps
+set tile_width_steps 81
 
 # Share of the period that the tile's synthesis aims at
 set tile_synth_aim 0.85

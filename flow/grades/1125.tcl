@@ -13,16 +13,22 @@ set grade_suffix _1125
 set grade_period_ps 888
 # Sources of the top: released rtl/, or the copy of register bank revision 1
 set top_sources revision1
+# Patch applied to a copy of the sources of both levels (empty: none)
+set source_patch {}
 
 # Constraints
 set tile_func_sdc constraints/mpic_tile_1125.func.sdc
 set tile_shift_sdc constraints/mpic_tile.shift.sdc
 set top_func_sdc constraints/mpic_top_1125.func.sdc
 set top_shift_sdc constraints/mpic_top_1125.shift.sdc
+# South-edge interface that the block's floorplan and hand-off checks hold it to
+set top_south_pins constraints/mpic_top.south_pins.csv
 
 # Tile outline: the frozen outline of the 1.0625 GHz grade (34.992 x 131.76 um) is
 # taken as given, whatever area synthesis at 888 ps gives
 set tile_die_height 131.76
+# Tile width in 0.432 um grid steps
+set tile_width_steps 81
 
 # Share of the period that the tile's synthesis aims at
 set tile_synth_aim 0.85

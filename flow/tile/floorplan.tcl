@@ -8,11 +8,12 @@ read_constraints $func_sdc
 
 # Outline
 # The width is a whole number of 0.432 um steps, the step that the M3 and M5
-# tracks and the site share, so every tile origin lands on all three. 81 steps
-# (34.992 um) bring the block to 4.5 : 1 with the tile area measured at RTL
-# freeze; the derivation is in the specification's floorplan section.
+# tracks and the site share, so every tile origin lands on all three. The build's
+# settings give the count that brings the block nearest 4.5 : 1 with the tile
+# area measured at RTL freeze (81 steps, 34.992 um, for the product); the
+# derivation is in the specification's floorplan section.
 set step 0.432
-set width_steps 81
+set width_steps $tile_width_steps
 set die_width [expr {$width_steps * $step}]
 set side_margin 0.216
 set utilization 0.58

@@ -79,11 +79,17 @@ $(TOP_DIR)/synth.v: $(TOP_SOURCE_READY) $(call signature,top-synth,$(TOP_FILES) 
 	  SYNTH_EFFORT="$(TOP_SYNTH_EFFORT)" THREADS=$(THREADS) $(SYNTH_RUN),$(TOP_DIR)/synth.log,top synthesis,$(TOP_DIR))
 	@cat $(TOP_DIR)/synth.stat
 
-# South pins from the tile's own pin table, in the neighbours' order
-$(TOP_DIR)/pin_order.csv: $(call signature,top-pin-order,scripts/pin_order.py) \
+# South pins from the tile's own pin table, in the neighbours' order, with the tile's width from
+# the abstract that the floorplan places. The file is replaced only when its content changes, so
+# that a new generator which writes the same pins leaves the floorplan and later stages standing.
+TOP_TILE_WIDTH_STEPS := $(call grade_setting,tile_width_steps)
+$(TOP_DIR)/pin_order.csv: $(call signature,top-pin-order,scripts/pin_order.py $(GRADE_SETTINGS)) \
+                          $(call built_signature,top-tile-abstract,$(TOP_TILE_EARLY_VIEWS)/mpic_tile.lef) \
                           $(call built_signature,top-tile-pins,$(TOP_TILE_DIR)/pins.csv)
 	@mkdir -p $(TOP_DIR)
-	python3 scripts/pin_order.py --tile-pins $(TOP_TILE_DIR)/pins.csv -o $@
+	python3 scripts/pin_order.py --tile-pins $(TOP_TILE_DIR)/pins.csv --tile-lef $(TOP_TILE_EARLY_VIEWS)/mpic_tile.lef \
+	  --tile-width-steps $(TOP_TILE_WIDTH_STEPS) -o $@.new
+	@if cmp -s $@.new $@; then rm $@.new; echo "pin-order: $@ unchanged"; else mv $@.new $@; fi
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth.v $(TOP_DIR)/pin_order.csv $(TOP_TILE_VIEWS_USED) \
                             $(call signature,top-floorplan,flow/top/floorplan.tcl $(TOP_SETUP))
