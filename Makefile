@@ -74,7 +74,17 @@ all: tile-place
 
 TILE := mpic_tile
 TILE_DIR ?= $(BUILD)/$(TILE)$(GRADE_SUFFIX)
-TILE_FILES := $(call design_files,designs/$(TILE).json)
+# Sources: rtl/ itself, or a copy with the build's patch applied (flow/sources.mk)
+SOURCE_PATCH := $(call grade_setting,source_patch)
+TILE_RELEASED_FILES := $(call design_files,designs/$(TILE).json)
+ifeq ($(SOURCE_PATCH),)
+TILE_FILES := $(TILE_RELEASED_FILES)
+TILE_SOURCE_READY :=
+else
+TILE_SRC := $(TILE_DIR)/src
+TILE_FILES := $(patsubst rtl/%,$(TILE_SRC)/rtl/%,$(TILE_RELEASED_FILES))
+TILE_SOURCE_READY := $(TILE_SRC)/designs/$(TILE).json
+endif
 TILE_FUNC_SDC := $(call grade_setting,tile_func_sdc)
 TILE_SHIFT_SDC := $(call grade_setting,tile_shift_sdc)
 TILE_SETUP := flow/tile/setup.tcl $(GRADE_SETTINGS) $(COMMON_TCL) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(ROUTER_HOOKS)
@@ -97,7 +107,9 @@ TILE_SHIFT_VIEW_LIBS := $(foreach corner,ss ff,$(TILE_DIR)/views/$(TILE)_shift_$
 tile-views: $(TILE_DIR)/views/$(TILE).lef $(TILE_DIR)/views/$(TILE).gds $(TILE_VIEW_LIBS) $(TILE_SHIFT_VIEW_LIBS) \
   $(TILE_DIR)/views_6_route/$(TILE)_ss.lib $(TILE_DIR)/views_6_route/$(TILE).lef
 
-$(TILE_DIR)/synth.v: $(call signature,tile-synth,$(TILE_FILES) $(TILE_FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/platform.tcl $(GRADE_SETTINGS))
+$(if $(TILE_SOURCE_READY),$(SIGNATURES)/tile-synth.md5 $(SIGNATURES)/tile-equivalence.md5 \
+  $(SIGNATURES)/tile-equivalence-final.md5: $(TILE_SOURCE_READY))
+$(TILE_DIR)/synth.v: $(TILE_SOURCE_READY) $(call signature,tile-synth,$(TILE_FILES) $(TILE_FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/platform.tcl $(GRADE_SETTINGS))
 	$(call run_step,SYNTH_TOP=$(TILE) SYNTH_FILES="$(TILE_FILES)" SYNTH_SDC=$(TILE_FUNC_SDC) \
 	  SYNTH_OUT=$@ SYNTH_STAGES=$(TILE_DIR)/synth_stages SYNTH_STAT=$(TILE_DIR)/synth.stat \
 	  SYNTH_EFFORT="$(TILE_SYNTH_EFFORT)" SYNTH_FIGURES="$(TILE_SYNTH_FIGURES)" \
@@ -218,6 +230,9 @@ ci-function: revision1-source
 	$(SIGNOFF) run signoff/mpic_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/tile-function
 	$(SIGNOFF) run signoff/mpic_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/top-function
 	$(SIGNOFF) run signoff/mpic_top_rev1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/revision1-function
+	$(MAKE) GRADE=d6 sources
+	$(SIGNOFF) run signoff/mpic_tile_d6.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/d6-tile-function
+	$(SIGNOFF) run signoff/mpic_top_d6.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/d6-top-function
 
 ci-tile-flow: tile-place tile-equivalence
 
@@ -255,23 +270,13 @@ verdict=$$(grep -h '^SIGNOFF ' $(3) | tail -n 1); \
 printf '%-24s %s, %d min\n' "$(1)" "$$verdict" $$(( ($$(date +%s) - start + 30) / 60 )) | tee -a $(SIGNOFF_SUMMARY)
 endef
 
-# The DRC draws of the low-power levels, each within its budget in minutes, start as soon as
-# their level is laid out and run beside the rest; the summary waits for them. A tile draw takes
-# about 5 minutes and the tile about 16 draws. A block draw takes about 27 minutes, and the
-# block would need about 80 draws, so its draws stop at their budget and name the share covered.
-DRC_DRAWS_TILE_MIN := 110
-DRC_DRAWS_TOP_MIN := 60
-
-# The two blocks' layouts run one after the other, since both first bring the shared copy of
-# revision 1's sources up to date and two makes at once race on its checksum file.
-
-# A level's DRC draws in the background, its verdict into the summary and a mark when done
-# $(1) level, $(2) configuration, $(3) budget in minutes
-define drc_draws_part
-rm -f $(BUILD)/logs/drc_draws_$(1).done; \
-( ( $(call signoff_part,$(2) DRC draws,$(MAKE) drc-draws DRC_CONFIG=$(2) DRC_DRAWS_BUDGET_MIN=$(3),$(BUILD)/logs/drc_draws_$(1).log) ); \
-  touch $(BUILD)/logs/drc_draws_$(1).done ) > /dev/null 2>&1 &
-endef
+# The 1.125 GHz and low-power blocks' layouts run one after the other, since both first bring
+# the shared copy of revision 1's sources up to date and two makes at once race on its checksum
+# file. The D = 6 block works from a copy of its own.
+#
+# DRC: the command's run of each level checks its own draw of windows (seed 0). The other
+# draws stand recorded in runs/drc_draws.csv, keyed by what they checked, and the run ends by
+# adding up each level's coverage against what it built (flow/drc.mk).
 
 signoff:
 	@mkdir -p $(BUILD)/logs
@@ -282,48 +287,57 @@ signoff:
 	  $(call signoff_part,revision 1 layout,$(MAKE) revision1-final revision1-synth revision1-views,$(BUILD)/logs/revision1_layout.log) ) & \
 	( $(call signoff_part,1.125 GHz tile layout,$(MAKE) GRADE=1125 grade-constraints tile-final tile-views power-sources-tile,$(BUILD)/logs/tile_1125_layout.log) ) & \
 	( $(call signoff_part,low-power tile layout,$(MAKE) GRADE=lp tile-final tile-views power-sources-tile,$(BUILD)/logs/tile_lp_layout.log) ) & \
+	( $(call signoff_part,D = 6 tile layout,$(MAKE) GRADE=d6 sources tile-final tile-views power-sources-tile,$(BUILD)/logs/tile_d6_layout.log) ) & \
 	wait
-	@$(call drc_draws_part,tile,mpic_tile_lp,$(DRC_DRAWS_TILE_MIN))
 	@( $(call signoff_part,mpic_top sign-off,$(SIGNOFF) run signoff/mpic_top.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top.log) ) & \
 	( $(call signoff_part,own checks,$(MAKE) -k own-checks,$(BUILD)/logs/own_checks.log) ) & \
 	( $(call signoff_part,1.125 GHz top layout,$(MAKE) GRADE=1125 top-final top-views power-sources-top,$(BUILD)/logs/top_1125_layout.log); \
 	  $(call signoff_part,low-power top layout,$(MAKE) GRADE=lp top-final top-views power-sources-top,$(BUILD)/logs/top_lp_layout.log) ) & \
+	( $(call signoff_part,D = 6 top layout,$(MAKE) GRADE=d6 top-final top-views power-sources-top,$(BUILD)/logs/top_d6_layout.log) ) & \
 	wait
-	@$(call drc_draws_part,top,mpic_top_lp,$(DRC_DRAWS_TOP_MIN))
 	@( $(call signoff_part,mpic_top_rev1 sign-off,$(SIGNOFF) run signoff/mpic_top_rev1.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_rev1.log) ) & \
 	( $(call signoff_part,revision 1 own checks,$(MAKE) -k revision1-own-checks,$(BUILD)/logs/revision1_own_checks.log) ) & \
 	( $(call signoff_part,1.125 GHz own checks,$(MAKE) -k GRADE=1125 own-checks,$(BUILD)/logs/own_checks_1125.log) ) & \
 	( $(call signoff_part,low-power own checks,$(MAKE) -k GRADE=lp own-checks,$(BUILD)/logs/own_checks_lp.log) ) & \
+	( $(call signoff_part,D = 6 own checks,$(MAKE) -k GRADE=d6 own-checks,$(BUILD)/logs/own_checks_d6.log) ) & \
 	wait
 	@( $(call signoff_part,mpic_tile_1125 sign-off,$(SIGNOFF) run signoff/mpic_tile_1125.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_tile_1125.log) && \
 	  $(call signoff_part,mpic_top_1125 sign-off,$(SIGNOFF) run signoff/mpic_top_1125.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top_1125.log) && \
 	  $(call signoff_part,mpic_tile_lp sign-off,$(SIGNOFF) run signoff/mpic_tile_lp.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_tile_lp.log) && \
-	  $(call signoff_part,mpic_top_lp sign-off,$(SIGNOFF) run signoff/mpic_top_lp.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top_lp.log) ) & \
+	  $(call signoff_part,mpic_top_lp sign-off,$(SIGNOFF) run signoff/mpic_top_lp.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top_lp.log) && \
+	  $(call signoff_part,mpic_tile_d6 sign-off,$(SIGNOFF) run signoff/mpic_tile_d6.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_tile_d6.log) && \
+	  $(call signoff_part,mpic_top_d6 sign-off,$(SIGNOFF) run signoff/mpic_top_d6.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_top_d6.log) ) & \
 	wait
 	@$(call signoff_part,top drop (own),$(MAKE) top-ir,$(BUILD)/logs/top_ir.log)
 	@$(call signoff_part,revision 1 drop (own),$(MAKE) revision1-top-ir,$(BUILD)/logs/revision1_top_ir.log)
 	@$(call signoff_part,1.125 GHz top drop (own),$(MAKE) GRADE=1125 top-ir,$(BUILD)/logs/top_ir_1125.log)
 	@$(call signoff_part,low-power top drop (own),$(MAKE) GRADE=lp top-ir,$(BUILD)/logs/top_ir_lp.log)
+	@$(call signoff_part,D = 6 top drop (own),$(MAKE) GRADE=d6 top-ir,$(BUILD)/logs/top_ir_d6.log)
 	@$(call signoff_part,hand-off views,$(MAKE) handoff,$(BUILD)/logs/handoff.log)
 	@$(call signoff_part,1.125 GHz hand-off views,$(MAKE) GRADE=1125 handoff,$(BUILD)/logs/handoff_1125.log)
 	@$(call signoff_part,low-power hand-off views,$(MAKE) GRADE=lp handoff,$(BUILD)/logs/handoff_lp.log)
+	@$(call signoff_part,D = 6 hand-off views,$(MAKE) GRADE=d6 handoff,$(BUILD)/logs/handoff_d6.log)
 	@$(call signoff_part,estimate-loop report,$(MAKE) estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop.log)
 	@$(call signoff_part,1.125 GHz estimate-loop report,$(MAKE) GRADE=1125 estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop_1125.log)
 	@$(call signoff_part,low-power estimate-loop report,$(MAKE) GRADE=lp estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop_lp.log)
+	@$(call signoff_part,D = 6 estimate-loop report,$(MAKE) GRADE=d6 estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop_d6.log)
 	@$(call signoff_part,earlier DEFs as C05 to C07,$(MAKE) release-defs,$(BUILD)/logs/release_defs.log)
 	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PLACES|PORT SKEW|EQUIVALENCE)' $(BUILD)/logs/own_checks.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^(revision1|scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|CHAINS)' $(BUILD)/logs/revision1_own_checks.log | sed 's/^/  revision 1: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PORT SKEW|EQUIVALENCE)' $(BUILD)/logs/own_checks_1125.log | sed 's/^/  1.125 GHz: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PORT SKEW|EQUIVALENCE)' $(BUILD)/logs/own_checks_lp.log | sed 's/^/  low power: /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PORT SKEW|EQUIVALENCE|south-pins)' $(BUILD)/logs/own_checks_d6.log | sed 's/^/  D = 6: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^TOP IR' $(BUILD)/logs/top_ir.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^TOP IR' $(BUILD)/logs/revision1_top_ir.log | sed 's/^/  revision 1: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^TOP IR' $(BUILD)/logs/top_ir_1125.log | sed 's/^/  1.125 GHz: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^TOP IR' $(BUILD)/logs/top_ir_lp.log | sed 's/^/  low power: /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^TOP IR' $(BUILD)/logs/top_ir_d6.log | sed 's/^/  D = 6: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^ARCS' $(BUILD)/logs/handoff.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^ARCS' $(BUILD)/logs/handoff_1125.log | sed 's/^/  1.125 GHz: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^ARCS' $(BUILD)/logs/handoff_lp.log | sed 's/^/  low power: /' | tee -a $(SIGNOFF_SUMMARY) || true
-	@while [ ! -f $(BUILD)/logs/drc_draws_tile.done ] || [ ! -f $(BUILD)/logs/drc_draws_top.done ]; do sleep 30; done
-	@grep -hE '^drc-draws' $(BUILD)/logs/drc_draws_tile.log $(BUILD)/logs/drc_draws_top.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^(ARCS|pin-order)' $(BUILD)/logs/handoff_d6.log | sed 's/^/  D = 6: /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@$(call signoff_part,DRC coverage,$(MAKE) -k drc-coverage-all,$(BUILD)/logs/drc_coverage.log)
+	@grep -E '^drc-coverage' $(BUILD)/logs/drc_coverage.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^changed:' $(BUILD)/logs/handoff.log | sed 's/^/  revision 1 masks /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $(SIGNOFF_SUMMARY)
 	@if grep -qE 'FAIL|SIGNOFF (OPEN|PARTIAL)' $(SIGNOFF_SUMMARY); then echo "not signed off"; exit 1; fi
@@ -428,6 +442,7 @@ picture: top-final tile-views
 # Release documents made from the final runs
 -include flow/report.mk
 include flow/revision1.mk
+include flow/sources.mk
 include flow/eco.mk
 include flow/revision1_checks.mk
 include flow/grade.mk

@@ -9,15 +9,21 @@ TOP_ROUTER_HOOKS ?= $(ROUTER_HOOKS)
 TOP_SETUP := flow/top/setup.tcl $(GRADE_SETTINGS) $(COMMON_TCL) $(TOP_FUNC_SDC) $(TOP_ROUTER_HOOKS)
 
 # Sources: the released RTL, or the copy with register bank revision 1 that
-# make revision1-source patches (flow/revision1.mk), which synthesis then waits for
+# make revision1-source patches (flow/revision1.mk), which synthesis then waits for.
+# A build with a patch of its own takes a copy of revision 1 with that patch too
+# (flow/sources.mk).
 TOP_SOURCES := $(call grade_setting,top_sources)
 TOP_RELEASED_FILES := $(call design_files,designs/$(TOP).json)
 ifeq ($(TOP_SOURCES),rtl)
 TOP_FILES := $(TOP_RELEASED_FILES)
 TOP_SOURCE_READY :=
-else ifeq ($(TOP_SOURCES),revision1)
+else ifeq ($(TOP_SOURCES)$(SOURCE_PATCH),revision1)
 TOP_FILES := $(patsubst rtl/%,$(BUILD)/mpic_top_rev1/src/rtl/%,$(TOP_RELEASED_FILES))
 TOP_SOURCE_READY := $(BUILD)/mpic_top_rev1/src/designs/mpic_top.json
+else ifeq ($(TOP_SOURCES),revision1)
+TOP_SRC := $(TOP_DIR)/src
+TOP_FILES := $(patsubst rtl/%,$(TOP_SRC)/rtl/%,$(TOP_RELEASED_FILES))
+TOP_SOURCE_READY := $(TOP_SRC)/designs/mpic_top.json
 else
 $(error top_sources '$(TOP_SOURCES)' in $(GRADE_SETTINGS) is neither rtl nor revision1)
 endif
