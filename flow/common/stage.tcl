@@ -98,6 +98,14 @@ proc aim_at_signoff_by_tables {} {
 proc foretell_extraction {rules} {
 }
 
+# Options of repair_design for a longest unbuffered wire in um (empty: none)
+proc wire_length_limit {length} {
+  if {$length eq ""} {
+    return {}
+  }
+  return [list -max_wire_length $length]
+}
+
 proc clock_tree_limits {{max_skew 60}} {
   return {}
 }

@@ -52,11 +52,16 @@ set top_route_hold_margin 5
 
 # Margin of the tile's electrical repair before routing, in percent of each limit
 set tile_slew_margin 10
+# Longest unbuffered wire that the tile's electrical repair before routing leaves,
+# in um (empty: no limit)
+set tile_max_wire_length {}
 
 # Power grid: pitch of the tile's M5 strap pairs and of the top's M6 strap pairs
 # over the tiles, in um. The tile's feed points follow the M6 pitch.
 set tile_m5_pitch 4.32
 set top_m6_pitch 10.8
+# First M6 pair in tile coordinates, in um (empty: half a pitch)
+set top_m6_first {}
 
 # Power
 # Threshold flavour of the tile's and the top's scan flops and of the tile's
@@ -71,6 +76,9 @@ set tile_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 set tile_clock_max_skew 60
 set tile_clock_cluster_size {}
 set tile_clock_cluster_diameter {}
+# Layer whose resistance and capacitance the tile's tree is built for (empty: the
+# estimates' M4 and M5)
+set tile_clock_wire_layer {}
 # The tile's steps price power: the area that 1% of power is worth (percent; 0:
 # none), slack beyond the aims given for area and power (1: yes), and the activity
 # that power is priced with (empty: the default estimate; random: random inputs)

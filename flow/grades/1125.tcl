@@ -56,6 +56,9 @@ set top_route_hold_margin 5
 # The scan enable's long branches into the south band came out 0.1% over the
 # flops' slew limit at SS with a margin of 10%
 set tile_slew_margin 20
+# Longest unbuffered wire that the tile's electrical repair before routing leaves,
+# in um (empty: no limit)
+set tile_max_wire_length {}
 
 # Power grid: pitch of the tile's M5 strap pairs and of the top's M6 strap pairs
 # over the tiles, in um. The tile's feed points follow the M6 pitch. At 888 ps the
@@ -64,6 +67,8 @@ set tile_slew_margin 20
 # 0.432 um bring it to 0.84%, while five steps cost the tile 55 ps of setup.
 set tile_m5_pitch 3.024
 set top_m6_pitch 10.8
+# First M6 pair in tile coordinates, in um (empty: half a pitch)
+set top_m6_first {}
 
 # Port budgets of the tile in functional mode, in ps outside the tile, by the
 # port group that its constraints name (see scripts/grade_sdc.py)
@@ -82,6 +87,9 @@ set tile_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 set tile_clock_max_skew 60
 set tile_clock_cluster_size {}
 set tile_clock_cluster_diameter {}
+# Layer whose resistance and capacitance the tile's tree is built for (empty: the
+# estimates' M4 and M5)
+set tile_clock_wire_layer {}
 # The tile's steps price power: the area that 1% of power is worth (percent; 0:
 # none), slack beyond the aims given for area and power (1: yes), and the activity
 # that power is priced with (empty: the default estimate; random: random inputs)

@@ -50,8 +50,15 @@ set top_groute_hold_margin 5
 set top_route_setup_margin 5
 set top_route_hold_margin 5
 
-# Margin of the tile's electrical repair before routing, in percent of each limit
-set tile_slew_margin 10
+# Margin of the tile's electrical repair before routing, in percent of each limit.
+# With 10% the routed scan_en nets of a broadcast group reached 0.326 ns against
+# 0.32 ns at 21 pins (run K05), and the crowded wires left the repair after routing
+# nothing to change.
+set tile_slew_margin 20
+# Longest unbuffered wire that the tile's electrical repair before routing leaves,
+# in um (empty: no limit). The scan_en nets of the output register routed 37%
+# slower than their estimate and reached 0.352 ns against 0.32 ns (run K10).
+set tile_max_wire_length 40
 
 # Power grid. On the product's 4.32 um pitch the narrower tile keeps seven strap
 # pairs and leaves 3.7 um of rails east of the last one, where the tile dropped
@@ -62,6 +69,11 @@ set tile_m5_pitch 3.888
 # M6 crossing on the 10.8 um pitch, where the rails between two crossings dropped
 # 1.40% of VDD and 1.55% of VSS (run K03). M6 pairs every 5.4 um halve the M5 run.
 set top_m6_pitch 5.4
+# First M6 pair in tile coordinates, in um (empty: half a pitch). The tree's
+# buffers keep to the row at 64.8 um, which half-pitch straps every 5.4 um leave
+# 2.7 um from a crossing; with more buffers there the tile dropped 1.18% of VSS
+# (run K10). Straps on whole pitches put a crossing on that row.
+set top_m6_first 5.4
 
 # Power
 # Threshold flavour of the tile's and the top's scan flops and of the tile's
@@ -75,9 +87,12 @@ set tile_clock_vt L
 set tile_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tile_clock_max_skew 60
 set tile_clock_cluster_size {}
-# A leaf cluster of ungated broadcast copies spanned 58 um of the tile's height,
-# and its routed slew reached 62.9 ps at TT (run K03)
-set tile_clock_cluster_diameter 20
+set tile_clock_cluster_diameter {}
+# Layer whose resistance and capacitance the tile's tree is built for (empty: the
+# estimates' M4 and M5). The builder lines the leaf buffers up along one row, and
+# the router takes their wires of up to 62 um to the clusters on M3, where the
+# 40 ps aim became 62.9 ps at TT (runs K03 and K07).
+set tile_clock_wire_layer M3
 # The tile's steps price power: the area that 1% of power is worth (percent; 0:
 # none), slack beyond the aims given for area and power (1: yes), and the activity
 # that power is priced with (empty: the default estimate; random: random inputs)

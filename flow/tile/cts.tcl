@@ -9,6 +9,11 @@ if {$tile_power_price > 0 || $tile_spend_slack} {
 }
 
 set_routing_layers -signal M2-M5 -clock M4-M5
+# The router takes the leaves' long vertical wires on M3, while the estimates count
+# clock wires as M4 and M5; a build may have the tree priced on the layer it gets
+if {$tile_clock_wire_layer ne ""} {
+  set_wire_rc -clock -layer $tile_clock_wire_layer
+}
 aim_at_signoff
 
 # Clock tree
@@ -57,7 +62,7 @@ report_clock_skew -digits 1
 
 # scan_en is held by case analysis in both modes, so its buffer tree is
 # repaired only when asked for
-repair_design -case_ports -slew_margin $tile_slew_margin
+repair_design -case_ports -slew_margin $tile_slew_margin {*}[wire_length_limit $tile_max_wire_length]
 
 # Setup, then hold with RVT cells, then setup again for what the hold
 # repair took. The hold margin is for flat timing at the top, which read

@@ -34,9 +34,10 @@ pdngen
 # The tile's supply comes only from the top's M6 straps where they cross the
 # tile's M5 straps. The top runs one VDD and VSS pair across every 10.8 um
 # (the grade's M6 pitch), VDD centred at half a pitch + k pitches from the tile
-# origin (5.4 um + 10.8 um k) and VSS 0.384 um above it (straps 0.16 um wide).
+# origin (5.4 um + 10.8 um k, unless the grade gives the first) and VSS 0.384 um
+# above it (straps 0.16 um wide).
 set top_pitch $top_m6_pitch
-set top_first [expr {$top_m6_pitch / 2}]
+set top_first [expr {$top_m6_first ne "" ? $top_m6_first : $top_m6_pitch / 2}]
 set top_offset {VDD 0.0 VSS 0.384}
 
 set crossings [open $build_dir/pdn_crossings.csv w]

@@ -31,7 +31,7 @@ write_tree_report $build_dir/groute.rpt "mpic_tile after global routing, global-
 
 # Repair on the global routes, with hold cells as after the tree
 global_route -start_incremental
-repair_design -case_ports -slew_margin $tile_slew_margin
+repair_design -case_ports -slew_margin $tile_slew_margin {*}[wire_length_limit $tile_max_wire_length]
 repair_timing -setup -setup_margin $tile_groute_setup_margin
 use_hold_cells
 repair_timing -hold -hold_margin $tile_groute_hold_margin
