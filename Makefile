@@ -336,8 +336,9 @@ signoff:
 	@grep -E '^ARCS' $(BUILD)/logs/handoff_1125.log | sed 's/^/  1.125 GHz: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^ARCS' $(BUILD)/logs/handoff_lp.log | sed 's/^/  low power: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^(ARCS|pin-order)' $(BUILD)/logs/handoff_d6.log | sed 's/^/  D = 6: /' | tee -a $(SIGNOFF_SUMMARY) || true
-	@$(call signoff_part,DRC coverage,$(MAKE) -k drc-coverage-all,$(BUILD)/logs/drc_coverage.log)
-	@grep -E '^drc-coverage' $(BUILD)/logs/drc_coverage.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@$(call signoff_part,DRC draws of the runs,$(MAKE) drc-signoff-draws DRC_RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/drc_signoff_draws.log)
+	@$(call signoff_part,DRC coverage,$(MAKE) drc-coverage-all,$(BUILD)/logs/drc_coverage.log)
+	@grep -E '^drc-coverage' $(BUILD)/logs/drc_coverage.log | grep -v 'not yet checked' | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^changed:' $(BUILD)/logs/handoff.log | sed 's/^/  revision 1 masks /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $(SIGNOFF_SUMMARY)
 	@if grep -qE 'FAIL|SIGNOFF (OPEN|PARTIAL)' $(SIGNOFF_SUMMARY); then echo "not signed off"; exit 1; fi
