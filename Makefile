@@ -7,8 +7,9 @@ BUILD := build
 
 include tools/tools.mk
 
-# Build: 1062 (clk_core at 1.0625 GHz, the default), 1125 (1.125 GHz) or lp (the
-# low-power layout of the 1.0625 GHz product). Its settings file gives the name,
+# Build: 1062 (clk_core at 1.0625 GHz, the default), 1125 (1.125 GHz), lp (the
+# low-power layout of the 1.0625 GHz product) or d6 (its D = 6 derivative in an outline
+# of its own). Its settings file gives the name,
 # period, constraints, repair aims, grid pitches and power settings; a build other
 # than the default goes into folders named with its suffix.
 GRADE ?= 1062
@@ -212,11 +213,11 @@ clean: tile-clean
 # Continuous integration: the README's test command is `make ci`
 # ------------------------------------------------------------------
 
-# Function of both levels, the tile through placement with its
-# equivalence check, the early sign-off of each level, and the floorplan
-# and scan targets on the placed tile; for the 1.125 GHz grade, its
-# generated constraints and its tile through placement with the early
-# sign-off (flow/grade.mk).
+# Function of both levels, of revision 1 and of the D = 6 copies, the tile
+# through placement with its equivalence check, the early sign-off of each
+# level, and the floorplan and scan targets on the placed tile; for the
+# 1.125 GHz grade, its generated constraints and its tile through placement
+# with the early sign-off (flow/grade.mk).
 CI_DIR := $(BUILD)/ci
 SIGNOFF := signoff
 SIGNOFF_JOBS := 8
@@ -250,9 +251,10 @@ include flow/drc.mk
 
 # ------------------------------------------------------------------
 # Sign-off: every level from the sources to GDS, then the command and the
-# project's own checks, for both speed grades and the low-power build. Run it
-# alone, from a clean checkout. The low-power block's run starts after its
-# tile's has ended, because the block counts each tile at that run's power.
+# project's own checks, for both speed grades, the low-power build and the D = 6
+# derivative. Run it alone, from a clean checkout. The low-power and D = 6 blocks'
+# runs start after their tiles' have ended, because a block counts each tile at
+# that run's power.
 # ------------------------------------------------------------------
 
 .PHONY: signoff signoff-tile signoff-top own-checks power-sources-tile power-sources-top floorplan-top picture

@@ -36,13 +36,11 @@ release-defs:
 	  || { echo "release-defs: FAIL, a low-power final DEF differs from C07's"; status=1; }; \
 	exit $$status
 
-# The 1.125 GHz grade's tile and the low-power tile through placement, each with its early
-# sign-off
+# The 1.125 GHz grade's tile through placement with its early sign-off. The low-power tile
+# runs the product tile's RTL and stage scripts, which CI takes through placement already,
+# and left CI to make room for the D = 6 copies' function checks.
 .PHONY: ci-grade-early
 ci-grade-early:
 	$(MAKE) GRADE=1125 tile-place
 	$(SIGNOFF) run signoff/mpic_tile_1125.toml --early $(BUILD)/mpic_tile_1125/4_place.def -j $(SIGNOFF_JOBS) \
 	  --out $(CI_DIR)/grade-tile-early
-	$(MAKE) GRADE=lp tile-place
-	$(SIGNOFF) run signoff/mpic_tile_lp.toml --early $(BUILD)/mpic_tile_lp/4_place.def -j $(SIGNOFF_JOBS) \
-	  --out $(CI_DIR)/lp-tile-early
