@@ -13,9 +13,10 @@ to P5 from the review of the plan for release 1.2 (spare cells), rows P6 to
 P9 from the work on that release (runs/spares.rst), rows Q1 to Q4 from the
 review of the plan for release 1.3 (register bank revision 1 in metal alone,
 runs/revision1.rst), rows V1 to V5 from the review of the plan for release
-1.4 (the 1.125 GHz speed grade, runs/grade_1125.rst) and rows W1 to W5 from
+1.4 (the 1.125 GHz speed grade, runs/grade_1125.rst), rows W1 to W5 from
 the review of the plan for release 1.5 (the low-power build,
-runs/power_lp.rst). Test names are runs of the top testbench unless marked
+runs/power_lp.rst) and rows X1 to X5 from the review of the plan for release
+1.6 (the D = 6 derivative, runs/d6.rst). Test names are runs of the top testbench unless marked
 otherwise.
 
 .. list-table::
@@ -564,3 +565,51 @@ otherwise.
      - Each settings file gives the build's name (grade_name), which both
        print with the build's period.
      - the estimate-loop pages and MANIFESTs of all three builds in C07
+   * - X1
+     - The pin-order generator took the product's tile width, so at D = 6 it
+       would put the tile origins every 41.04 um and tile 15's pins past the
+       block's east edge.
+     - high
+     - scripts/pin_order.py takes the tile's width from its abstract and
+       checks it against the build's width in grid steps. The product's pin
+       orders come out byte-equal.
+     - the derivative's top floorplan and pin checks (own checks, C08);
+       make release-defs on the seven earlier final DEFs (C08)
+   * - X2
+     - Own checks and the hand-off held every build to the product's south-pin
+       file and compared pin orders byte for byte, so all 7,208 derivative pins
+       would count as moved.
+     - high
+     - Each settings file names its south-pin file. The derivative's
+       (constraints/mpic_top_d6.south_pins.csv) is written from its pin order
+       by scripts/south_pins.py (make GRADE=d6 south-pins), and the hand-off
+       compares its pin order with the product's by name, edge, layer and order
+       and its x with its own file.
+     - own checks and hand-off of the derivative (C08); the hand-off's
+       comparison seen failing on a swapped pair of names and on a changed
+       layer
+   * - X3
+     - The tile's width was fixed in its floorplan script, and the low-power
+       settings fix the product's height.
+     - medium
+     - tile_width_steps is a setting of every settings file (81 for the earlier
+       builds, 74 for the derivative), and the derivative's height is sized from
+       its synthesis at 58%. The change came after the low-power build's full
+       DEF digests were committed (runs/C07_final_defs.sha256).
+     - the derivative's floorplan checks (utilization, outline goals) and
+       make release-defs (C08)
+   * - X4
+     - The tile's floorplan check read the product's netlist by default.
+     - low
+     - Each build passes its own netlist (CHECK_SYNTH), and the check fails
+       without one.
+     - the derivative's floorplan check (C08); pointed at the product's
+       netlist it read 53.9% starting utilization and failed, and with no
+       netlist it failed
+   * - X5
+     - The new locked limits fail every configuration's lock check until they
+       are in the project.
+     - low
+     - The two locked files were copied in the first commit of the release,
+       and each derivative configuration includes its own limits only.
+     - the lock check of all ten configurations in CI and in C08

@@ -648,6 +648,64 @@ Differences between the low-power build's views and the 1.0625 GHz grade's:
      - the same groups and kinds at new places (16 groups a tile, 35 in the
        block); none is in use
 
+The D = 6 derivative
+====================
+
+The derivative is the 1.0625 GHz product with six delay stages instead of ten,
+built with make GRADE=d6 from a copy of the sources with DELAY_DEPTH set to 6
+and register bank revision 1. Its views are in build/handoff/mpic_tile_d6/ and
+build/handoff/mpic_top_d6/ under the same file names as the product's, and each
+MANIFEST names the build (1.0625 GHz D = 6 derivative), the delay depth, the
+941 ps period and the register bank. The chip takes every view of a level from
+the derivative's folders, never a mix with the product's.
+
+What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - D = 6 derivative against the 1.0625 GHz product
+   * - latency
+     - 8 cycles from a block on the FFE pins to its correction on the MLSE
+       pins, against 12; throughput, ports and their timing are the same
+   * - outline
+     - 611.712 x 136.89 um (83,737 um2), against 660.096 x 147.15 um; the
+       sixteen tiles are 31.968 x 121.5 um on a 38.016 um pitch
+   * - south pins
+     - the same names, order and layers, each at the product's x less
+       1.728 + 3.024t um for tile t (0 to 15, lane-major); the last pin stands
+       at 605.868 um. The interface file is
+       constraints/mpic_top_d6.south_pins.csv, and the FFE and MLSE must be
+       drawn to it, not to the product's
+   * - north pins
+     - the same names and layers, placed by the same rule about the new centre
+       channel and tile positions (the pin-order file gives every x)
+   * - abutment
+     - the FFE and the MLSE abut the south edge over 611.712 um; the block's
+       east edge comes 48.384 um further west than the product's
+   * - grid
+     - the same layers and widths; the chip's M8 straps land on the block's M7
+       pairs, which stand two in each channel and end margin and three over
+       each tile, 9.504 um apart
+   * - views
+     - every view is the derivative's own (LEF, Liberty at three corners in
+       both modes, SDC, netlists, SPEF, GDS, spare lists, pin-order file)
+
+Power. The block draws 265.0 mW on the testbench's workload, each tile
+15.50 mW (runs K12 and K11), against 303.9 mW and 17.97 mW for the product:
+12.8% less at the block and 13.8% less in the tile. The tile's own drop is
+0.958% of VDD, fed at its crossings with the top's M6 straps, which stand every
+5.4 um over the derivative's tiles.
+
+Clocking. The derivative's tile clocks its registers 264 ps after its clock pin
+at SS (the product's tile: 246 ps), and the top clocks the tiles 10 ps later
+than balance would, so that the FFE samples keep their hold into the tile pins.
+The registers on the block's clk_core ports, the tiles' among them, lie within
+40.4 ps of their mean at SS and 25.2 ps at FF (limit 47.05 ps; 28.4 ps and
+20.7 ps in the product).
+
 Hand-off views
 ==============
 

@@ -194,7 +194,9 @@ FFE and MLSE timing
 A block is accepted when ffe_valid_l{n} is 1 at the clk_core edge that captures
 it and the core is out of reset. Blocks can arrive in every cycle. An accepted
 block appears on the lane's MLSE outputs D + 2 cycles after it was presented,
-with mlse_valid_l{n} at 1 for exactly one cycle. While mlse_valid_l{n} is 0 the
+with mlse_valid_l{n} at 1 for exactly one cycle. That is 12 cycles in the product
+(D = 10) and 8 cycles in the D = 6 derivative, whose ports and timing are
+otherwise the same. While mlse_valid_l{n} is 0 the
 sample and decision outputs hold their last values. During a core reset the
 tiles ignore ffe_valid, and all MLSE outputs of the lane are 0 until the first
 block accepted after the reset comes out.

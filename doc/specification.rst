@@ -1021,6 +1021,126 @@ Edges 6 and 3 are the longest. At edge 6 the 5% late derate makes 750 ps about
 capture clock and the skew. At edge 3 the same sum leaves about 175 ps. SLVT
 cells are kept for these two stages.
 
+The D = 6 derivative
+====================
+
+The derivative carries six delay stages instead of ten. Everything else in this
+specification holds for it unchanged, with D = 6 wherever D appears: a block
+comes out on the MLSE pins D + 2 = 8 cycles after it went in, it is sliced with
+the estimates after block b - 9 as before, and it is corrected with the estimates
+after block b - 3 (see the estimate loop). The throughput is the same, 400 symbols
+a cycle. The RTL and the testbenches are those of the product, and make applies
+a patch that sets DELAY_DEPTH to 6 in the RTL package to a copy of them; the
+block's copy carries register bank revision 1 as well.
+
+Outline
+-------
+
+The outline follows the rule of the section Outline at RTL freeze, from the
+derivative's own synthesis: 13,337 cells with 3,258 flops (251 a stage from 2 to
+D, where the product has 4,262), 1,938.91 um2. The scan twins add 237.51 um2, so
+2,176.41 um2 of cells are placed, and at 58% the tile core needs 3,752.44 um2.
+Channels, end margins, the I/O band, the tile edge rows and the north strip keep
+the product's sizes, so the block is 16 x 0.432n + 100.224 um wide and the tile
+height plus 15.39 um tall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 22 28 18
+
+   * - Steps n
+     - Tile width
+     - Tile core height
+     - Block
+     - Ratio
+   * - 73
+     - 31.536 um
+     - 120.96 um
+     - 604.8 x 138.51 um
+     - 4.37 to 1
+   * - 74
+     - 31.968 um
+     - 119.34 um
+     - 611.712 x 136.89 um
+     - 4.47 to 1
+   * - 75
+     - 32.4 um
+     - 117.72 um
+     - 618.624 x 135.27 um
+     - 4.57 to 1
+   * - 76
+     - 32.832 um
+     - 116.1 um
+     - 625.536 x 133.65 um
+     - 4.68 to 1
+
+Seventy-four steps come nearest 4.5 to 1, and the 452 south pins fit them. The
+plan had estimated 75 steps from a count of 2,227 um2; the measured count is 51
+um2 smaller, which moves the nearest width down one step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Derivative
+     - Product
+   * - tile
+     - 31.968 x 121.5 um (3,884.1 um2)
+     - 34.992 x 131.76 um (4,610.55 um2)
+   * - tile core
+     - 31.536 x 119.34 um, 221 pairs of rows
+     - 34.56 x 129.6 um, 240 pairs of rows
+   * - tile pitch
+     - 38.016 um
+     - 41.04 um
+   * - block
+     - 611.712 x 136.89 um (83,737.3 um2), 4.47 to 1
+     - 660.096 x 147.15 um (97,133.1 um2), 4.49 to 1
+
+Both areas are goals of the derivative's sign-off configurations, below the
+product's areas, which its locked limits hold as a ceiling.
+
+South pins
+----------
+
+The pins keep the product's order, layers and rule. A tile's 452 pins take 65
+grid steps in two groups about a gap of five steps: steps 2 to 33, the gap at
+steps 34 to 38 and steps 39 to 71, with two free steps at each edge. Each block
+pin takes the x and layer of the tile pin it serves, so with the tile origins at
+4.752 + 38.016t um (tile t from 0 to 15, lane-major) every block pin lies
+
+  x(derivative) = x(product) - 1.728 - 3.024t um
+
+from its place in the product. The derivative's pin-order file and its own
+south-pin interface file are generated from its tile by the committed
+generators.
+
+An even width cannot centre a five-step gap. The gap's centre lies 0.216 um
+west of the tile's centre, where the top's middle M7 pair stands, so the pair
+(1.408 um wide) keeps 0.59 um to the pins west of it and 0.16 um east of it,
+where the product keeps 0.38 um on both sides. The pair's stacks go down to the
+band's rails in the gap as in the product.
+
+Power grid
+----------
+
+The grid keeps its structure and budgets (1.0% at each level, 2% composed). On the
+product's 4.32 um pitch the narrower tile would keep seven pairs of M5 straps and
+leave 3.7 um of rails east of the last one, where the tile dropped 1.83% of VDD.
+Its M5 pairs therefore stand every 3.888 um (nine grid steps): eight pairs, the
+first VDD strap at 2.172 um as in the product and 2.39 um of rails east of the
+last. The top's M6 pairs keep their 10.8 um pitch from 5.4 um in tile
+coordinates, eleven over the tile, and the tile's run is fed where they cross
+the M5 straps. The M7 pairs stand two in each channel and end margin and three
+over each tile, a quarter pitch (9.504 um) apart. The feed points of both runs
+are written again from the derivative's layouts.
+
+Clocks, scan and spares keep the product's structure: clk_core from the north
+centre along the strip's trunk, the tiles' insertion taken from the derivative
+tile's Liberty view, four chains in the tile and twenty at the top, and 16 and
+35 spare groups.
+
 Verification
 ============
 

@@ -10,7 +10,9 @@ named in the last column gives the report lines, the diagnosis and the fix.
 Rows H01 to H08, G18 to G20 and I11 are the 1.125 GHz grade's (clk_core at
 888 ps), and rows J01 to J24, G21, G22 and I12 the low-power build's (the J
 rows are routed levels judged by the command's power check with its slack,
-and their WNS and hold are the command's); n/r marks a figure that was not
+and their WNS and hold are the command's), and rows K01 to K14 the D = 6
+derivative's (its tile's cell area is the command's, and its block's counts
+the sixteen 3,884 um2 tiles); n/r marks a figure that was not
 read for that run.
 
 .. list-table::
@@ -1267,3 +1269,143 @@ read for that run.
      - 0
      - 76,990
      - clean_run.rst
+   * - K01
+     - tile
+     - whole sign-off of the first D = 6 tile (74 steps, low-power settings, M5 pairs every 4.32 um): every check passes but the drop, 1.83% VDD beside a clock leaf buffer 3.7 um east of the last M5 pair, and the record; 14.363 mW, clock slew 57.4 ps
+     - +38.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 2,464
+     - d6.rst
+   * - K02
+     - top
+     - first D = 6 block on K01's tile with the tiles clocked 20 ps later, the flow's routed report: hold +3.5 ps at FF on the FFE samples into the tile pins, under the 5 ps floor
+     - +38.7
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - n/r
+     - d6.rst
+   * - K03
+     - tile
+     - K01 with M5 pairs every 3.888 um: drop 1.40% VDD and 1.55% VSS on the row of clock buffers midway between M6 crossings; clock slew 62.9 ps at TT on a 58 um M3 leaf wire
+     - +32.0
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 2,486
+     - d6.rst
+   * - K04
+     - top
+     - whole sign-off of the block on K03's tile with the tiles clocked 10 ps later: every check passes but the drop (4.16% VDD at tile centre nodes, tool row), levels (tile failed) and record; 244.3 mW
+     - +45.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 65,535
+     - d6.rst
+   * - K05
+     - tile
+     - K03 with M6 crossings every 5.4 um and leaf clusters of at most 20 um: drop 0.97% VSS, clock slew 57.6 ps; scan_en slew 0.326 ns at 21 pins fails
+     - +42.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 2,476
+     - d6.rst
+   * - K06
+     - top
+     - sign-off of the block on K05's tile, stopped at its DRC to free cores (K04 had judged the same block)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - d6.rst
+   * - K07
+     - tile
+     - K05 with a 20% slew margin before routing: scan_en met, clock slew 62.9 ps at TT fails, drop 0.99%
+     - +37.3
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 2,480
+     - d6.rst
+   * - K08
+     - tile
+     - K07 with at most 20 um between tree cells and without the cluster bound, the flow's routed report: leaf buffers unmoved, tree skew 85.5 ps, clock slew 62.1 ps; dropped
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - d6.rst
+   * - K09
+     - tile
+     - K07 with a 30 ps tree slew aim, the flow's report: 386 clock buffers on the row, clock slew 65.5 ps, 730 router violations left in the spare stage; dropped
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 730
+     - 2,506
+     - d6.rst
+   * - K10
+     - tile
+     - K07 with the tree priced on M3 wires: 305 clock buffers, clock slew 51.6 ps; drop 1.18% VSS and scan_en slew 0.352 ns at 44 pins fail; 15.410 mW
+     - +41.3
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 2,524
+     - d6.rst
+   * - K11
+     - tile
+     - K10 with M6 crossings on whole pitches (one on the buffers' row) and unbuffered wires of at most 40 um: every check passes but the record; drop 0.958%, clock slew 54.9 ps, 15.496 mW; the derivative's tile
+     - +32.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,547
+     - d6.rst
+   * - K12
+     - top
+     - the block on K11's tile, whole sign-off with --record: every check passes but the drop (3.42% VDD, tool row) and levels; 265.0 mW; own drop check 0.641% at worst, 1.460% composed
+     - +59.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 65,512
+     - d6.rst
+   * - K13
+     - tile
+     - K11 signed off again with --record: SIGNOFF PASS
+     - +32.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,547
+     - d6.rst
+   * - K14
+     - top
+     - K12 signed off again beside K13
+     - see d6.rst
+     - 
+     - 
+     - 
+     - 
+     - 
+     - d6.rst

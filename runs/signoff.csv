@@ -27,6 +27,20 @@ mpic_tile_1125,setup_slack_ns,0.058131
 mpic_tile_1125,synth_cells,15378
 mpic_tile_1125,timed_endpoints,17784
 mpic_tile_1125,wire_length_um,127965
+mpic_tile_d6,bench_cycles,2000
+mpic_tile_d6,bench_tile_symbols_per_cycle,25
+mpic_tile_d6,cell_area_um2,2547.14
+mpic_tile_d6,core_area_um2,3763.51
+mpic_tile_d6,die_area_um2,3884.11
+mpic_tile_d6,excepted_endpoints,0
+mpic_tile_d6,exceptions,2
+mpic_tile_d6,hold_slack_ns,0.010024
+mpic_tile_d6,period_ns,0.941
+mpic_tile_d6,power_mw,15.4955
+mpic_tile_d6,setup_slack_ns,0.032076
+mpic_tile_d6,synth_cells,13337
+mpic_tile_d6,timed_endpoints,13760
+mpic_tile_d6,wire_length_um,121050
 mpic_tile_lp,bench_cycles,2000
 mpic_tile_lp,bench_tile_symbols_per_cycle,25
 mpic_tile_lp,cell_area_um2,2907.51
@@ -71,6 +85,21 @@ mpic_top_1125,setup_slack_ns,0.058121
 mpic_top_1125,synth_cells,12810
 mpic_top_1125,timed_endpoints,33122
 mpic_top_1125,wire_length_um,300286
+mpic_top_d6,bench_cycles,3133
+mpic_top_d6,bench_symbols_per_cycle,400
+mpic_top_d6,cell_area_um2,3366.49
+mpic_top_d6,core_area_um2,83737.3
+mpic_top_d6,die_area_um2,83737.3
+mpic_top_d6,excepted_endpoints,1672
+mpic_top_d6,exceptions,26
+mpic_top_d6,hold_slack_ns,0.008305
+mpic_top_d6,max_delays_ns,10.941
+mpic_top_d6,period_ns,0.941
+mpic_top_d6,power_mw,264.961
+mpic_top_d6,setup_slack_ns,0.059858
+mpic_top_d6,synth_cells,12603
+mpic_top_d6,timed_endpoints,33122
+mpic_top_d6,wire_length_um,286901
 mpic_top_lp,bench_cycles,3141
 mpic_top_lp,bench_symbols_per_cycle,400
 mpic_top_lp,cell_area_um2,3285.36
