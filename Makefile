@@ -328,7 +328,7 @@ signoff:
 	@grep -E '^(revision1|scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|CHAINS)' $(BUILD)/logs/revision1_own_checks.log | sed 's/^/  revision 1: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PORT SKEW|EQUIVALENCE)' $(BUILD)/logs/own_checks_1125.log | sed 's/^/  1.125 GHz: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PORT SKEW|EQUIVALENCE)' $(BUILD)/logs/own_checks_lp.log | sed 's/^/  low power: /' | tee -a $(SIGNOFF_SUMMARY) || true
-	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PORT SKEW|EQUIVALENCE|south-pins)' $(BUILD)/logs/own_checks_d6.log | sed 's/^/  D = 6: /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PORT SKEW|EQUIVALENCE|floorplan-top)' $(BUILD)/logs/own_checks_d6.log | sed 's/^/  D = 6: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^TOP IR' $(BUILD)/logs/top_ir.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^TOP IR' $(BUILD)/logs/revision1_top_ir.log | sed 's/^/  revision 1: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^TOP IR' $(BUILD)/logs/top_ir_1125.log | sed 's/^/  1.125 GHz: /' | tee -a $(SIGNOFF_SUMMARY) || true
@@ -337,7 +337,7 @@ signoff:
 	@grep -E '^ARCS' $(BUILD)/logs/handoff.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^ARCS' $(BUILD)/logs/handoff_1125.log | sed 's/^/  1.125 GHz: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^ARCS' $(BUILD)/logs/handoff_lp.log | sed 's/^/  low power: /' | tee -a $(SIGNOFF_SUMMARY) || true
-	@grep -E '^(ARCS|pin-order)' $(BUILD)/logs/handoff_d6.log | sed 's/^/  D = 6: /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^(ARCS|handoff: .* lists the )' $(BUILD)/logs/handoff_d6.log | sed 's/^/  D = 6: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@$(call signoff_part,DRC draws of the runs,$(MAKE) drc-signoff-draws DRC_RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/drc_signoff_draws.log)
 	@$(call signoff_part,DRC coverage,$(MAKE) drc-coverage-all,$(BUILD)/logs/drc_coverage.log)
 	@grep -E '^drc-coverage' $(BUILD)/logs/drc_coverage.log | grep -v 'not yet checked' | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
