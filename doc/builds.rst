@@ -1,8 +1,9 @@
-.. figures: C07
-   Every figure is from run C07, one make signoff of release 1.5 (commit 7e3255f)
-   from a clean checkout, unless it names another run. C07 rebuilt the 1.0625 GHz
-   tile, release 1.2's block and revision 1 bit for bit as C05, and the 1.125 GHz
-   grade as C06, so their figures are also those runs'.
+.. figures: C08
+   Every figure is from run C08, one make signoff of release 1.6 (commit 4a7473b)
+   from a clean checkout, unless it names another run. C08 rebuilt the 1.0625 GHz
+   tile, release 1.2's block and revision 1 bit for bit as C05, the 1.125 GHz
+   grade as C06 and the low-power build as C07, so their figures are also those
+   runs'.
 
 ==================
 Tartan-MPIC builds
@@ -13,9 +14,10 @@ with make's GRADE, and its settings file in flow/grades/ gives the stages their
 period, constraints, repair aims, tile outline, grid pitches and power settings.
 Each settings file also names its build, and the estimate-loop page and the
 hand-off MANIFEST print that name. Every build has its own sign-off
-configurations in signoff/ and is built into folders of its own. The three
-builds laid out so far share the locked outline (tile 34.992 x 131.76 um, block
-660.096 x 147.15 um), the pins and the layers. The product's targets and
+configurations in signoff/ and is built into folders of its own. The product,
+the 1.125 GHz grade and the low-power build share the locked outline (tile
+34.992 x 131.76 um, block 660.096 x 147.15 um), the pins and the layers; the
+D = 6 derivative has an outline and pin positions of its own. The product's targets and
 results are in the project's README (section Targets and results), and this
 page gives those of the other builds and what only one build has.
 
@@ -45,16 +47,19 @@ page gives those of the other builds and what only one build has.
      - tile from rtl/, block from revision 1's patched copy
      - build/handoff/mpic_tile_lp/ and mpic_top_lp/
    * - D = 6 derivative
-     - none yet
-     - mpic_tile_d6, mpic_top_d6 (locked limits so far)
-     - not yet built
-     - not yet built
+     - d6
+     - mpic_tile_d6, mpic_top_d6
+     - tile from a copy of rtl/ with designs/delay_depth_6.patch, block from a
+       copy with revision 1's patches and that patch
+     - build/handoff/mpic_tile_d6/ and mpic_top_d6/
 
 The earlier releases still build bit for bit. The 1.0625 GHz tile, 1.2's block
-and revision 1 come out as in C05, and the 1.125 GHz tile and block as in C06.
-The release run checks all five final DEFs with ``make release-defs`` against
-the full digests in runs/C05_final_defs.sha256 and runs/C06_final_defs.sha256
-(the 1.125 GHz ones, prefixes b71943ed and 43339f69, were added in release 1.5).
+and revision 1 come out as in C05, the 1.125 GHz tile and block as in C06, and
+the low-power tile and block as in C07. The release run checks all seven final
+DEFs with ``make release-defs`` against the full digests in
+runs/C05_final_defs.sha256, runs/C06_final_defs.sha256 and
+runs/C07_final_defs.sha256 (the low-power ones, prefixes 65580a74 and 7c62f763,
+were added in release 1.6 before any shared stage script changed).
 
 Revision 1
 ==========
@@ -440,58 +445,248 @@ The D = 6 derivative
 
 Release 1.6 adds a derivative of the 1.0625 GHz product with six delay stages
 instead of ten (D = 6, which the specification allows), as mpic_tile_d6 and
-mpic_top_d6. Its latency is D + 2 = 8 cycles instead of 12, and its smaller
-tile gives a smaller block. It is not built yet, and its figures will come
-from the next release run. Its locked limits (signoff/mpic_tile_d6.limits.toml
-and signoff/mpic_top_d6.limits.toml) are the product's, with the product's die
-areas as a ceiling, because the derivative's outline follows from its own first
-synthesis at 58% starting utilization.
+mpic_top_d6 (``make GRADE=d6``). Its latency is D + 2 = 8 cycles instead of 12,
+its tile holds 1,004 fewer scan flops, and the smaller tile gives a smaller
+block in an outline of its own. make applies designs/delay_depth_6.patch, which
+sets DELAY_DEPTH to 6 in the RTL package, to a copy of the sources (``make
+GRADE=d6 sources``); the block's copy takes revision 1's patches first. No file
+in rtl/ or tb/ changes, and the locked testbenches read D from the package, so
+they check the derivative's latency and correction alignment exactly. Its locked
+limits are the product's, with the product's die areas as a ceiling. The
+outline is computed from the derivative's own synthesis by the specification's
+rule (its section The D = 6 derivative): 74 grid steps come nearest 4.5 to 1,
+one step fewer than the plan's estimate of 75, because the measured cell area
+(2,176 um2 to place) is 51 um2 under the estimate. Both die areas are goals of
+the derivative's configurations.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 28 24 24 24
 
    * - Target
-     - Tile
-     - Block
-   * - clk_core period
-     - 0.941 ns
-     - 0.941 ns
-   * - delay depth D
-     - 6
-     - 6, in every tile
+     - Specification
+     - Tile (mpic_tile_d6)
+     - Block (mpic_top_d6)
+   * - verdict
+     - SIGNOFF PASS, or the block OPEN on the drop alone
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, the drop alone (``tool:`` row)
+   * - clk_core, setup at SS
+     - 0.941 ns, at least +10 ps
+     - +32.1 ps
+     - +59.9 ps; flat +22.7 ps
+   * - hold at FF
+     - at least +5 ps, flat +3 ps
+     - +10.0 ps
+     - +8.3 ps; flat +8.6 ps
    * - latency
      - D + 2 = 8 cycles
-     - D + 2 = 8 cycles
+     - checked on every valid block
+     - checked on every valid block
    * - outline
-     - about 32.4 x 122.58 um
-     - about 618.624 x 137.97 um, about 4.5 to 1
-   * - die area
-     - at most the product's tile, 4,611 um2
-     - at most the product's block, 97,136 um2
-   * - other limits
-     - as the product's tile
-     - as the product's block
-   * - figures
-     - not yet built
-     - not yet built
+     - from the synthesis, under the product's areas
+     - 31.968 x 121.5 um, 3,884.1 um2, starting utilization 58.8%
+     - 611.712 x 136.89 um, 83,737 um2, 4.469 to 1; 15 channels of 6.048 um
+   * - port-register skew
+     - at most 47.05 ps
+     - 35.3 ps
+     - 16.5 ps; flat with the tiles 40.4 ps at SS, 25.2 ps at FF
+   * - clock slew
+     - at most 60 ps
+     - 54.9 ps
+     - 22.0 ps
+   * - static drop
+     - 1.0% a level, 2% composed
+     - 0.958% VDD, 0.909% VSS
+     - own check 0.641% at worst, at most 1.460% composed; the command 3.42%
+       VDD (tool row)
+   * - SLVT share
+     - at most 25%
+     - 2.4%
+     - 7.2%
+   * - cells
+     - as D = 6 gives
+     - 13,337 synthesized (3,258 flops), 17,547 placed
+     - 12,603 synthesized, 25,768 placed
+   * - power
+     - (reported)
+     - 15.50 mW
+     - 265.0 mW, 247.9 mW of it the sixteen tiles
+   * - scan, spares
+     - 4 and 20 chains; 16 and 35 groups
+     - 4 chains, 16 groups
+     - 20 chains, 35 groups
+   * - DRC, LVS
+     - no class beyond a stock block's; LVS clean
+     - no marker, all 52 windows checked (section DRC windows)
+     - no marker, 174 of 868 windows in its sign-off run's draw (section DRC
+       windows)
+
+The tile took eleven layouts (runs/d6.rst, runs K01 to K13). The narrower tile
+changed the grid: its M5 pairs stand every 3.888 um (nine grid steps, eight
+pairs) so that the edges keep the product's 2.2 and 2.4 um of rails, and the
+top's M6 pairs stand every 5.4 um on whole pitches, so that a crossing lies on
+the row where the clock-tree builder lines up its buffers. The tree is priced
+on the M3 wires that the router gives its long leaves, which kept the routed
+clock slew under 60 ps, and the repair before routing leaves no unbuffered wire
+over 40 um, which keeps the scan_en nets' slew within 0.32 ns. The block clocks
+its tiles 10 ps later than balance, where the low-power build takes 20 ps, so
+that the FFE samples keep their hold into the tile pins. Every one of these is a
+setting of flow/grades/d6.tcl, empty or as before in the other settings files,
+and the seven earlier final DEFs still build bit for bit.
+
+Area and power beside the product (the command's figures; the product's from
+C07, the derivative's from K11 and K12):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Product
+     - D = 6
+     - Change
+   * - tile die area
+     - 4,610.6 um2
+     - 3,884.1 um2
+     - -15.8%
+   * - block die area
+     - 97,133 um2
+     - 83,737 um2
+     - -13.8%
+   * - tile power
+     - 17.97 mW
+     - 15.50 mW
+     - -13.8%
+   * - block power
+     - 303.9 mW
+     - 265.0 mW
+     - -12.8%
+
+By the command's split and by cell class (mW; scripts/power_breakdown.py adds
+up the command's power/instances.tsv by the flow step that placed each cell).
+The product's columns are C06's, which C08 rebuilt bit for bit. The
+derivative's are runs K15 and K16, the command's power check on the layouts
+that C08 signed off, rebuilt bit for bit (the tile's whole sign-off, and the
+block's power and levels checks). The block's columns are its own cells, with
+each tile counted at its own run's power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - mW
+     - product tile
+     - D = 6 tile
+     - product block
+     - D = 6 block
+   * - internal
+     - 11.249
+     - 9.076
+     - 8.924
+     - 9.351
+   * - switching
+     - 6.701
+     - 6.412
+     - 7.506
+     - 7.655
+   * - leakage
+     - 0.017
+     - 0.008
+     - 0.024
+     - 0.027
+   * - clock network
+     - 3.670
+     - 3.986
+     - 2.925
+     - 3.049
+   * - sequential
+     - 9.315
+     - 6.605
+     - 5.445
+     - 5.397
+   * - combinational
+     - 4.982
+     - 4.905
+     - 8.084
+     - 8.587
+   * - sixteen tiles
+     - n/a
+     - n/a
+     - 287.483
+     - 247.928
+   * - total
+     - 17.968
+     - 15.495
+     - 303.937
+     - 264.961
+   * - registers and clock gates
+     - 9.444 (4,300 cells)
+     - 6.721 (3,292)
+     - 5.493 (3,686)
+     - 5.446 (3,687)
+   * - clock tree
+     - 3.541 (285)
+     - 3.869 (337)
+     - 2.850 (347)
+     - 2.974 (374)
+   * - synthesized logic
+     - 2.977 (11,103)
+     - 2.895 (10,022)
+     - 2.048 (8,273)
+     - 2.008 (8,157)
+   * - timing repair
+     - 0.945 (828)
+     - 1.149 (1,224)
+     - 1.148 (2,175)
+     - 1.057 (2,226)
+   * - hold buffers
+     - 0.503 (2,722)
+     - 0.222 (1,390)
+     - 0.370 (1,507)
+     - 0.679 (2,548)
+   * - port buffers
+     - 0.499 (650)
+     - 0.535 (650)
+     - 4.235 (7,327)
+     - 4.352 (7,327)
+   * - electrical repair
+     - 0.058 (85)
+     - 0.104 (135)
+     - 0.308 (365)
+     - 0.517 (634)
+   * - scan_en tree, spares, other
+     - 0.000 (414)
+     - 0.000 (497)
+     - 0.001 (756)
+     - 0.002 (815)
+
+The tile saves 2.47 mW, more than all of it in its registers: 1,004 fewer
+flops and four fewer clock gates take 2.72 mW, while its clock tree draws
+0.33 mW more in 52 more cells (337 against 285), built under the derivative's
+tree settings (above). The block's own cells draw 0.58 mW more than the
+product's: 1,041 more hold buffers (0.31 mW) and 269 more cells of electrical
+repair (0.21 mW). Where those come from in the block has not been traced.
 
 Verification
 ============
 
 The RTL is frozen since commit 7e08b28 (the RTL freeze, with the block
-outline). No RTL file has changed since, and revision 1's RTL is a patch in
-eco/ applied to a copy. The testbench is locked from release 1.4 on, so every
-build is judged by the same tests. The command's design, testbench, coverage
-and mutant checks pass on both levels and on revision 1, in C07 and in CI.
+outline). No RTL file has changed since: revision 1's RTL is a patch in eco/
+and the D = 6 derivative's a patch in designs/, each applied to a copy. The
+testbench is locked from release 1.4 on, so every build is judged by the same
+tests. The command's design, testbench, coverage and mutant checks pass on both
+levels, on revision 1 and on the D = 6 copies, in C08 and in CI.
 
-The project's own checks pass on all three builds: scan shift through every
-chain, the four-state reset simulation, flat timing at SS and FF, the floorplan
-and pin checks, the SLVT share, the port-register skew, the spare reports, the
-proof of the routed tile netlist against the RTL, the own drop checks, the
-hand-off models against flat timing, and revision 1's mask check. The
-port-register skew check judges its inputs by content, and the proof of the
-routed tile netlist joined the own checks in release 1.5.
+The project's own checks pass on all four builds in C08: scan shift through
+every chain, the four-state reset simulation, flat timing at SS and FF with all
+sixteen tiles, the floorplan and pin checks, the SLVT share, the port-register
+skew, the spare reports, the proof of the routed tile netlist against the RTL
+(for the derivative, against the D = 6 copy), the own drop checks, the
+hand-off models against flat timing, and revision 1's mask check. For the
+derivative, the top's floorplan check also confirms that its south-pin file is
+what scripts/south_pins.py writes from the block's pin order, and the hand-off
+compares its pin order with the product's.
 
 The command's rtl check compares the synthesized tile with the RTL register by
 register and leaves three of 13,114 compare points to 20,000 random cycles, so
@@ -506,30 +701,76 @@ u_sum.sum drives ps_sum directly.
 DRC windows
 ===========
 
-The command's DRC checks a draw of 10 um windows, 36 of the tile's 56 and 201
-of a block's 1,005 in each run, so most of each block is in no sign-off run.
-C07 added draws with other seeds (``make drc-draws``). The low-power tile's
-draws covered all 56 windows in 11 draws (67 minutes). The low-power block's
-hour gave one draw, seed 0, which is the same draw as its sign-off run's, so
-201 of its 1,005 windows (20%) are checked. A block draw took 32 minutes
-beside the run, and all windows would take about 80 draws. The draws start at
-seed 0, which repeats the sign-off run's own draw, and starting at seed 1 would
-have added new windows in the block's hour. No draw found a marker outside the
-rules that stock blocks break too. The other builds had one draw each, in their
-sign-off runs.
+The command's DRC checks a draw of 10 um windows in each run, 36 of the tile's
+56 (52 in the derivative's tile) and a fifth of a block's (201 of 1,005, 174 of
+the derivative's 868), favouring windows with more wires, so most of each
+block is in no sign-off run. ``make drc-draws`` runs the command's DRC alone
+with further seeds, from seed 1, since each sign-off run's own draw is seed 0.
+Every completed draw is a row of runs/drc_draws.csv (run name, seed, windows,
+verdict, minutes, markers) under a digest of the layout it checked: the
+block's final DEF and the block's and tile's GDS with their write dates zeroed,
+which rebuild bit for bit. Draws of the same layout therefore add up from one
+run and one machine to the next, and ``make drc-coverage-all`` judges each
+level's coverage against the layout that is built: it fails on a marker, on an
+unreadable row and on a table that holds only another layout's draws, and is
+OPEN (exit 3) where windows remain unchecked. Each window's place in the grid
+is read from the shapes of the window's cut, which the command keeps.
+
+A block draw takes 27 to 32 minutes at four threads beside other work, a tile
+draw 5 to 18. Each block draw adds fewer new windows than the last, since the
+draws favour the same dense windows; the sparse ones (the channels' ends, the
+band's ends and the strip's corners) come up rarely. After the release run the
+seeds of revision 1's draws were chosen by the windows they would add: a
+draw's cuts are made in its first three minutes, so a draw was started and
+stopped once its cuts were placed, and the draws that the table records were
+run in full with ``make drc-draws`` on the seeds that added most.
+
+Coverage by level (runs/drc_draws.csv; the sign-off runs' own draws from C08):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Level
+     - Windows checked
+     - Draws
+   * - mpic_top_rev1 (revision 1, the shipping block)
+     - 572 of 1,005 (57%)
+     - seeds 1 to 5, 45 and 85
+   * - mpic_tile_d6
+     - 52 of 52, all
+     - seeds 1 to 7 (run K11's layout, which C08 rebuilt bit for bit)
+   * - mpic_top_d6
+     - 174 of 868 (20%)
+     - seed 0 again, after the release run
+   * - mpic_tile, mpic_tile_1125, mpic_tile_lp
+     - 36 of 56 each (C08)
+     - the sign-off run's own draw; the low-power tile had all 56 in C07's
+       draws, but of a table that was not kept
+   * - mpic_top, mpic_top_1125, mpic_top_lp
+     - 201 of 1,005 each (C08)
+     - the sign-off run's own draw
+
+No draw found a marker outside the rules that stock blocks break too. C08's
+own draws of the nine levels were entered in the release clone's table, and
+were not carried into the committed table before that machine was replaced,
+so a fresh release run enters them again. The low-power tile's 56 windows
+were checked in C07 (11 draws, no marker) before the table existed.
 
 Estimate loop
 =============
 
 The estimate loop's worst paths, lane by lane and edge by edge, are on the
 estimate-loop pages of `the 1.0625 GHz block <estimate_loop.rst>`_, `the
-1.125 GHz block <estimate_loop_1125.rst>`_ and `the low-power block
-<estimate_loop_lp.rst>`_. Each is generated from its build's flat timing by
-``make estimate-loop-doc``, and all three come from run C07. At 1.0625 GHz the loop's least
-slack is 51.5 ps, in lane 2's hub, and the tiles keep 72.1 ps. At 1.125 GHz it
-is 46.5 ps, at edge 7 of lane 0's hub, and the tiles keep 81.8 ps. In the
-low-power build the tiles bind, at 33.1 ps on edge 1 (local copies to slicers),
-and the top keeps 50.4 ps.
+1.125 GHz block <estimate_loop_1125.rst>`_, `the low-power block
+<estimate_loop_lp.rst>`_ and `the D = 6 derivative's block
+<estimate_loop_d6.rst>`_. Each is generated from its build's flat timing by
+``make estimate-loop-doc``, and all four come from run C08. At 1.0625 GHz the
+loop's least slack is 51.5 ps, in lane 2's hub, and the tiles keep 72.1 ps. At
+1.125 GHz it is 46.5 ps, at edge 7 of lane 0's hub, and the tiles keep
+81.8 ps. In the low-power build the tiles bind, at 33.1 ps on edge 1 (local
+copies to slicers), and the top keeps 50.4 ps. In the derivative the tiles bind
+too, at 22.7 ps on edge 1, and the top keeps 50.2 ps (edge 5 of lane 1).
 
 Hand-off
 ========
@@ -551,8 +792,15 @@ is not. ``make GRADE=lp handoff`` gathers the low-power build's views into
 build/handoff/mpic_tile_lp/ and build/handoff/mpic_top_lp/, with MANIFESTs that
 name the build (the 1.0625 GHz low-power build), its clk_core period of 941 ps
 and the block's register bank, revision 1. Its pin-order file is the same as
-the other builds'. The Tartan-MPIC integration notes list how the builds'
-views differ (sections The 1.125 GHz grade and The low-power build).
+the other builds'. ``make GRADE=d6 handoff`` gathers the D = 6 derivative's views into
+build/handoff/mpic_tile_d6/ and build/handoff/mpic_top_d6/, with MANIFESTs that
+name the build, its delay depth D = 6, its clk_core period of 941 ps and the
+block's register bank, revision 1. Its pin-order file lists the product's pins
+by name, edge, layer and order, and the hand-off fails unless it does and
+unless each south pin stands at the x and layer of
+constraints/mpic_top_d6.south_pins.csv. The Tartan-MPIC integration notes list
+how the builds' views differ (sections The 1.125 GHz grade, The low-power build
+and The D = 6 derivative).
 
 .. list-table::
    :header-rows: 1
@@ -591,8 +839,10 @@ views differ (sections The 1.125 GHz grade and The low-power build).
 
 The functional models meet flat timing within 1.2 ps on 46 arcs a corner, and
 the shift models within 0.5 ps (tile, 28 arcs) and 2.4 ps (block, 36 arcs),
-5 ps being allowed (C06, and revision 1's models alike). The 1.125 GHz grade's
-models meet flat timing within 1.1 ps (functional) and 1.4 ps (shift). The
+5 ps being allowed (C08, and revision 1's models alike). The 1.125 GHz grade's
+models meet flat timing within 1.1 ps (functional) and 1.4 ps (shift), the
+low-power build's within 1.4 and 1.6 ps, and the derivative's within 1.0 and
+1.2 ps (block) and 0.5 ps (tile, shift). The
 block's south pins are those of release 1.0 (constraints/mpic_top.south_pins.csv)
 and its north pins those of release 1.1. The spare lists give every spare
 cell's group, kind and place, and go out only after each level's spare report
@@ -603,38 +853,40 @@ Release run
 ===========
 
 ``make signoff`` rebuilds every build from a clean checkout to GDS and views
-and runs the whole sign-off (`Clean sign-off runs (C01 to C07)
-<../runs/clean_run.rst>`_ records each release run). The 1.0625 GHz tile's flow comes first. Its
-sign-off then runs beside the top's flow, revision 1's change on it, and the
-1.125 GHz and low-power tiles' flows. 1.2's block's sign-off runs beside the
-project's own checks (scan shift through every chain, the four-state reset
-simulation, flat timing of the block with all sixteen tiles, the port-register
-skew, the floorplan, pin-order and SLVT checks, the spare reports, the proof of
-the routed tile netlist and the tile's places against release 1.1) and the
-1.125 GHz and low-power blocks' flows, which are laid out one after the other.
-Revision 1's sign-off runs beside its own checks and those of the 1.125 GHz
-grade and the low-power build, and the 1.125 GHz and low-power tiles' and
-blocks' sign-offs follow, one at a time, each block after its tile. The
-low-power tile's and block's DRC draws (``make drc-draws``) start once each is
-laid out and run beside the rest, each within its budget. Then come the own
-drop checks of the four blocks, the hand-off views of every build with the
-models checked against flat timing and revision 1's mask check, the
-estimate-loop reports of every build, and the comparison of the five earlier
-final DEFs with C05's and C06's. No part stops the others.
+and runs the whole sign-off (`Clean sign-off runs (C01 to C08)
+<../runs/clean_run.rst>`_ records each release run). The 1.0625 GHz tile's
+flow comes first, beside the 1.125 GHz, low-power and D = 6 tiles' flows. Its
+sign-off then runs beside the top's flow and revision 1's change on it. 1.2's
+block's sign-off runs beside the project's own checks (scan shift through every
+chain, the four-state reset simulation, flat timing of the block with all
+sixteen tiles, the port-register skew, the floorplan, pin-order and SLVT
+checks, the spare reports, the proof of the routed tile netlist and the tile's
+places against release 1.1), the 1.125 GHz and low-power blocks' flows, which
+are laid out one after the other, and the D = 6 block's flow. Revision 1's
+sign-off runs beside its own checks and those of the other three builds, and
+the 1.125 GHz, low-power and D = 6 tiles' and blocks' sign-offs follow, one at
+a time, each block after its tile. Then come the own drop checks of the five
+blocks, the hand-off views of every build with the models checked against flat
+timing, the derivative's pin order compared with the product's and revision
+1's mask check, the estimate-loop reports of every build, and the comparison
+of the seven earlier final DEFs with C05's to C07's. Last, each sign-off run's
+own DRC draw is entered in runs/drc_draws.csv and every level's DRC coverage is
+added up (section DRC windows). No part stops the others.
 build/signoff_summary.txt lists each verdict, and make ends with an error
-unless every level is signed off and every own check passes. ``make
-signoff RUN_NAME=C07`` names the run in the generated reports. On 15 cores it
-took 131 minutes (C07).
+unless every level is signed off, every own check passes and every window is
+covered. ``make signoff RUN_NAME=C08`` names the run in the generated reports.
+On 15 cores it took 157 minutes (C08).
 
-A trial of ``.ci/run`` on a clean copy of commit 7e3255f passed in 19.6 minutes
-on 15 cores beside the release run C07 and its DRC draws, close to the 20
-minutes that CI aims at. A trial of the commit before it took 16.5 minutes
-beside a shorter load.
+A trial of ``.ci/run`` on a clean copy of commit 4a7473b passed in 37 minutes
+on 15 cores, beside the release run C08 at a load of 30 to 44, well over the
+20 minutes that CI aims at. CI passed in 15.5 minutes on release 1.5's
+documents (commit 4842537), and this release adds the derivative's function
+checks and drops the low-power tile's placement.
 
 Open items
 ==========
 
-Every item but DRC coverage stands in signoff/pending with its figure.
+Every item stands in signoff/pending with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -649,21 +901,27 @@ Every item but DRC coverage stands in signoff/pending with its figure.
      - Open, ``mpic_top_lp:goals:power_mw``, 289.6 mW against 279.6 mW
        (section The low-power build). Its levels check is open while the
        tile's run is.
-   * - Static drop in the command, all four blocks
-     - Open, ``mpic_top:ir``, ``mpic_top_rev1:ir``, ``mpic_top_1125:ir`` and
-       ``mpic_top_lp:ir`` with a ``tool:`` reason, since the command lumps each
-       tile's current at one node near the tile's centre. It reads 7.03% VDD
-       and 6.75% VSS at the tiles' centre nodes in the 1.0625 GHz blocks,
-       5.95% and 5.57% in the 1.125 GHz block, and 6.68% and 6.41% in the
-       low-power block (C07). The own checks ``make top-ir``, ``make
-       revision1-top-ir``, ``make GRADE=1125 top-ir`` and ``make GRADE=lp
-       top-ir`` stand in and pass.
+   * - Static drop in the command, all five blocks
+     - Open, ``mpic_top:ir``, ``mpic_top_rev1:ir``, ``mpic_top_1125:ir``,
+       ``mpic_top_lp:ir`` and ``mpic_top_d6:ir`` with a ``tool:`` reason,
+       since the command lumps each tile's current at one node near the
+       tile's centre. It reads 7.03% VDD and 6.75% VSS at the tiles' centre
+       nodes in the 1.0625 GHz blocks, 5.95% and 5.57% in the 1.125 GHz
+       block, 6.68% and 6.41% in the low-power block and 3.42% and 3.07% in
+       the derivative's block, whose tiles draw their current at 176
+       crossings a net (C08, with the command's version 1.6d). The own checks
+       ``make top-ir``, ``make revision1-top-ir`` and ``make GRADE=1125``,
+       ``GRADE=lp`` and ``GRADE=d6 top-ir`` stand in and pass.
    * - DRC of the whole die
-     - Most of each block is in no sign-off run (section DRC windows).
+     - Open, ``drc-coverage-mpic_top_rev1`` and ``drc-coverage``: the draws
+       recorded so far leave windows of every level unchecked but the D = 6
+       tile's (section DRC windows). No draw found a marker.
    * - Straight south stubs (review R7)
      - Open, ``south-stubs``. Every M5 stub runs on its pin's layer, but 3,649
        of the 14,408 stubs step a track or two aside near the band's buffer
        rows in the 1.0625 GHz block (1,374 M3 and 2,275 M5 stubs; 1.1 had
-       3,610, 1.0 3,677), 3,660 in the 1.125 GHz block (1,449 M3, 2,211 M5)
-       and 3,669 in the low-power block (1,397 M3, 2,272 M5). The floor of no
+       3,610, 1.0 3,677), 3,660 in the 1.125 GHz block (1,449 M3, 2,211 M5),
+       3,669 in the low-power block (1,397 M3, 2,272 M5) and 3,658 in the
+       D = 6 block (1,371 M3, 2,287 M5; the finish report of the layout that
+       C08 signed off). The floor of no
        M5 stub with a jog was never met, by 1.0 either (review row N8).

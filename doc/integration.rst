@@ -694,7 +694,7 @@ What differs for the chip:
        both modes, SDC, netlists, SPEF, GDS, spare lists, pin-order file)
 
 Power. The block draws 265.0 mW on the testbench's workload, each tile
-15.50 mW (runs K12 and K11), against 303.9 mW and 17.97 mW for the product:
+15.50 mW (runs K12 and K11, and C08 alike), against 303.9 mW and 17.97 mW for the product:
 12.8% less at the block and 13.8% less in the tile. The tile's own drop is
 0.958% of VDD, fed at its crossings with the top's M6 straps, which stand every
 5.4 um over the derivative's tiles.
@@ -802,11 +802,12 @@ of the block's M1 and M2 rails, at y = 0 on VSS and at y = 147.15 um on VDD.
 Open items
 ==========
 
-Three items stand open on the pending list of the sign-off configurations
+Four items stand open on the pending list of the sign-off configurations
 (signoff/pending), each with its reason; the drop stands under the names of
-all four blocks, 1.2's, revision 1, the 1.125 GHz grade's and the low-power
-build's, and the power goals under the low-power tile's and block's (see The
-low-power build).
+all five blocks, 1.2's, revision 1, the 1.125 GHz grade's, the low-power
+build's and the D = 6 derivative's, the power goals under the low-power tile's
+and block's (see The low-power build), and the DRC windows not yet checked
+under drc-coverage-mpic_top_rev1 and drc-coverage.
 
 The sign-off command's static drop run for the block puts each tile's whole
 current on one node near the tile's centre and spreads it from there through the
@@ -819,10 +820,14 @@ cells and the tiles, and both readings are the same there
 (``make revision1-top-ir``). The 1.125 GHz block reads 5.95% VDD and 5.57% VSS
 in the command, and its own check passes (see The 1.125 GHz grade). The
 low-power block reads 6.68% VDD and 6.41% VSS, and its own check passes too.
+The D = 6 block, whose tiles draw their current at 176 crossings a net, reads
+3.42% VDD and 3.07% VSS in the command (C08), and its own check reads 0.641% at
+worst and 1.460% composed with the tile's own drop.
 
 Every block pin shares its x and layer with its tile pin, and every M5 stub runs
 on its pin's layer, but 3,649 of the 14,408 south stubs step a track or two aside
 near the band's buffer rows (1,374 M3 and 2,275 M5 stubs; 3,660 in the
-1.125 GHz block and 3,669 in the low-power block). The pins and the neighbours' stubs are unchanged by it.
+1.125 GHz block, 3,669 in the low-power block and 3,658 in the D = 6 block).
+The pins and the neighbours' stubs are unchanged by it.
 
 The M8 pitch of the top's drop run is an assumption of the flow (see Power).

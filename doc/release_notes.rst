@@ -2,6 +2,127 @@
 Tartan-MPIC release notes
 ==========================
 
+Release 1.6
+===========
+
+:Release: 1.6
+:Commit: 4a7473b
+:Run: C08, one ``make signoff RUN_NAME=C08`` of that commit from a clean
+      checkout with an empty build folder, beside a copy of the locked files
+      (limits and testbench) so that the lock check runs (runs/clean_run.rst)
+
+Release 1.6 adds the D = 6 derivative of the 1.0625 GHz product
+(``make GRADE=d6``): six delay stages instead of ten, a latency of 8 cycles
+instead of 12, 1,004 fewer flops in each tile, and a tile and block in an
+outline of their own, computed from the derivative's first synthesis by the
+specification's rule. The tile is signed off, and the block is open on the
+command's static drop alone, under a ``tool:`` row of the same cause as 1.2's,
+with the own drop check standing in and passing. make still builds the
+earlier releases bit for bit, and the release run checks all seven of their
+final DEFs. Every figure of this section comes from run C08.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Level
+     - Verdict of the sign-off command
+     - Items on the pending list
+   * - mpic_tile, mpic_tile_1125, mpic_tile_d6
+     - SIGNOFF PASS
+     - none
+   * - mpic_top, mpic_top_rev1, mpic_top_1125, mpic_top_d6
+     - SIGNOFF OPEN (every check but the drop passes)
+     - ``mpic_top:ir``, ``mpic_top_rev1:ir``, ``mpic_top_1125:ir``,
+       ``mpic_top_d6:ir``, with a reason starting ``tool:``
+   * - mpic_tile_lp
+     - SIGNOFF OPEN (every check but the power goal passes)
+     - ``mpic_tile_lp:goals:power_mw``: 17.061 mW against 16.53 mW
+   * - mpic_top_lp
+     - SIGNOFF OPEN (every check but the drop, the power goal and the levels
+       check passes)
+     - ``mpic_top_lp:ir``, with a reason starting ``tool:``;
+       ``mpic_top_lp:goals:power_mw``: 289.6 mW against 279.6 mW
+
+The derivative's tile has +32.1 ps of setup at SS and +10.0 ps of hold at FF,
+15.495 mW, a drop of 0.958% of VDD, 54.9 ps of clock slew, 35.3 ps of
+port-register skew and 2.4% SLVT cells, in 31.968 x 121.5 um (3,884.1 um2,
+13,337 synthesized cells). The block has +59.9 ps and +8.3 ps, 264.96 mW
+(247.9 mW of it the sixteen tiles), in 611.712 x 136.89 um (83,737 um2, 4.469
+to 1). The command reads its drop at 3.42% of VDD and 3.07% of VSS at the
+tiles' centre nodes; the own check reads 0.641% at worst and 1.460% composed
+with the tile's own drop. Flat timing of the block with its sixteen tiles
+reads +22.7 ps of setup at SS and +8.6 ps of hold at FF, and the port-register
+skew 40.4 ps at SS and 25.2 ps at FF against 47.05 ps. Every own check of the
+derivative passes: scan shift through every chain, the reset simulation of the
+D = 6 sources, flat timing, the floorplan and pin checks (the south-pin file
+current), the SLVT share (2.4% and 7.2%), the port-register skew, the spare
+reports, the routed tile netlist proved against the D = 6 RTL, the own drop
+check and the hand-off models against flat timing (within 1.2 ps). Against the
+product, the tile's die is 15.8% smaller and draws 13.8% less power, and the
+block's die is 13.8% smaller and draws 12.8% less (Tartan-MPIC builds, section
+The D = 6 derivative, also by cell class).
+
+What changed since 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+- designs/delay_depth_6.patch sets DELAY_DEPTH to 6 in the RTL package of a
+  copy of the sources that make writes (the block's copy after revision 1's
+  patches). rtl/ and tb/ are unchanged; the locked benches take D from the
+  package.
+- flow/grades/d6.tcl, the derivative's settings: a 74-step tile, M5 pairs
+  every 3.888 um, M6 crossings every 5.4 um on whole pitches, the tile's tree
+  priced on M3 wires, its repair before routing with a 20% slew margin and
+  wires of at most 40 um, and tiles clocked 10 ps later at the top. The new
+  settings are empty or as before in the other settings files.
+- signoff/mpic_tile_d6.toml and mpic_top_d6.toml on their own locked limits,
+  with the derived outlines as die-area goals; the block's run fails one that
+  counted the tiles at no power.
+- The scripts tied to the product's outline take it from the build (review
+  rows X1 to X4): the tile's width in grid steps is a setting, the pin-order
+  generator reads the tile's width from its abstract, each build names its
+  south-pin interface file (constraints/mpic_top_d6.south_pins.csv, written by
+  ``make GRADE=d6 south-pins``), the hand-off compares the derivative's pin
+  order with the product's, and the tile's floorplan check reads the build's
+  own netlist.
+- runs/C07_final_defs.sha256: full digests of the low-power final DEFs, which
+  ``make release-defs`` checks beside C05's and C06's.
+- DRC draws add up across runs and machines: runs/drc_draws.csv records every
+  completed draw under a digest of the layout it checked, ``make drc-draws``
+  starts at seed 1 and skips recorded seeds, and the release run enters its
+  own draws and adds up each level's coverage (``make drc-coverage-all``).
+- CI runs the function checks on the D = 6 copies in place of the low-power
+  tile's placement.
+- The README is short: the design, the product's picture and targets and one
+  table of the builds. doc/builds.rst holds each build's targets and figures.
+
+Interface changes
+~~~~~~~~~~~~~~~~~
+
+None for the earlier builds. The derivative's latency is 8 cycles, its outline
+is 611.712 x 136.89 um, and each south pin stands 1.728 + 3.024 t um west of
+the product's, t being its tile (0 to 15, lane-major); names, edges,
+layers and order are the product's (integration notes, section The D = 6
+derivative).
+
+Open
+~~~~
+
+- Static drop in the sign-off command, on all five blocks: rows whose reason
+  starts ``tool:`` (3.42% VDD and 3.07% VSS at the tiles' centre nodes in the
+  D = 6 block); the project's own checks stand in and pass.
+- Power of the low-power tile and block, as in release 1.5.
+- DRC coverage: revision 1's block has 572 of its 1,005 windows checked in 7
+  draws, the derivative's tile all 52 and its block 174 of 868; every other
+  level has its sign-off run's draw, 36 of a tile's 56 windows and 201 of a
+  block's 1,005. No draw found a marker (Tartan-MPIC builds, section DRC
+  windows).
+- South stubs that step a track aside (row ``south-stubs``): 3,658 in the
+  D = 6 block (1,371 M3, 2,287 M5).
+
 Release 1.5
 ===========
 

@@ -10,7 +10,7 @@ named in the last column gives the report lines, the diagnosis and the fix.
 Rows H01 to H08, G18 to G20 and I11 are the 1.125 GHz grade's (clk_core at
 888 ps), and rows J01 to J24, G21, G22 and I12 the low-power build's (the J
 rows are routed levels judged by the command's power check with its slack,
-and their WNS and hold are the command's), and rows K01 to K14 the D = 6
+and their WNS and hold are the command's), and rows K01 to K16 the D = 6
 derivative's (its tile's cell area is the command's, and its block's counts
 the sixteen 3,884 um2 tiles); n/r marks a figure that was not
 read for that run.
@@ -1401,11 +1401,41 @@ read for that run.
      - d6.rst
    * - K14
      - top
-     - K12 signed off again beside K13
-     - see d6.rst
-     - 
-     - 
-     - 
-     - 
-     - 
+     - K12's block signed off again with --record beside K13's passing tile, stopped at its DRC to free cores: every check run until then passed but the drop, open on its tool row; C08 then signed the same block off in full
+     - +59.9
+     - 0
+     - +8.3
+     - 0
+     - n/r
+     - 65,512
+     - d6.rst
+   * - C08
+     - both
+     - make signoff of commit 4a7473b (release 1.6) from a clean checkout beside the locked files: all four builds; mpic_tile, mpic_tile_1125 and mpic_tile_d6 PASS, 1.2's block, revision 1, the 1.125 GHz and the D = 6 blocks OPEN (the drop alone, tool: rows), the low-power tile and block OPEN as in C07, every own check of the four builds PASS, the seven earlier final DEFs as C05's to C07's, the D = 6 DEFs as K11's and K12's; the row gives the D = 6 block
+     - +59.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 65,512
+     - clean_run.rst
+   * - K15
+     - tile
+     - C08's D = 6 tile rebuilt bit for bit on another machine (final DEF e7c5dd6d...) and signed off again, for the block's power run: SIGNOFF PASS, 15.495 mW; its power by cell class is in doc/builds.rst
+     - +32.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,547
+     - d6.rst
+   * - K16
+     - top
+     - C08's D = 6 block rebuilt bit for bit (bc7b6d3f...), the command's power and levels checks alone (--only) beside K15: 264.96 mW, own cells 17.03 mW; by cell class in doc/builds.rst
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
      - d6.rst

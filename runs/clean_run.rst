@@ -1,11 +1,129 @@
-Clean sign-off runs (C01 to C07)
+Clean sign-off runs (C01 to C08)
 ================================
 
 Each is one ``make signoff RUN_NAME=...`` in a fresh clone of the repository,
 with an empty build folder, on 15 cores. C02 and C03 ran alone; C01 shared
 the machine with a trial of CI for its last half hour, C04 for its first 21
-minutes, C05 for its first 28, C06 for its first 14 and C07 for its first 20. The Makefile's summary,
+minutes, C05 for its first 28, C06 for its first 14, C07 for its first 20 and C08 for its first 37. The Makefile's summary,
 build/signoff_summary.txt, is copied to runs/excerpts/ for each.
+
+C08: release 1.6
+----------------
+
+Commit 4a7473b, started 08:55 UTC, finished 11:32 UTC (157 minutes). The
+clone lay beside a copy of the locked files, the limits files and the three
+testbench files, so the command's lock check ran and passed on all nine
+configurations. A trial of CI shared the machine for its first 37
+minutes. The summary (runs/excerpts/C08_summary.txt), with the own checks'
+lines left out but the derivative's::
+
+  Sign-off of commit 4a7473b, started 2026-12-23 08:55 UTC
+  tile layout              pass, 4 min
+  low-power tile layout    pass, 10 min
+  1.125 GHz tile layout    pass, 10 min
+  top layout               pass, 14 min
+  mpic_tile sign-off       SIGNOFF PASS mpic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, 15 min
+  revision 1 layout        pass, 2 min
+  D = 6 tile layout        pass, 16 min
+  own checks               pass, 2 min
+  D = 6 top layout         pass, 10 min
+  1.125 GHz top layout     pass, 10 min
+  low-power top layout     pass, 7 min
+  mpic_top sign-off        SIGNOFF OPEN mpic_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, 28 min
+  revision 1 own checks    pass, 1 min
+  D = 6 own checks         pass, 1 min
+  low-power own checks     pass, 1 min
+  1.125 GHz own checks     pass, 1 min
+  mpic_top_rev1 sign-off   SIGNOFF OPEN mpic_top_rev1 (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults, 23 min
+  mpic_tile_1125 sign-off  SIGNOFF PASS mpic_tile_1125: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, 5 min
+  mpic_top_1125 sign-off   SIGNOFF OPEN mpic_top_1125 (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, 22 min
+  mpic_tile_lp sign-off    SIGNOFF OPEN mpic_tile_lp (not signed off): 27 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults, 4 min
+  mpic_top_lp sign-off     SIGNOFF OPEN mpic_top_lp (not signed off): 27 passed; open: ir, levels, goals; not applicable: frozen, antenna, rebuilt, faults, 21 min
+  mpic_tile_d6 sign-off    SIGNOFF PASS mpic_tile_d6: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, 4 min
+  mpic_top_d6 sign-off     SIGNOFF OPEN mpic_top_d6 (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, 18 min
+  top drop (own)           pass, 1 min
+  revision 1 drop (own)    pass, 1 min
+  1.125 GHz top drop (own) pass, 1 min
+  low-power top drop (own) pass, 1 min
+  D = 6 top drop (own)     pass, 1 min
+  hand-off views           pass, 1 min
+  1.125 GHz hand-off views pass, 1 min
+  low-power hand-off views pass, 1 min
+  D = 6 hand-off views     pass, 1 min
+  estimate-loop report     pass, 0 min
+  1.125 GHz estimate-loop report pass, 0 min
+  low-power estimate-loop report pass, 0 min
+  D = 6 estimate-loop report pass, 0 min
+  earlier DEFs as C05 to C07 pass, 0 min
+    ...
+    D = 6: scan-sim-tile: PASS (chain trace pass, shift simulation pass) in 2 s
+    D = 6: scan-sim-top: top netlist from build/mpic_top_d6/final.v, tiles from build/mpic_tile_d6/final.v
+    D = 6: scan-sim-top: PASS (chain trace pass, shift simulation pass) in 5 s
+    D = 6: reset-sim mpic_tile: PASS in 0 s
+    D = 6: reset-sim mpic_top: PASS in 1 s
+    D = 6: reset-sim: PASS
+    D = 6: FLAT PASS SS: setup WNS 22.7 ps, hold WNS 22.2 ps
+    D = 6: FLAT PASS FF: setup WNS 286.7 ps, hold WNS 8.6 ps
+    D = 6: PORT SKEW PASS SS: 40.4 ps from the mean of 492.3 ps (at most 47.05 ps), 7242 registers on 7230 clk_core ports, farthest g_lane[3].g_tile[1].u_tile/input_sample[131]$_DFF_P_ at 451.9 ps
+    D = 6: PORT SKEW PASS FF: 25.2 ps from the mean of 297.1 ps (at most 47.05 ps), 7242 registers on 7230 clk_core ports, farthest g_lane[1].g_tile[0].u_tile/u_correct.out_sample[69]$_DFF_P_ at 322.3 ps
+    D = 6: floorplan-top: PASS, constraints/mpic_top_d6.south_pins.csv is what scripts/south_pins.py writes from build/mpic_top_d6/pin_order.csv
+    D = 6: FLOORPLAN PASS mpic_top: 21 checks
+    D = 6: SPARES mpic_tile PASS
+    D = 6: SPARES mpic_top PASS
+    D = 6: EQUIVALENCE PASS: build/mpic_tile_d6/final.v equals the RTL at every output but scan_out, with scan_en held at 0
+    D = 6: FLOORPLAN PASS mpic_tile: 12 checks
+    D = 6: SLVT PASS mpic_tile: 423 of 17323 cells, 2.4% (at most 25%)
+    D = 6: SLVT PASS mpic_top: 1816 of 25278 cells, 7.2% (at most 25%)
+    D = 6: TOP IR PASS
+    D = 6: handoff: build/mpic_top_d6/pin_order.csv lists the 7334 pins of build/mpic_top/pin_order.csv by name, edge and layer, the 7208 south pins in its order, and each south pin at the layer and x of constraints/mpic_top_d6.south_pins.csv
+    D = 6: ARCS PASS mpic_top func SS: 46 arcs, 0 over 5.0 ps, largest difference 1.0 ps
+    ...
+  DRC draws of the runs    pass, 4 min
+  DRC coverage             FAIL (exit 2, see build/logs/drc_coverage.log), 0 min
+  finished 2026-12-23 11:32 UTC
+
+The Makefile ends with "not signed off", since six configurations are open and
+the DRC draws do not cover every window. The DRC coverage line reads FAIL
+because make ends with an error when a level's coverage is incomplete (the
+coverage rule's exit 3 is OPEN, and make reports it as status 2); no draw found
+a marker.
+
+make release-defs found the seven earlier final DEFs equal to C05's, C06's and
+C07's (runs/C05_final_defs.sha256 to runs/C07_final_defs.sha256), so the
+1.0625 GHz, 1.125 GHz and low-power builds give those runs' verdicts and
+figures, and their own checks pass as before.
+
+The D = 6 tile (final DEF sha256 e7c5dd6d..., K11's) is signed off with every
+check passing, its record check against K11's figures among them: setup
++32.1 ps at SS, hold +10.0 ps at FF, 15.495 mW, drop 0.958% of VDD, clock slew
+54.9 ps, port-register skew 35.3 ps, 13,337 synthesized cells, 3,884.1 um2
+(runs/excerpts/C08_tile_d6_signoff.txt). The D = 6 block (bc7b6d3f..., K12's)
+ends SIGNOFF OPEN with only its drop open under its tool: row, 3.42% of VDD and
+3.07% of VSS at the tiles' centre nodes with the command's version 1.6d; setup
++59.9 ps, hold +8.3 ps, 264.96 mW with the tiles counted at their run's
+15.495 mW, 83,737 um2 (runs/excerpts/C08_top_d6_signoff.txt). Its own drop
+check passes (runs/excerpts/C08_top_d6_ir.txt: 0.641% of VSS in the strip at
+worst, 0.502% of VDD at the tiles' crossings, 1.460% composed with the tile's
+0.958%).
+
+The derivative's own checks pass: scan shift through every chain of both
+levels, the reset simulation of the D = 6 sources, flat timing (SS setup
++22.7 ps, hold +22.2 ps; FF setup +286.7 ps, hold +8.6 ps), the port-register
+skew (40.4 ps at SS and 25.2 ps at FF against 47.05 ps), the floorplan checks
+(12 in the tile, 21 at the top) with the south-pin file current, the SLVT share
+(2.4% and 7.2%), the spare reports, the routed tile netlist proved against the
+D = 6 RTL, the own drop check, the hand-off models against flat timing (within
+1.2 ps) and the pin-order comparison with the product's.
+
+The DRC coverage step (runs/excerpts/C08_drc_coverage.txt) found no marker in
+any draw and read each level's share of its windows: 36 of 56 in the three
+product tiles, 48 of 52 in the D = 6 tile in three draws (seeds 1 and 2 of
+the table then and C08's own), 495 of 1,005 in revision 1's block in five
+draws (seeds 1 to 4 and C08's own), 174 of 868 in the D = 6 block and 201 of
+1,005 in the other blocks. C08's own draws were entered in the release clone's
+table; they were not carried into the committed table before that machine was
+replaced, so a later release run enters them again. The draws that followed
+the run are in Tartan-MPIC builds, section DRC windows.
 
 C07: release 1.5
 ----------------

@@ -97,7 +97,15 @@ setup +59.9 ps, hold +8.3 ps at FF, 265.0 mW with each tile counted at K11's
 It failed the drop (3.42% of VDD in the command's lumped run) and levels,
 because K11's own run had failed its record check. The own drop check read
 0.641% at worst, in the strip, and at most 1.460% composed with the tile's
-0.958%. K14 is the block's run again beside K13's passing tile.
+0.958%. K14 signed the same block off again with --record beside K13's
+passing tile and was stopped at its DRC to free cores; every check that ran
+until then passed but the drop, open on its tool row. The release run C08
+rebuilt both DEFs bit for bit and signed the block off in full: SIGNOFF OPEN
+on the drop alone (runs/clean_run.rst). K15 and K16 are the power runs of the
+tables in Tartan-MPIC builds (section The D = 6 derivative): C08's tile and
+block rebuilt bit for bit on another machine, the tile signed off whole again
+(SIGNOFF PASS, 15.495 mW) and the block's power and levels checks run alone
+(264.96 mW).
 
 Own checks on K11 and K12 (make GRADE=d6 own-checks) all passed: scan shift
 through the 4 and 20 chains, the reset simulation of the D = 6 sources, flat

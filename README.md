@@ -14,23 +14,23 @@ freeze and reads back a snapshot of the estimates.
 
 <img src="doc/layout.png" width="640" alt="Routed 1.0625 GHz block, run C04">
 
-*Release 1.2's routed block from run C04 (which C05 to C07 rebuilt bit for
+*Release 1.2's routed block from run C04 (which C05 to C08 rebuilt bit for
 bit), 660 x 147 um, drawn by `make picture` (scripts/layout_picture.tcl):
 sixteen tiles in a row, the I/O band along the south edge, the hubs and the
 register bank in the north strip, and the vertical M7 supply pairs.*
 
 ## Targets and results
 
-Release 1.5 is commit 7e3255f. Every figure in the tables below comes from run
-C07 ([record](runs/clean_run.rst)), one `make signoff` of that commit from a
+Release 1.6 is commit 4a7473b. Every figure in the tables below comes from run
+C08 ([record](runs/clean_run.rst)), one `make signoff` of that commit from a
 clean checkout with an empty build folder, beside a copy of the locked limits
-and testbench so that the command's lock check runs. C07 rebuilt the 1.0625 GHz
-tile, release 1.2's block and revision 1 bit for bit as C05 and the 1.125 GHz
-grade as C06 (`make release-defs`), so their figures are also those runs'.
-Targets are the specification's. Slack is the command's, with extracted wires,
-5% OCV and the specified uncertainty. The block column is release 1.2's block,
-and revision 1 differs only in the figures listed under
-[Revision 1](doc/builds.rst#revision-1).
+and testbench so that the command's lock check runs. C08 rebuilt the 1.0625 GHz
+tile, release 1.2's block and revision 1 bit for bit as C05, the 1.125 GHz
+grade as C06 and the low-power build as C07 (`make release-defs`), so their
+figures are also those runs'. Targets are the specification's. Slack is the
+command's, with extracted wires, 5% OCV and the specified uncertainty. The
+block column is release 1.2's block, and revision 1 differs only in the figures
+listed under [Revision 1](doc/builds.rst#revision-1).
 
 | Target | Specification | Tile | Block |
 |---|---|---|---|
@@ -50,57 +50,63 @@ and revision 1 differs only in the figures listed under
 | flat timing, all sixteen tiles | setup and hold met | | SS setup +37.5 ps, hold +16.8 ps; FF setup +298.5 ps, hold +7.1 ps |
 | scan | every chain shifts; no chain mixes clocks or ends on a synchronizer | 4 chains | 20 chains |
 | reset | no control output unknown after each reset | pass | pass |
-| DRC, LVS | no class of error beyond a stock block's; LVS clean | pass on the 36 of 56 windows drawn | pass on the 201 of 1,005 windows drawn |
+| DRC, LVS | no class of error beyond a stock block's; LVS clean | no marker in the 36 of 56 windows that its run draws; LVS pass | no marker in the 201 of 1,005 windows that its run draws (revision 1: 572 in its recorded draws); LVS pass |
 | power | (for the drop run) | 17.97 mW | 303.9 mW, 287.5 mW of it the sixteen tiles |
 | spare cells | groups of 14 within 20 um (tile) and 30 um (strip) of every logic cell | 16 groups, 18.25 um | 35 groups, 27.54 um in the strip |
 
 ## Builds
 
 **No block is signed off at the top, and the low-power build misses both of
-its power targets.** Every other check passes, as do the own checks of the
-three builds laid out so far. The D = 6 derivative's row gives its targets,
-and its figures will come from the next release run.
-[Tartan-MPIC builds](doc/builds.rst) describes each build in full and gives
-every figure of the open items.
+its power targets.** Each block's run is open on the command's static drop,
+which lumps each tile's current at one node (a `tool:` row; the own drop check
+stands in and passes), and every other check of the 1.0625 GHz, 1.125 GHz and
+D = 6 blocks passes. The D = 6 derivative's tile is signed off. Every own check
+of the four builds passes in C08.
+[Tartan-MPIC builds](doc/builds.rst) describes each build in full, with its
+targets, and gives every figure of the open items.
 
-| Build | Tile, block | Verdict (C07) | Period | D | Outline, tile and block (um) | Power, tile and block | Latency | Setup at SS, tile and block | Hold at FF, tile and block |
+| Build | Tile, block | Verdict (C08) | Period | D | Outline, tile and block (um) | Power, tile and block | Latency | Setup at SS, tile and block | Hold at FF, tile and block |
 |---|---|---|---|---|---|---|---|---|---|
 | 1.0625 GHz product | mpic_tile; mpic_top (release 1.2) and mpic_top_rev1 (revision 1) | tile SIGNOFF PASS, blocks SIGNOFF OPEN (drop) | 0.941 ns | 10 | 34.992 x 131.76, 660.096 x 147.15 | 17.97 mW, 303.9 mW | 12 cycles (bench) | +34.2 ps, +45.3 ps | +11.4 ps, +6.9 ps |
 | 1.125 GHz grade | mpic_tile_1125, mpic_top_1125 | tile SIGNOFF PASS, block SIGNOFF OPEN (drop) | 0.888 ns | 10 | as the product | 19.32 mW, 328.3 mW | 12 cycles (bench) | +58.1 ps, +58.1 ps | +9.5 ps, +6.9 ps |
 | Low power | mpic_tile_lp, mpic_top_lp | both SIGNOFF OPEN (power goals; block also drop and levels) | 0.941 ns | 10 | as the product | 17.06 mW against 16.53 mW, 289.6 mW against 279.6 mW | 12 cycles (bench) | +40.5 ps, +46.7 ps | +13.4 ps, +7.1 ps |
-| D = 6 derivative | mpic_tile_d6, mpic_top_d6 | not yet built | 0.941 ns | 6 | about 32.4 x 122.58, about 618.624 x 137.97 | not yet built | 8 cycles | not yet built | not yet built |
+| D = 6 derivative | mpic_tile_d6, mpic_top_d6 | tile SIGNOFF PASS, block SIGNOFF OPEN (drop) | 0.941 ns | 6 | 31.968 x 121.5, 611.712 x 136.89 | 15.50 mW, 265.0 mW | 8 cycles (bench) | +32.1 ps, +59.9 ps | +10.0 ps, +8.3 ps |
 
-What is open, each item but the last with its reason in signoff/pending:
+What is open, each item with its reason and figures in signoff/pending:
 
-- The command's static drop on all four blocks (rows with a `tool:` reason),
+- The command's static drop on all five blocks (rows with a `tool:` reason),
   which lumps each tile's current at one node near its centre (7.03% VDD in
-  the 1.0625 GHz blocks). The own drop check (`make top-ir`) stands in and
-  passes on each.
+  the 1.0625 GHz blocks, 3.42% in the D = 6 block). The own drop check
+  (`make top-ir`) stands in and passes on each.
 - The power goals of the low-power tile (17.061 mW against 16.53 mW) and
   block (289.6 mW against 279.6 mW), and with them the block's levels check.
 - South stubs that step a track aside (review R7), 3,649 of the 14,408 in the
   1.0625 GHz block.
-- DRC coverage, since a sign-off run checks 36 of a tile's 56 windows and 201
-  of a block's 1,005.
+- DRC coverage: a sign-off run checks a draw of 10 um windows, and the draws
+  recorded in runs/drc_draws.csv cover revision 1's block at 572 of its 1,005
+  windows (57%), the D = 6 tile in full and the D = 6 block at 174 of 868
+  (20%); every other level has its sign-off run's draw alone, 36 of a tile's
+  56 windows and 201 of a block's 1,005 (C08). No draw has found a marker.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's function checks
-on both levels and on revision 1's patched copy (design, testbench, coverage
-and mutants), the tile's flow through placement with the equivalence check of
-its netlist, the early sign-off of both levels, and the floorplan and SLVT
-checks on the placed tile. For the 1.125 GHz grade it checks that the
-generated constraints are current and takes the grade's tile through
-placement with its early sign-off, and it does the same for the low-power
-tile. CI validates all eight configurations, and the 1.125 GHz and low-power
-blocks are covered by `make signoff` alone.
+(design, testbench, coverage and mutants) on both levels, on revision 1's
+patched copy and on the D = 6 copies of tile and block, the tile's flow through
+placement with the equivalence check of its netlist, the early sign-off of both
+levels, and the floorplan and SLVT checks on the placed tile. For the 1.125 GHz
+grade it checks that the generated constraints are current and takes the
+grade's tile through placement with its early sign-off. CI validates the nine
+sign-off configurations and that of the top-metal trial. The low-power tile, which has the product tile's RTL and stage
+scripts, and every block's layout are covered by `make signoff` alone.
 
 `make signoff` rebuilds every build from a clean checkout to GDS and views,
 runs the sign-off command and the own checks on each, and lists every verdict
-in `build/signoff_summary.txt` (131 minutes on 15 cores in C07). It ends with
-an error unless every level is signed off and every own check passes. The
-product is the default build, and `make GRADE=1125 ...` or `make GRADE=lp ...`
-builds another one into its own folders (settings in flow/grades/).
+in `build/signoff_summary.txt` (157 minutes on 15 cores in C08). It ends with
+an error unless every level is signed off, every own check passes and the DRC
+draws cover every window. The product is the default build, and
+`make GRADE=1125 ...`, `make GRADE=lp ...` or `make GRADE=d6 ...` builds
+another one into its own folders (settings in flow/grades/).
 
 The project needs the sign-off command `signoff` (only SIGNOFF PASS counts as
 signed off), the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`,
