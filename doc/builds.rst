@@ -519,8 +519,8 @@ the derivative's configurations.
    * - DRC, LVS
      - no class beyond a stock block's; LVS clean
      - no marker, all 52 windows checked (section DRC windows)
-     - no marker, 174 of 868 windows in its sign-off run's draw (section DRC
-       windows)
+     - no marker; 174 of 868 windows in its sign-off run's draw, 521 in the
+       recorded draws (section DRC windows)
 
 The tile took eleven layouts (runs/d6.rst, runs K01 to K13). The narrower tile
 changed the grid: its M5 pairs stand every 3.888 um (nine grid steps, eight
@@ -716,14 +716,24 @@ unreadable row and on a table that holds only another layout's draws, and is
 OPEN (exit 3) where windows remain unchecked. Each window's place in the grid
 is read from the shapes of the window's cut, which the command keeps.
 
-A block draw takes 27 to 32 minutes at four threads beside other work, a tile
-draw 5 to 18. Each block draw adds fewer new windows than the last, since the
-draws favour the same dense windows; the sparse ones (the channels' ends, the
-band's ends and the strip's corners) come up rarely. After the release run the
-seeds of revision 1's draws were chosen by the windows they would add: a
-draw's cuts are made in its first three minutes, so a draw was started and
-stopped once its cuts were placed, and the draws that the table records were
-run in full with ``make drc-draws`` on the seeds that added most.
+A block draw takes 26 to 35 minutes at three or four threads beside other
+work, a tile draw 5 to 18. Each block draw adds fewer new windows than the last, since the
+draws favour the same dense windows. In revision 1's block the band (the
+bottom line of windows) and the strip (the top two) were nearly all checked
+after ten draws, and the windows left lay over the tiles (lines 1 to 12), 19
+to 31 in each line. After the release run, revision 1's
+draws took seeds 5, 6, 45, 46, 85 and 86, and from then on seeds chosen by the
+windows they would add: a
+draw's cuts are made in its first three minutes, so 131 seeds from 1000 on were
+started and stopped once their cuts were placed, and the fifteen draws of
+those seeds that added most were run in full with ``make drc-draws``; the
+table records them like any other. The first ten draws added 680 windows, the
+last six 7 to 16 each. The 36 windows still unchecked lie over the tiles, in
+lines 1 to 12 and one in line 14: (1,12) (4,3) (5,2) (10,10) (13,4) (14,12)
+(15,5) (16,10) (19,3) (19,11) (20,12) (21,3) (31,4) (32,8) (33,4) (37,1)
+(39,10) (41,4) (41,10) (44,10) (48,9) (49,9) (50,5) (51,5) (51,10) (52,3)
+(53,10) (58,2) (58,7) (60,3) (60,6) (60,7) (60,8) (63,10) (66,6) (66,14),
+counted as (column, line) from the block's south-west corner.
 
 Coverage by level (runs/drc_draws.csv; the sign-off runs' own draws from C08):
 
@@ -735,14 +745,16 @@ Coverage by level (runs/drc_draws.csv; the sign-off runs' own draws from C08):
      - Windows checked
      - Draws
    * - mpic_top_rev1 (revision 1, the shipping block)
-     - 572 of 1,005 (57%)
-     - seeds 1 to 5, 45 and 85
+     - 969 of 1,005 (96.4%)
+     - 25 draws: seeds 1 to 6, 45, 46, 85 and 86, and fifteen chosen seeds
+       from 1000 to 1092
    * - mpic_tile_d6
      - 52 of 52, all
      - seeds 1 to 7 (run K11's layout, which C08 rebuilt bit for bit)
    * - mpic_top_d6
-     - 174 of 868 (20%)
-     - seed 0 again, after the release run
+     - 521 of 868 (60.0%)
+     - 9 draws, seeds 0 to 8 (seed 0, the sign-off run's own, run again
+       after the release run)
    * - mpic_tile, mpic_tile_1125, mpic_tile_lp
      - 36 of 56 each (C08)
      - the sign-off run's own draw; the low-power tile had all 56 in C07's

@@ -612,4 +612,5 @@ otherwise.
      - low
      - The two locked files were copied in the first commit of the release,
        and each derivative configuration includes its own limits only.
-     - the lock check of all ten configurations in CI and in C08
+     - the lock check of all nine sign-off configurations in C08, which ran
+       beside a copy of the locked files and passed

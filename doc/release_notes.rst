@@ -115,8 +115,8 @@ Open
   starts ``tool:`` (3.42% VDD and 3.07% VSS at the tiles' centre nodes in the
   D = 6 block); the project's own checks stand in and pass.
 - Power of the low-power tile and block, as in release 1.5.
-- DRC coverage: revision 1's block has 572 of its 1,005 windows checked in 7
-  draws, the derivative's tile all 52 and its block 174 of 868; every other
+- DRC coverage: revision 1's block has 969 of its 1,005 windows checked in 25
+  draws, the derivative's tile all 52 and its block 521 of 868 in 9; every other
   level has its sign-off run's draw, 36 of a tile's 56 windows and 201 of a
   block's 1,005. No draw found a marker (Tartan-MPIC builds, section DRC
   windows).

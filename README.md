@@ -50,7 +50,7 @@ listed under [Revision 1](doc/builds.rst#revision-1).
 | flat timing, all sixteen tiles | setup and hold met | | SS setup +37.5 ps, hold +16.8 ps; FF setup +298.5 ps, hold +7.1 ps |
 | scan | every chain shifts; no chain mixes clocks or ends on a synchronizer | 4 chains | 20 chains |
 | reset | no control output unknown after each reset | pass | pass |
-| DRC, LVS | no class of error beyond a stock block's; LVS clean | no marker in the 36 of 56 windows that its run draws; LVS pass | no marker in the 201 of 1,005 windows that its run draws (revision 1: 572 in its recorded draws); LVS pass |
+| DRC, LVS | no class of error beyond a stock block's; LVS clean | no marker in the 36 of 56 windows that its run draws; LVS pass | no marker in the 201 of 1,005 windows that its run draws (revision 1: 969 in its recorded draws); LVS pass |
 | power | (for the drop run) | 17.97 mW | 303.9 mW, 287.5 mW of it the sixteen tiles |
 | spare cells | groups of 14 within 20 um (tile) and 30 um (strip) of every logic cell | 16 groups, 18.25 um | 35 groups, 27.54 um in the strip |
 
@@ -83,9 +83,9 @@ What is open, each item with its reason and figures in signoff/pending:
 - South stubs that step a track aside (review R7), 3,649 of the 14,408 in the
   1.0625 GHz block.
 - DRC coverage: a sign-off run checks a draw of 10 um windows, and the draws
-  recorded in runs/drc_draws.csv cover revision 1's block at 572 of its 1,005
-  windows (57%), the D = 6 tile in full and the D = 6 block at 174 of 868
-  (20%); every other level has its sign-off run's draw alone, 36 of a tile's
+  recorded in runs/drc_draws.csv cover revision 1's block at 969 of its 1,005
+  windows (96.4%), the D = 6 tile in full and the D = 6 block at 521 of 868
+  (60.0%); every other level has its sign-off run's draw alone, 36 of a tile's
   56 windows and 201 of a block's 1,005 (C08). No draw has found a marker.
 
 ## Building and testing
