@@ -891,9 +891,12 @@ On 15 cores it took 157 minutes (C08).
 
 A trial of ``.ci/run`` on a clean copy of commit 4a7473b passed in 37 minutes
 on 15 cores, beside the release run C08 at a load of 30 to 44, well over the
-20 minutes that CI aims at. CI passed in 15.5 minutes on release 1.5's
-documents (commit 4842537), and this release adds the derivative's function
-checks and drops the low-power tile's placement.
+20 minutes that CI aims at. A second trial, on a clean copy of commit df824aa
+(the release's documents, no check changed), passed in 19.7 minutes on another
+machine of 15 cores, beside one DRC draw at three threads for its first five
+minutes. CI passed in 15.5 minutes on release 1.5's documents (commit
+4842537); this release adds the derivative's function checks and drops the
+low-power tile's placement.
 
 Open items
 ==========
