@@ -388,7 +388,7 @@ revision 0 lacks.
    * - 0x0C
      - STATUS
      - RO, W1C
-     - 0x00000000
+     - 0x00000002
      - state of the core and of both handshakes, and the error flag
    * - 0x10
      - SNAP_REQ
@@ -650,7 +650,8 @@ prdata and pslverr are registers loaded at every pclk edge at which psel is 1,
 that is at the end of the setup phase and at the end of every access-phase
 cycle. They load from the addressed register and its error condition. The master
 samples them at the completing edge, so a read returns the register as it stood
-in the cycle before that edge. With zero wait states this is the setup phase.
+in the cycle before the last edge that loaded them. With zero wait states this is
+the setup phase.
 Because they are reloaded on every cycle of a waiting transfer, a read that
 waited through a reset returns the register's true value, never a value left
 from the reset.
@@ -658,8 +659,7 @@ from the reset.
 A write takes effect at the completing edge and uses the registered pslverr. A
 write whose pslverr is 1 does nothing. PSLVERR is 1 in exactly two cases, an
 unmapped offset, and a write to SNAP_REQ with bit 0 set while STATUS.CORE_RESET
-is 1. Both are judged in the same cycle as read data, the cycle before the
-completing edge. In revision 1 the completing edge of such a transfer also sets
+is 1. Both are judged in the same cycle as read data. In revision 1 the completing edge of such a transfer also sets
 STATUS.ERROR, so a read of STATUS in the very next transfer already returns
 ERROR = 1.
 
@@ -686,7 +686,8 @@ outcome is fixed and only its cycle depends on synchronizers.
      - The transfer runs normally, because the core side of the handshake is
        not touched by a core reset. The new values are in use when the core
        leaves reset.
-   * - SNAP_REQ while a snapshot is busy (SNAP_BUSY = 1)
+   * - SNAP_REQ while a snapshot is busy (SNAP_BUSY = 1 in the cycle that ends
+       at the completing edge)
      - No error. The request is ignored, SNAP_VALID is unchanged and the
        running snapshot completes.
    * - SNAP_REQ while STATUS.CORE_RESET is 1
@@ -713,7 +714,8 @@ outcome is fixed and only its cycle depends on synchronizers.
    * - Any access during a bank reset
      - Waits with PREADY at 0. It completes at pclk edge P4 at the earliest
        (P1 is the first edge that samples presetn high). A write then lands on
-       the reset bank and a read returns the true value.
+       the reset bank and a read returns the true value. A transfer that the
+       master drops while presetn is low has no effect.
    * - Access completing at the edge at which the bank reset takes effect
        (A + 2)
      - Behaves as completed just before the reset. A read returns the value

@@ -366,6 +366,9 @@ Clocks and modes
      - 5 ns (200 MHz), asynchronous to clk_core
      - 10 ns, asynchronous to clk_core
 
+pclk may run at any period of 5 ns or more, and the crossing tables hold for
+every such period.
+
 The required 1.0625 GHz is a period of 0.94118 ns, and we constrain 0.941 ns,
 which is 0.2 ps tighter. Setup uncertainty is 30 ps and hold uncertainty 8 ps in
 both modes, and timing derates are 5% early and late. The corners are SS
