@@ -213,7 +213,7 @@ clean: tile-clean
 # Continuous integration: the README's test command is `make ci`
 # ------------------------------------------------------------------
 
-# Function of both levels, of revision 1 and of the D = 6 copies, the tile
+# Function of both levels, of revision 1 and of the D = 6 copies, the crossings' reset sweep, the tile
 # through placement with its equivalence check, the early sign-off of each
 # level, and the floorplan and scan targets on the placed tile; for the
 # 1.125 GHz grade, its generated constraints and its tile through placement
@@ -222,8 +222,8 @@ CI_DIR := $(BUILD)/ci
 SIGNOFF := signoff
 SIGNOFF_JOBS := 8
 
-.PHONY: ci ci-function ci-tile-flow ci-early ci-floorplan
-ci: ci-function ci-tile-flow ci-early ci-floorplan grade-constraints ci-grade-early
+.PHONY: ci ci-function ci-crossings ci-tile-flow ci-early ci-floorplan
+ci: ci-function ci-crossings ci-tile-flow ci-early ci-floorplan grade-constraints ci-grade-early
 
 # The goals check stays with the whole sign-off: the locked outline is a goal, and a
 # run of the function checks alone measures no layout.
@@ -234,6 +234,9 @@ ci-function: revision1-source
 	$(MAKE) GRADE=d6 sources
 	$(SIGNOFF) run signoff/mpic_tile_d6.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/d6-tile-function
 	$(SIGNOFF) run signoff/mpic_top_d6.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/d6-top-function
+
+# The crossings' reset sweep passes on revision 1's sources and is seen to fail on the frozen ones
+ci-crossings: crossing-reset-sim crossing-reset-sim-frozen
 
 ci-tile-flow: tile-place tile-equivalence
 
@@ -286,7 +289,7 @@ signoff:
 	@$(call signoff_part,tile layout,$(MAKE) tile-final tile-views power-sources-tile,$(BUILD)/logs/tile_layout.log)
 	@( $(call signoff_part,mpic_tile sign-off,$(SIGNOFF) run signoff/mpic_tile.toml -j $(SIGNOFF_JOBS),$(BUILD)/logs/signoff_tile.log) ) & \
 	( $(call signoff_part,top layout,$(MAKE) top-final top-views power-sources-top,$(BUILD)/logs/top_layout.log) && \
-	  $(call signoff_part,revision 1 layout,$(MAKE) revision1-final revision1-synth revision1-views,$(BUILD)/logs/revision1_layout.log) ) & \
+	  $(call signoff_part,revision 1 layout,$(MAKE) revision1-layout,$(BUILD)/logs/revision1_layout.log) ) & \
 	( $(call signoff_part,1.125 GHz tile layout,$(MAKE) GRADE=1125 grade-constraints tile-final tile-views power-sources-tile,$(BUILD)/logs/tile_1125_layout.log) ) & \
 	( $(call signoff_part,low-power tile layout,$(MAKE) GRADE=lp tile-final tile-views power-sources-tile,$(BUILD)/logs/tile_lp_layout.log) ) & \
 	( $(call signoff_part,D = 6 tile layout,$(MAKE) GRADE=d6 sources tile-final tile-views power-sources-tile,$(BUILD)/logs/tile_d6_layout.log) ) & \
@@ -323,9 +326,9 @@ signoff:
 	@$(call signoff_part,1.125 GHz estimate-loop report,$(MAKE) GRADE=1125 estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop_1125.log)
 	@$(call signoff_part,low-power estimate-loop report,$(MAKE) GRADE=lp estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop_lp.log)
 	@$(call signoff_part,D = 6 estimate-loop report,$(MAKE) GRADE=d6 estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop_d6.log)
-	@$(call signoff_part,earlier DEFs as C05 to C07,$(MAKE) release-defs,$(BUILD)/logs/release_defs.log)
+	@$(call signoff_part,earlier tile and 1.2 DEFs,$(MAKE) release-defs,$(BUILD)/logs/release_defs.log)
 	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PLACES|PORT SKEW|EQUIVALENCE)' $(BUILD)/logs/own_checks.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
-	@grep -E '^(revision1|scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|CHAINS)' $(BUILD)/logs/revision1_own_checks.log | sed 's/^/  revision 1: /' | tee -a $(SIGNOFF_SUMMARY) || true
+	@grep -E '^(scan-sim|reset-sim|crossing-reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PORT SKEW)' $(BUILD)/logs/revision1_own_checks.log | sed 's/^/  revision 1: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PORT SKEW|EQUIVALENCE)' $(BUILD)/logs/own_checks_1125.log | sed 's/^/  1.125 GHz: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PORT SKEW|EQUIVALENCE)' $(BUILD)/logs/own_checks_lp.log | sed 's/^/  low power: /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@grep -E '^(scan-sim|reset-sim|FLOORPLAN|SLVT|FLAT|SPARES|PORT SKEW|EQUIVALENCE|floorplan-top)' $(BUILD)/logs/own_checks_d6.log | sed 's/^/  D = 6: /' | tee -a $(SIGNOFF_SUMMARY) || true
@@ -341,7 +344,6 @@ signoff:
 	@$(call signoff_part,DRC draws of the runs,$(MAKE) drc-signoff-draws DRC_RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/drc_signoff_draws.log)
 	@$(call signoff_part,DRC coverage,$(MAKE) drc-coverage-all,$(BUILD)/logs/drc_coverage.log)
 	@grep -E '^drc-coverage' $(BUILD)/logs/drc_coverage.log | grep -v 'not yet checked' | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY) || true
-	@grep -E '^changed:' $(BUILD)/logs/handoff.log | sed 's/^/  revision 1 masks /' | tee -a $(SIGNOFF_SUMMARY) || true
 	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $(SIGNOFF_SUMMARY)
 	@if grep -qE 'FAIL|SIGNOFF (OPEN|PARTIAL)' $(SIGNOFF_SUMMARY); then echo "not signed off"; exit 1; fi
 	@echo "signed off"
@@ -431,7 +433,7 @@ south-pins: $(TOP_DIR)/pin_order.csv
 .PHONY: top-ir
 top-ir: top-final
 	IR_DEF=$(TOP_DIR)/final.def IR_TILE_LEF=$(TILE_DIR)/views/$(TILE).lef \
-	  IR_POWER=$(BUILD)/signoff/mpic_top$(GRADE_SUFFIX)/power/instances.tsv \
+	  IR_POWER=$(BUILD)/signoff/$(TOP_NAME)/power/instances.tsv \
 	  IR_TILE_REPORT=$(BUILD)/signoff/mpic_tile$(GRADE_SUFFIX)/report.json \
 	  IR_SOURCES=signoff/mpic_top$(GRADE_SUFFIX).power.toml IR_CROSSINGS=$(TILE_DIR)/pdn_crossings.csv IR_OUT=$(TOP_DIR)/ir \
 	  IR_LIMIT_PCT=1.0 IR_VOLTS=0.7 openroad -no_splash -threads $(THREADS) -exit scripts/top_ir.tcl
@@ -446,6 +448,5 @@ picture: top-final tile-views
 -include flow/report.mk
 include flow/revision1.mk
 include flow/sources.mk
-include flow/eco.mk
-include flow/revision1_checks.mk
+include flow/crossings.mk
 include flow/grade.mk

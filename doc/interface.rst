@@ -753,16 +753,20 @@ outcome is fixed and only its cycle depends on synchronizers.
        sliced with the thresholds of the cleared estimates and the current
        nominal levels, as the model expects. Earlier blocks are ignored.
    * - Bank reset during a configuration transfer
-     - The transfer is abandoned. The bank, req and the bus return to reset
-       values, and the pcore reset returns the core's copy and ack to reset
-       values. The bank reset sets the pending flag, so the reset configuration
-       is sent once more as soon as the bank leaves reset, and the core copy
-       ends at the reset values even after a short presetn pulse
-       (specification, section Bank reset and pcore reset).
+     - The transfer is abandoned. The bank and req return to reset values and
+       the bus keeps the abandoned transfer's values, and the pcore reset
+       returns the core's copy and ack to reset values. After a short presetn
+       pulse the core may still copy the abandoned values from the bus. The
+       bank reset sets the pending flag, so the reset configuration is sent once
+       more as soon as the bank leaves reset, and the core copy ends at the
+       reset values whatever the pulse width (specification, section Bank reset
+       and pcore reset).
    * - Bank reset during a snapshot
-     - The snapshot is abandoned. SNAP_VALID, SNAP_EST and SNAP_COUNT read 0 and
-       the core side is cleared by the pcore reset. The estimates are not
-       touched.
+     - The snapshot is abandoned. SNAP_VALID, SNAP_EST and SNAP_COUNT read 0,
+       and the pcore reset clears the core side's request and done but not the
+       holding registers. A read completing at A + 2 returns the snapshot as it
+       stood before the reset, even where the bank copied the capture just
+       before A + 2. The estimates are not touched.
    * - Core reset during a configuration transfer
      - No effect on the transfer, which completes normally.
    * - Core reset and bank reset at the same time

@@ -403,14 +403,14 @@ state that the other domain owns alone.
        and the snapshot holding registers, the whole pclk domain
    * - bank reset (presetn in pclk)
      - register bank, PREADY, prdata, pslverr, the pclk side of every crossing
-       (pending flag, requests, configuration bus, snapshot copy, SNAP_VALID,
-       synchronizers into pclk)
-     - everything in clk_core
+       (pending flag, requests, snapshot copy, SNAP_VALID, synchronizers into
+       pclk)
+     - configuration bus, everything in clk_core
    * - pcore reset (presetn in clk_core)
      - configuration copy, core side of both handshakes (acknowledge, request
-       synchronizers, snapshot holding registers and done), the acknowledge
-       synchronizer of the core-reset flag
-     - estimates and the whole data path
+       synchronizers and done), the acknowledge synchronizer of the core-reset
+       flag
+     - snapshot holding registers, estimates and the whole data path
 
 A bank reset therefore returns the register bank and the core's copy of the
 configuration to the same reset values. The data path keeps running through it,
@@ -489,10 +489,20 @@ A bank reset that meets a configuration transfer abandons it. The bank reset
 clears req as late as 3 pclk cycles after presetn falls, while the pcore reset
 can end 2 clk_core cycles after presetn rises, so with a short pulse the core
 can leave its reset while the request it sees is still high and load the
-abandoned transfer's values. To avoid a core copy that differs from the bank, a
-bank reset sets the pending flag. The bank's reset values therefore go out in
-one transfer right after every bank reset (CFG_BUSY reads 1 until it ends), and
-the core copy returns to the reset configuration whatever the pulse width.
+abandoned transfer's values. The bank reset leaves the bus alone for this
+reason, so the core copies a stable bus whichever values it holds. To avoid a
+core copy that differs from the bank, a bank reset sets the pending flag. The
+bank's reset values therefore go out in one transfer right after every bank
+reset (CFG_BUSY reads 1 until it ends), and the core copy returns to the reset
+configuration whatever the pulse width.
+
+The snapshot meets the same skew the other way. The pcore reset clears done
+about two clk_core cycles after presetn falls, while the bank, which is reset
+only from A + 2, may still copy the holding registers before that edge. The
+pcore reset therefore leaves the holding registers alone, and a copy made then
+takes the capture as it stood. An access
+completing at A + 2 returns that snapshot, since it behaves as completed before
+the reset.
 
 Both resets together
 --------------------
@@ -516,7 +526,9 @@ Only these signals cross between pclk and clk_core:
 
 Each handshake is four-phase. A bus is loaded before its request rises and is
 held until the request has fallen, so it is stable whenever the other side loads
-it. The timing below is at register level, as the RTL and the reference model
+it. Neither reset loads a bus. The configuration bus loads only when a transfer
+starts and the holding registers only at a capture, so a reset of one side never
+changes a bus that the other side may still be copying. The timing below is at register level, as the RTL and the reference model
 have it. In silicon a synchronizer can resolve one cycle earlier or later, so
 every crossing can take one cycle more or less.
 
@@ -589,8 +601,8 @@ On the core side, snap_req passes a two-flop synchronizer. When the synchronized
 request is 1, done is 0 and the core is not in reset, the holding registers take
 the estimates and counts as they stand before that edge, and done is set. Data
 and done then hold until the synchronized request is 0, when done is cleared.
-The holding registers, done and the request synchronizer are reset only by the
-pcore reset. The core is in reset at the edges at which the hubs are held in
+done and the request synchronizer are reset only by the pcore reset, and the
+holding registers have no reset. The core is in reset at the edges at which the hubs are held in
 reset (A1 + 5 to E1 + 7), so no capture happens there. A request that reaches
 the core during a core reset waits, and the snapshot completes after the reset
 with the estimates as they are then.
@@ -633,12 +645,22 @@ length shows in STATUS.
 Register bank revisions
 =======================
 
-Releases 1.0 to 1.2 deliver revision 0 of the register bank. Release 1.3 makes
+Releases 1.0 to 1.2 deliver revision 0 of the register bank. Release 1.3 made
 revision 1 as a metal-only change of the routed block of release 1.2. It adds
 the error flag STATUS.ERROR (bit 4) and the read-only REVISION register at
-0x14, where revision 0 has an unmapped offset. The rest of the bank, the
-crossings and the core are the same in both. The register map of either revision
-is in the interface document, section Registers.
+0x14, where revision 0 has an unmapped offset. The rest of the bank and the core
+are the same in both. The register map of either revision is in the interface
+document, section Registers.
+
+Revision 1's block is now laid out from its patched sources, and it carries the
+crossings as this specification gives them. So do the 1.125 GHz, low-power and
+D = 6 blocks, which are built from the same sources. Release 1.2's block and the
+metal-only revision 1 of releases 1.3 to 1.6 still reload the configuration bus
+in a bank reset and clear the holding registers in a pcore reset. There a
+presetn pulse that falls just after a configuration transfer starts can leave
+the core with a mix of old and reset values for about 13 cycles, and one that
+falls within about 2.5 ns after the synchronized done rises makes the snapshot
+read 0.
 
 Error flag
 ----------

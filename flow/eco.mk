@@ -1,5 +1,7 @@
 # Metal-only changes on the routed top: register bank revision 1, and a trial table
-# Included by the Makefile after the top's rules and after flow/revision1.mk.
+# The Makefile no longer includes this file, because revision 1's block is now laid out from its
+# sources. Its rules made revision 1 in metal on release 1.2's block up to release 1.6 and run
+# at that release's commit, 4a7473b, where the Makefile includes them after the top's rules.
 
 ECO_STAGE_FILES := flow/top/metal_eco.tcl flow/top/eco_wires.py $(TOP_SETUP) flow/top/report.tcl
 

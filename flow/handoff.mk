@@ -6,9 +6,9 @@
 # fails it.
 # A grade other than the default hands off into folders named with its suffix.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_LOGS := $(HANDOFF)/logs$(GRADE_SUFFIX)
+HANDOFF_LOGS := $(HANDOFF)/logs$(patsubst $(TOP)%,%,$(TOP_NAME))
 HANDOFF_TILE := $(HANDOFF)/mpic_tile$(GRADE_SUFFIX)
-HANDOFF_TOP := $(HANDOFF)/mpic_top$(GRADE_SUFFIX)
+HANDOFF_TOP := $(HANDOFF)/$(TOP_NAME)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_SHIFT_CORNERS := ss ff
 STANDALONE_SDC ?= scripts/standalone_sdc.tcl
@@ -30,11 +30,11 @@ HANDOFF_DELAY_DEPTH = $(shell sed -n 's/^ *localparam int DELAY_DEPTH = \([0-9]*
 handoff_grade_options = --note "build: $(call grade_setting,grade_name), clk_core period $(HANDOFF_PERIOD_PS) ps in functional mode" \
   --note "delay depth: D = $(HANDOFF_DELAY_DEPTH), a latency of $$(( $(HANDOFF_DELAY_DEPTH) + 2 )) cycles from the FFE's samples to the MLSE's" \
   --make "make GRADE=$(GRADE) $(1)"
-ifeq ($(TOP_SOURCES),revision1)
-HANDOFF_BANK_NOTE = --note "register bank: revision 1, synthesized and laid out with the block from the patched RTL ($(REV1_RTL_PATCH))"
-else
-HANDOFF_BANK_NOTE := --note "register bank: release 1.2's"
 endif
+ifeq ($(TOP_SOURCES),revision1)
+HANDOFF_BANK_NOTE = --note "register bank: revision 1 with the crossings' reset mend, synthesized and laid out with the block from the patched RTL ($(REV1_RTL_PATCH) and $(CROSSING_RTL_PATCH))"
+else ifneq ($(GRADE_SUFFIX),)
+HANDOFF_BANK_NOTE := --note "register bank: release 1.2's"
 endif
 
 # Hand-off SDC of a level from the grade's constraints, one run a mode and corner
@@ -42,7 +42,7 @@ endif
 handoff_sdc = @for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
   log=$(HANDOFF_LOGS)/$(1).$$mode.$$corner.sdc.log; echo "$(1) $$mode $$corner sdc: $$log"; \
   constraints=$(3); [ $$mode = func ] || constraints=$(4); \
-  SDC_LEVEL=$(1) $(2) SDC_MODE=$$mode SDC_CORNER=$$corner SDC_CONSTRAINTS=$$constraints SDC_OUT_DIR=$(HANDOFF)/$(1)$(GRADE_SUFFIX) \
+  SDC_LEVEL=$(1) $(2) SDC_MODE=$$mode SDC_CORNER=$$corner SDC_CONSTRAINTS=$$constraints SDC_OUT_DIR=$(if $(filter mpic_top,$(1)),$(HANDOFF_TOP),$(HANDOFF_TILE)) \
   GRADE_SETTINGS=$(GRADE_SETTINGS) ROUTER_HOOKS=$(ROUTER_HOOKS) \
   $(ROUTER_RUN) $(STANDALONE_SDC) > $$log 2>&1 || { tail -n 5 $$log; echo "$@: FAIL, $(1) $$mode $$corner"; exit 1; }; \
   done; done
@@ -122,7 +122,7 @@ TOP_RAIL_OVERHANG := 0.009
 # x of its own south-pin file.
 handoff-top-views: spare-report-top
 	@mkdir -p $(HANDOFF_LOGS)
-ifneq ($(GRADE_SUFFIX),)
+ifneq ($(TOP_NAME),$(TOP))
 	$(call need_file,$@,$(HANDOFF_PIN_ORDER),pin-order file)
 	$(call need_file,$@,$(HANDOFF_DEFAULT_PIN_ORDER),pin-order file of the 1.0625 GHz grade)
 	$(call need_file,$@,$(TOP_SOUTH_PINS),south-pin file)

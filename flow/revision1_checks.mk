@@ -1,5 +1,6 @@
 # Own checks of the top's revision 1, the metal-only change on release 1.2's routed block
-# Included last by the Makefile, after flow/checks.mk.
+# The Makefile no longer includes this file, because revision 1's block is now laid out from its
+# sources and takes the block's own checks. These rules run at release 1.6's commit, 4a7473b.
 
 # Like the checks of 1.2, the simulations and the database checks read what the change's stage
 # wrote and never start a flow. The tile is release 1.2's, and so are the places of the spares

@@ -24,9 +24,9 @@ $(TILE_SOURCE_READY): $(call signature,tile-source,$(SOURCE_PATCH) $(wildcard rt
 	python3 scripts/relocate_design.py designs/$(TILE).json --copy $(TILE_SRC) --out $@
 
 ifdef TOP_SRC
-$(TOP_SOURCE_READY): $(call signature,top-source,$(REV1_RTL_PATCH) $(REV1_BENCH_PATCH) $(SOURCE_PATCH) \
+$(TOP_SOURCE_READY): $(call signature,top-source,$(REV1_PATCHES) $(SOURCE_PATCH) \
   $(wildcard rtl/*.sv) $(wildcard tb/*.sv) designs/$(TOP).json scripts/relocate_design.py)
-	$(call patched_copy,$(TOP_SRC),$(REV1_RTL_PATCH) $(REV1_BENCH_PATCH) $(SOURCE_PATCH))
+	$(call patched_copy,$(TOP_SRC),$(REV1_PATCHES) $(SOURCE_PATCH))
 	python3 scripts/relocate_design.py designs/$(TOP).json --copy $(TOP_SRC) \
 	  --run "$(REV1_RUNS)" --after +test=apb_errors --out $@
 endif

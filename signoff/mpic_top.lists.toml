@@ -50,7 +50,7 @@ reason = "four-phase acknowledge of the configuration transfer; it stays high un
 scheme = "qualified"
 from = ["u_cfg_cdc.config_bus"]
 to = ["u_cfg_cdc.config_copy"]
-reason = "the configuration bus is loaded before the request rises and held until the acknowledge returns; the core copies it through a clock gate enabled by the synchronized request"
+reason = "the configuration bus is loaded before the request rises and held until the acknowledge returns, and no reset loads it; the core copies it through a clock gate enabled by the synchronized request"
 
 # snapshot handshake
 [[crossing]]
@@ -69,7 +69,7 @@ reason = "four-phase done of the snapshot; it stays high until the request has f
 scheme = "qualified"
 from = ["u_cfg_cdc.snapshot_hold"]
 to = ["u_cfg_cdc.snapshot_copy"]
-reason = "the core's holding registers load once, before done rises, and hold while done is high; the bank copies them through a clock gate enabled by the synchronized done"
+reason = "the core's holding registers load once, before done rises, and hold while done is high, and no reset clears them; the bank copies them through a clock gate enabled by the synchronized done"
 
 # core reset state
 [[crossing]]

@@ -1,4 +1,5 @@
-# Frozen check of the metal-only stage's trial table (make top-metal-trial)
+# Frozen check of the metal-only stage's trial table (make top-metal-trial, which runs at
+# release 1.6's commit, 4a7473b, and is no longer part of the build)
 include = ["signoff/mpic_top.limits.toml"]
 design = "designs/mpic_top.json"
 

@@ -1,6 +1,7 @@
-# Sign-off of the block with register bank revision 1, on the sources that
+# Sign-off of the block with register bank revision 1 and the crossings' reset
+# mend, laid out anew in the 1.0625 GHz grade from the sources that
 # make revision1-source patches into $source. Limits, feed points, modes and
-# the lists below are those of the released block.
+# the lists below are those of release 1.2's block.
 include = ["signoff/mpic_top.limits.toml", "signoff/mpic_top.power.toml", "signoff/mpic_top.lists.toml"]
 design = "$source/designs/mpic_top.json"
 
@@ -35,29 +36,8 @@ lib = { slow = "$tile/views/mpic_tile_ss.lib", fast = "$tile/views/mpic_tile_ff.
 
 # Inserted scan ports, unread inputs and crossings: signoff/mpic_top.lists.toml
 
-# The change is made in metal alone on release 1.2's routed block, which make rebuilds bit for bit.
-# A new via onto a spare's M1 pin counts as M1 here, so the held layers begin at M5: the change
-# needs the masks from VIA12 to M4 only.
+# The chip keeps release 1.2's slot for the block, so its pins, their order and its outline are
+# held to 1.2's routed block, which make rebuilds bit for bit.
 [frozen]
 start = "$base/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
+keep = ["pins", "pin_order", "outline"]

@@ -2,7 +2,12 @@
 # Included by the Makefile, after tools/tools.mk and the tile's rules.
 
 TOP := mpic_top
-TOP_DIR ?= $(BUILD)/$(TOP)$(GRADE_SUFFIX)
+# The build's name for the block, its folders and its sign-off configuration. Revision 1's block
+# in the 1.0625 GHz grade is built under its own name from the same rules (flow/revision1.mk).
+TOP_NAME ?= $(TOP)$(GRADE_SUFFIX)
+TOP_DIR ?= $(BUILD)/$(TOP_NAME)
+TOP_SIGNATURES ?= $(SIGNATURES)$(if $(filter-out $(TOP)$(GRADE_SUFFIX),$(TOP_NAME)),/$(TOP_NAME))
+top_signature = $(eval $(call signature_rule,$(1),$(2),$(TOP_SIGNATURES)))$(TOP_SIGNATURES)/$(1).md5
 TOP_FUNC_SDC := $(call grade_setting,top_func_sdc)
 TOP_SHIFT_SDC := $(call grade_setting,top_shift_sdc)
 TOP_ROUTER_HOOKS ?= $(ROUTER_HOOKS)
@@ -64,11 +69,11 @@ top-views: $(TOP_DIR)/views/mpic_top.lef $(TOP_DIR)/views/mpic_top_ss.lib $(TOP_
 # changed only inside its outline, leaves the top's stages standing.
 # $(call built_signature,NAME,FILES) makes the files first.
 define built_signature_rule
-$(SIGNATURES)/$(1).md5: $(2) FORCE
+$(TOP_SIGNATURES)/$(1).md5: $(2) FORCE
 	@mkdir -p $$(@D)
 	@new=$$@.new.$$$$$$$$; md5sum $(2) > $$$$new && if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
-built_signature = $(eval $(call built_signature_rule,$(1),$(2)))$(SIGNATURES)/$(1).md5
+built_signature = $(eval $(call built_signature_rule,$(1),$(2)))$(TOP_SIGNATURES)/$(1).md5
 
 TOP_TILE_SS_LIB := $(call built_signature,top-tile-ss-lib,$(TOP_TILE_EARLY_VIEWS)/mpic_tile_ss.lib)
 TOP_TILE_VIEWS_USED := $(call built_signature,top-tile-views,$(TOP_TILE_VIEW_FILES))
@@ -76,8 +81,8 @@ TOP_TILE_CROSSINGS := $(call built_signature,top-tile-crossings,$(TOP_TILE_DIR)/
 TOP_TILE_TIMING := $(call built_signature,top-tile-timing,$(TOP_TILE_VIEWS)/mpic_tile_ss.lib $(TOP_TILE_VIEWS)/mpic_tile_ff.lib)
 
 # The tile stays in the design as a black box with its slow view; only the top level is built.
-$(if $(TOP_SOURCE_READY),$(SIGNATURES)/top-synth.md5: $(TOP_SOURCE_READY))
-$(TOP_DIR)/synth.v: $(TOP_SOURCE_READY) $(call signature,top-synth,$(TOP_FILES) $(TOP_FUNC_SDC) designs/$(TOP).json $(SYNTH_SCRIPT) \
+$(if $(TOP_SOURCE_READY),$(TOP_SIGNATURES)/top-synth.md5: $(TOP_SOURCE_READY))
+$(TOP_DIR)/synth.v: $(TOP_SOURCE_READY) $(call top_signature,top-synth,$(TOP_FILES) $(TOP_FUNC_SDC) designs/$(TOP).json $(SYNTH_SCRIPT) \
                       flow/common/platform.tcl tools/tools.mk) $(TOP_TILE_SS_LIB)
 	$(call run_step,SYNTH_TOP=$(TOP) SYNTH_FILES="$(TOP_FILES)" SYNTH_SDC=$(TOP_FUNC_SDC) \
 	  SYNTH_BLACKBOXES=mpic_tile SYNTH_EXTRA_LIBS=$(TOP_TILE_EARLY_VIEWS)/mpic_tile_ss.lib \
@@ -89,7 +94,7 @@ $(TOP_DIR)/synth.v: $(TOP_SOURCE_READY) $(call signature,top-synth,$(TOP_FILES) 
 # the abstract that the floorplan places. The file is replaced only when its content changes, so
 # that a new generator which writes the same pins leaves the floorplan and later stages standing.
 TOP_TILE_WIDTH_STEPS := $(call grade_setting,tile_width_steps)
-$(TOP_DIR)/pin_order.csv: $(call signature,top-pin-order,scripts/pin_order.py $(GRADE_SETTINGS)) \
+$(TOP_DIR)/pin_order.csv: $(call top_signature,top-pin-order,scripts/pin_order.py $(GRADE_SETTINGS)) \
                           $(call built_signature,top-tile-abstract,$(TOP_TILE_EARLY_VIEWS)/mpic_tile.lef) \
                           $(call built_signature,top-tile-pins,$(TOP_TILE_DIR)/pins.csv)
 	@mkdir -p $(TOP_DIR)
@@ -98,16 +103,16 @@ $(TOP_DIR)/pin_order.csv: $(call signature,top-pin-order,scripts/pin_order.py $(
 	@if cmp -s $@.new $@; then rm $@.new; echo "pin-order: $@ unchanged"; else mv $@.new $@; fi
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth.v $(TOP_DIR)/pin_order.csv $(TOP_TILE_VIEWS_USED) \
-                            $(call signature,top-floorplan,flow/top/floorplan.tcl $(TOP_SETUP))
+                            $(call top_signature,top-floorplan,flow/top/floorplan.tcl $(TOP_SETUP))
 	$(call run_step,$(TOP_EARLY_ENV) $(ROUTER_RUN) flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log,top floorplan,$(TOP_DIR))
 	@grep '^floorplan:' $(TOP_DIR)/floorplan.log
 
-$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_TILE_CROSSINGS) $(call signature,top-pdn,flow/top/pdn.tcl $(TOP_SETUP))
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_TILE_CROSSINGS) $(call top_signature,top-pdn,flow/top/pdn.tcl $(TOP_SETUP))
 	$(call run_step,$(TOP_EARLY_ENV) $(ROUTER_RUN) flow/top/pdn.tcl,$(TOP_DIR)/pdn.log,top power grid,$(TOP_DIR))
 	@grep '^pdn:' $(TOP_DIR)/pdn.log
 
 $(TOP_DIR)/3_place.odb: THREADS = $(TOP_THREADS)
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(call signature,top-place,flow/top/place.tcl $(TOP_SETUP))
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(call top_signature,top-place,flow/top/place.tcl $(TOP_SETUP))
 	$(call run_step,$(TOP_EARLY_ENV) $(ROUTER_RUN) flow/top/place.tcl,$(TOP_DIR)/place.log,top placement,$(TOP_DIR))
 	@sed -n '1,22p' $(TOP_DIR)/place.rpt
 
@@ -116,31 +121,31 @@ TOP_TILE_LIBS := $(TOP_TILE_VIEWS)/mpic_tile_ss.lib $(TOP_TILE_VIEWS)/mpic_tile_
 TOP_STAGE_TCL := flow/top/report.tcl $(TOP_SHIFT_SDC) $(TOP_SETUP)
 
 $(TOP_DIR)/4_cts.odb: THREADS = $(TOP_THREADS)
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_TILE_TIMING) $(call signature,top-cts,flow/top/cts.tcl $(TOP_STAGE_TCL))
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_TILE_TIMING) $(call top_signature,top-cts,flow/top/cts.tcl $(TOP_STAGE_TCL))
 	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/cts.tcl,$(TOP_DIR)/cts.log,top clock tree,$(TOP_DIR))
 	@sed -n '1,22p' $(TOP_DIR)/cts.rpt
 
 $(TOP_DIR)/5_route.odb: THREADS = $(TOP_THREADS)
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(TOP_TILE_TIMING) $(call signature,top-route,flow/top/route.tcl $(TOP_STAGE_TCL))
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(TOP_TILE_TIMING) $(call top_signature,top-route,flow/top/route.tcl $(TOP_STAGE_TCL))
 	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/route.tcl,$(TOP_DIR)/route.log,top routing,$(TOP_DIR))
 	@cat $(TOP_DIR)/route.rpt
 
 # ECO on the routed database: the scan_en tree's last slew faults
 $(TOP_DIR)/5_2_eco.odb: THREADS = $(TOP_THREADS)
-$(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_TILE_TIMING) $(call signature,top-eco,flow/top/eco.tcl $(TOP_STAGE_TCL))
+$(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_TILE_TIMING) $(call top_signature,top-eco,flow/top/eco.tcl $(TOP_STAGE_TCL))
 	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/eco.tcl,$(TOP_DIR)/eco.log,top eco,$(TOP_DIR))
 	@cat $(TOP_DIR)/eco.rpt
 
 # Spare cells in the strip and the band, after the last repair and ahead of fill
 $(TOP_DIR)/5_3_spares.odb: THREADS = $(TOP_THREADS)
-$(TOP_DIR)/5_3_spares.odb: $(TOP_DIR)/5_2_eco.odb $(TOP_TILE_TIMING) $(call signature,top-spares,flow/top/spares.tcl $(TOP_STAGE_TCL))
+$(TOP_DIR)/5_3_spares.odb: $(TOP_DIR)/5_2_eco.odb $(TOP_TILE_TIMING) $(call top_signature,top-spares,flow/top/spares.tcl $(TOP_STAGE_TCL))
 	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/spares.tcl,$(TOP_DIR)/spares.log,top spares,$(TOP_DIR))
 	@sed -n '/^spares: .* groups, listed/,$$p' $(TOP_DIR)/spares.log
 
 $(TOP_DIR)/spares.csv: $(TOP_DIR)/5_3_spares.odb
 
 $(TOP_DIR)/final.odb: THREADS = $(TOP_THREADS)
-$(TOP_DIR)/final.odb: $(TOP_DIR)/5_3_spares.odb $(TOP_TILE_TIMING) $(call signature,top-finish,flow/top/finish.tcl $(TOP_STAGE_TCL))
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_3_spares.odb $(TOP_TILE_TIMING) $(call top_signature,top-finish,flow/top/finish.tcl $(TOP_STAGE_TCL))
 	$(call run_step,$(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/finish.tcl,$(TOP_DIR)/finish.log,top finish,$(TOP_DIR))
 	@sed -n '1,22p' $(TOP_DIR)/final.rpt
 
@@ -149,15 +154,15 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.
 # GDS: the DEF with the kit's cell layouts and the tile's, by KLayout
 TOP_TILE_GDS ?= $(TOP_TILE_DIR)/final.gds
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/mpic_tile.lef \
-                     $(call signature,top-gds,flow/common/gds_merge.py flow/common/platform.tcl)
+                     $(call top_signature,top-gds,flow/common/gds_merge.py flow/common/platform.tcl)
 	$(call run_step,klayout -zz -r flow/common/gds_merge.py -rd lyt=$(call platform_setting,klayout_tech) \
 	  -rd lefs="$(call platform_setting,tech_lef) $(call platform_setting,cell_lefs) $(abspath $(TOP_TILE_VIEWS)/mpic_tile.lef)" \
 	  -rd cells="$(call platform_setting,cell_gds) $(abspath $(TOP_TILE_GDS))" \
 	  -rd def=$< -rd out=$@,$(TOP_DIR)/gds.log,top gds merge,$(TOP_DIR))
 
 # Views, each corner in a session of its own, with the tile's view of that corner
-TOP_VIEWS_SIGNATURE := $(call signature,top-views,flow/top/views.tcl $(TOP_SETUP))
-TOP_VIEWS_SHIFT_SIGNATURE := $(call signature,top-views-shift,flow/top/views.tcl $(TOP_SHIFT_SDC) $(TOP_SETUP))
+TOP_VIEWS_SIGNATURE := $(call top_signature,top-views,flow/top/views.tcl $(TOP_SETUP))
+TOP_VIEWS_SHIFT_SIGNATURE := $(call top_signature,top-views-shift,flow/top/views.tcl $(TOP_SHIFT_SDC) $(TOP_SETUP))
 $(TOP_DIR)/views/mpic_top_ss.lib $(TOP_DIR)/views/mpic_top.lef &: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef \
     $(TOP_TILE_VIEWS)/mpic_tile_ss.lib $(TOP_VIEWS_SIGNATURE)
 	$(call run_step,VIEW_CORNER=SS $(TOP_ROUTER_ENV) $(ROUTER_RUN) flow/top/views.tcl,$(TOP_DIR)/views_ss.log,top ss view,$(TOP_DIR))
@@ -181,7 +186,7 @@ $(TOP_SHIFT_VIEW_LIBS): $(TOP_DIR)/views/mpic_top_shift_%.lib: $(TOP_DIR)/final.
 TOP_FLAT_DIR := $(TOP_DIR)/flat
 TOP_FLAT_ENV = FLAT_DIR=$(TOP_FLAT_DIR) FLAT_TOP_BUILD=$(TOP_DIR) FLAT_TILE_BUILD=$(TOP_TILE_DIR) FLAT_THREADS=$(THREADS) \
   ROUTER_HOOKS=$(TOP_ROUTER_HOOKS) FLAT_SDC=$(TOP_FUNC_SDC)
-TOP_FLAT_TCL := $(call signature,top-flat,flow/top/flat_timing.tcl flow/top/estimate_loop.tcl $(TOP_FUNC_SDC) $(TOP_ROUTER_HOOKS))
+TOP_FLAT_TCL := $(call top_signature,top-flat,flow/top/flat_timing.tcl flow/top/estimate_loop.tcl $(TOP_FUNC_SDC) $(TOP_ROUTER_HOOKS))
 
 .PHONY: flat-timing
 flat-timing: $(TOP_FLAT_DIR)/flat_ss.rpt $(TOP_FLAT_DIR)/flat_ff.rpt
@@ -189,7 +194,7 @@ flat-timing: $(TOP_FLAT_DIR)/flat_ss.rpt $(TOP_FLAT_DIR)/flat_ff.rpt
 	@grep -h '^FLAT ' $(TOP_FLAT_DIR)/flat_ss.log $(TOP_FLAT_DIR)/flat_ff.log
 
 $(TOP_FLAT_DIR)/mpic_tile.spef: THREADS = $(TOP_THREADS)
-$(TOP_FLAT_DIR)/mpic_tile.spef: $(TOP_TILE_DIR)/final.odb $(call signature,top-tile-parasitics,flow/top/tile_parasitics.tcl)
+$(TOP_FLAT_DIR)/mpic_tile.spef: $(TOP_TILE_DIR)/final.odb $(call top_signature,top-tile-parasitics,flow/top/tile_parasitics.tcl)
 	@mkdir -p $(TOP_FLAT_DIR)
 	$(call run_step,$(TOP_FLAT_ENV) $(ROUTER_RUN) flow/top/tile_parasitics.tcl,$(TOP_FLAT_DIR)/tile_parasitics.log,tile parasitics,$(TOP_DIR))
 
