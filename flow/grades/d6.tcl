@@ -109,6 +109,9 @@ set tile_route_recover 0
 # Lead in ps of the tiles' clock pins over what balances them with the top's
 # registers (below 0: the tiles clock later). The low-power build's 20 ps later
 # tiles left the FFE samples' hold into the tile pins at 3.5 ps at FF here (run
-# K02), below the 5 ps floor, so the tiles clock 10 ps later.
-set top_tile_clock_lead -10.0
+# K02), below the 5 ps floor. 10 ps later put the aim 5 to 12 ps after the tile
+# pins of the block with the crossings' mend, so that 10 of the 16 took a delay
+# buffer and the port-register skew reached 48.6 ps at SS (run Y09). 5 ps later
+# keeps every pin within the 8 ps that the tree allows without a buffer.
+set top_tile_clock_lead -5.0
 set top_power_recovery 0
