@@ -1,4 +1,4 @@
-# Top ECO on the routed database: the scan_en tree's last slew faults
+# Top ECO on the routed database: the last slew faults, on the scan_en tree and off it
 #
 # The tree that placement's electrical repair builds is held from then on (see place.tcl). Once
 # routed, the tiles' scan_en pins (21 fF each, a slew limit of 272 ps in the tile's view) and
@@ -46,10 +46,31 @@ proc slew_faults {} {
   return [dict keys $faults]
 }
 
+# Every net with a load pin over its slew limit, in or out of the tree
+proc slew_fault_nets {} {
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set faults {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+      if {$net ne ""} {
+        dict set faults [get_full_name $net] 1
+      }
+    }
+  }
+  return [dict keys $faults]
+}
+
 extract_for_timing $rcx_rules
 reread_constraints $modes
 free_scan_enable
 puts "eco: [llength [slew_faults]] scan_en tree nets over a slew limit before the ECO"
+
+# Nets outside the tree that are over a slew limit join the repair. Timing repair can hang inverter
+# pairs off the tree, which the tree's walk through buffers does not reach: an INVx1 on such a
+# branch drove eight inverters at 357 ps against 320 ps in the 1.125 GHz block (run Y06).
+set outside_faults [slew_fault_nets]
+puts "eco: [llength $outside_faults] nets over a slew limit before the ECO, the tree's included"
 
 global_route -start_incremental
 
@@ -72,13 +93,24 @@ puts "eco: $added tile scan_en buffers"
 set tree_nets [buffer_tree_nets scan_en]
 # Only the tree's nets are open to the repair: run free over the routed block, it buffered 2,669
 # other nets and lost 219 ps of setup.
-set tree_names {}
+set repair_names {}
 foreach net $tree_nets {
-  dict set tree_names [$net getName] 1
+  dict set repair_names [$net getName] 1
+}
+foreach name $outside_faults {
+  dict set repair_names $name 1
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+  }
+}
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] 1
 }
 set held {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $tree_names [$net getName]]} continue
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $repair_names [$net getName]]} continue
   $net setDoNotTouch 1
   lappend held $net
 }
@@ -93,6 +125,12 @@ set tree_nets [buffer_tree_nets scan_en]
 foreach net $tree_nets {
   lappend changed [$net getName]
 }
+foreach net [$block getNets] {
+  if {![dict exists $nets_before [$net getName]]} {
+    lappend changed [$net getName]
+  }
+}
+lappend changed {*}$outside_faults
 
 detailed_placement
 check_placement
@@ -118,6 +156,7 @@ reread_constraints $modes
 set timing_slacks [scene_slacks]
 free_scan_enable
 set faults [slew_faults]
+set all_faults [slew_fault_nets]
 set violations [router_violations $build_dir/eco_drc.rpt]
 set out [open $build_dir/eco.rpt w]
 puts $out "mpic_top after the scan_en ECO, extracted wires"
@@ -126,7 +165,8 @@ puts $out $timing_slacks
 puts $out ""
 puts $out [format "%-36s %6d" "tile scan_en buffers" $added]
 puts $out [format "%-36s %6d" "tree nets over a slew limit" [llength $faults]]
+puts $out [format "%-36s %6d" "nets over a slew limit" [llength $all_faults]]
 puts $out [format "%-36s %6d" "router violations" $violations]
 close $out
 puts $timing_slacks
-puts "eco: [llength $faults] scan_en tree nets over a slew limit after the ECO, $violations router violations"
+puts "eco: [llength $faults] scan_en tree nets and [llength $all_faults] nets in all over a slew limit after the ECO, $violations router violations"
