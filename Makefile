@@ -438,10 +438,10 @@ top-ir: top-final
 	  IR_SOURCES=signoff/mpic_top$(GRADE_SUFFIX).power.toml IR_CROSSINGS=$(TILE_DIR)/pdn_crossings.csv IR_OUT=$(TOP_DIR)/ir \
 	  IR_LIMIT_PCT=1.0 IR_VOLTS=0.7 openroad -no_splash -threads $(THREADS) -exit scripts/top_ir.tcl
 
-# The README's pictures, doc/layout.png and doc/layout_1125.png, are made here from each grade's
-# routed block.
+# Pictures of each build's routed block, doc/layout.png (release 1.2's), doc/layout_1125.png and so
+# on, and doc/layout_rev1.png from revision 1's block (make revision1-picture), which the README shows.
 picture: top-final tile-views
-	PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_LEFS=$(TILE_DIR)/views/$(TILE).lef PICTURE_OUT=doc/layout$(GRADE_SUFFIX).png \
+	PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_LEFS=$(TILE_DIR)/views/$(TILE).lef PICTURE_OUT=doc/layout$(patsubst $(TOP)%,%,$(TOP_NAME)).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 # Release documents made from the final runs

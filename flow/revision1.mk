@@ -36,7 +36,8 @@ $(REV1_DESIGN): $(call shared_signature,revision1-source,$(REV1_PATCHES) \
 # and under the name of its configuration. Release 1.2's block, built from rtl/, stays beside it.
 REV1_MAKE = $(MAKE) --no-print-directory TOP_NAME=mpic_top_rev1 TOP_SOURCES=revision1 CHECKS_DIR=$(BUILD)/checks_rev1
 
-.PHONY: revision1-layout revision1-final revision1-views revision1-own-checks revision1-top-ir handoff-revision1
+.PHONY: revision1-layout revision1-final revision1-views revision1-own-checks revision1-top-ir handoff-revision1 \
+  revision1-picture
 revision1-layout:
 	$(REV1_MAKE) top-final top-views power-sources-top
 
@@ -54,6 +55,9 @@ revision1-own-checks:
 
 revision1-top-ir:
 	$(REV1_MAKE) top-ir
+
+revision1-picture:
+	$(REV1_MAKE) picture
 
 ifeq ($(TOP_NAME),mpic_top)
 handoff: handoff-revision1
