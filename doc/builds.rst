@@ -1,9 +1,9 @@
-.. figures: C08
+.. figures: C08, Y01 to Y17
    Every figure is from run C08, one make signoff of release 1.6 (commit 4a7473b)
-   from a clean checkout, unless it names another run. C08 rebuilt the 1.0625 GHz
-   tile, release 1.2's block and revision 1 bit for bit as C05, the 1.125 GHz
-   grade as C06 and the low-power build as C07, so their figures are also those
-   runs'.
+   from a clean checkout, unless it names another run. The blocks with the
+   crossings' reset mend (revision 1, 1.125 GHz, low power, D = 6) take their
+   figures from runs Y01 to Y17 at commits 4f11396 to bcc3569, each named where
+   it is given.
 
 ==================
 Tartan-MPIC builds
@@ -33,8 +33,8 @@ page gives those of the other builds and what only one build has.
    * - 1.0625 GHz product
      - 1062, the default
      - mpic_tile, mpic_top (release 1.2's block), mpic_top_rev1 (revision 1)
-     - tile and block from rtl/; revision 1 a change in metal alone on 1.2's
-       routed block
+     - tile and 1.2's block from rtl/; revision 1's block from revision 1's
+       patched copy, with the crossings' reset mend
      - build/handoff/mpic_tile/, mpic_top/ and mpic_top_rev1/
    * - 1.125 GHz grade
      - 1125
@@ -53,43 +53,56 @@ page gives those of the other builds and what only one build has.
        copy with revision 1's patches and that patch
      - build/handoff/mpic_tile_d6/ and mpic_top_d6/
 
-The earlier releases still build bit for bit. The 1.0625 GHz tile, 1.2's block
-and revision 1 come out as in C05, the 1.125 GHz tile and block as in C06, and
-the low-power tile and block as in C07. The release run checks all seven final
-DEFs with ``make release-defs`` against the full digests in
-runs/C05_final_defs.sha256, runs/C06_final_defs.sha256 and
-runs/C07_final_defs.sha256 (the low-power ones, prefixes 65580a74 and 7c62f763,
-were added in release 1.6 before any shared stage script changed).
+The tiles and release 1.2's block still build bit for bit as in the earlier
+release runs: the 1.0625 GHz tile and 1.2's block as in C05, the 1.125 GHz
+tile as in C06 and the low-power tile as in C07, and ``make release-defs``
+checks their final DEFs against the full digests in runs/C05_final_defs.sha256,
+runs/C06_final_defs.sha256 and runs/C07_final_defs.sha256. Revision 1's, the
+1.125 GHz, the low-power and the D = 6 blocks are new layouts, since they carry
+the crossings' reset mend, so the other lines of those records name layouts
+that make no longer builds.
 
 Revision 1
 ==========
 
-Revision 1 of the register bank came with release 1.3 as a change in metal
-alone, made by a scripted stage on 1.2's routed block, with its own sign-off
-configuration, signoff/mpic_top_rev1.toml (`Register bank revision 1 in metal
-alone <../runs/revision1.rst>`_). The masks that change are VIA12 to M4.
-``make revision1-final`` applies the change alone to the block that make built,
-and ``make top-metal-trial`` runs the same stage on a small trial table on a
-scratch copy, with the frozen check. Neither needs the sign-off. The 1.125 GHz
-and the low-power blocks carry revision 1.
+Revision 1 of the register bank adds STATUS.ERROR and the REVISION register.
+It came with release 1.3 as a change in metal alone on 1.2's routed block
+(`Register bank revision 1 in metal alone <../runs/revision1.rst>`_), and that
+change shipped up to release 1.6. Revision 1's block is now laid out from its
+sources, rtl/ with revision 1's patches and the crossings' reset mend
+(`Crossings that no reset disturbs <../runs/crossing_reset.rst>`_), by the
+block's own stage scripts and settings, into build/mpic_top_rev1/. ``make
+revision1-layout`` builds it, and its configuration, signoff/mpic_top_rev1.toml,
+holds its pins, pin order and outline to release 1.2's block with the frozen
+check, so the block keeps 1.2's slot in the chip. The 1.125 GHz, low-power and
+D = 6 blocks are built from the same sources.
+
+The metal-only stage (flow/top/metal_eco.tcl, flow/top/eco_wires.py, the change
+table eco/revision1.csv and the trial table eco/metal_trial.csv, with their
+rules in flow/eco.mk and checks in flow/revision1_checks.mk) stays in the tree
+but is no longer part of the build or of CI. It runs at release 1.6's commit,
+4a7473b. The picture of that change shows the 32 x 8 um around the register
+bank where 1.2's masks VIA12 to M4 changed.
 
 .. figure:: revision1_change.png
    :width: 100%
-   :alt: Revision 1's change around the register bank
+   :alt: Revision 1's change in metal around the register bank
 
-   Revision 1's change, 32 x 8 um around the register bank: the shapes that
-   differ from release 1.2, M2 blue, M3 green, M4 red, vias black, over the
-   outlines of the logic cells. ``make revision1-picture`` draws it with
-   scripts/mask_diff.py from the GDS files of run C05.
+   Revision 1's change in metal of releases 1.3 to 1.6, 32 x 8 um around the
+   register bank: the shapes that differ from release 1.2, M2 blue, M3 green,
+   M4 red, vias black, over the outlines of the logic cells, drawn by
+   scripts/mask_diff.py from the GDS files of run C05 at that commit.
 
-Revision 1 gives 1.2's figures to the precision of the README's product table
-(setup +45.3 ps, hold +6.9 ps, skew 7.2 ps, 303.9 mW, 5.9% SLVT, the drop as
-1.2's), except for these. It has 12,686 synthesized cells from the patched RTL
-(1.2: 12,629), 295,089 um of signal wire (294,825 um), flat setup at FF of
-+300.1 ps (+298.5 ps) and 17 spares in use. The largest distance from a strip
-logic cell to a whole unused group is 47.74 um, because three groups are no
-longer whole, and the 30 um limit is the base's. Its changed cells have 26.8 ps
-of hold at FF at worst (runs/excerpts/C05_rev1_timing.txt).
+Revision 1's block has 12,833 synthesized cells (1.2: 12,629), +37.1 ps of
+setup at SS and +8.2 ps of hold at FF (1.2: +45.3 and +6.9 ps), 304.1 mW
+(303.9 mW) and 298,005 um of signal wire (294,825 um), with 1.2's outline,
+grid, feed points and tiles (run Y03). The flow's final report puts its worst
+setup paths from lane 2's leak register through the leak shift into the
+estimates (+24.3 ps in the flow's own timing). Flat
+timing with the sixteen tiles reads +24.3 ps of setup and +22.6 ps of hold
+at SS and +8.5 ps of hold at FF, the port-register skew 30.7 ps at SS and
+20.3 ps at FF, and the strip's logic lies within 28.32 um of a whole spare
+group (run Y01). The README's product table gives its other figures.
 
 The 1.125 GHz grade
 ===================
@@ -104,7 +117,9 @@ limits and add the goal of a period of at most 0.888 ns, and its tile keeps the
 frozen outline with its M5 supply straps every 3.024 um. We named the paths
 behind the shortfall at 888 ps first. Raising the stages' repair aims to the
 floors plus each level's measured loss then closed both levels, so the hub
-cluster and SLVT in the loop's flops were not needed.
+cluster and SLVT in the loop's flops were not needed. The block column below
+is the block with the crossings' reset mend (runs Y13 and Y16), and the tile
+column C06's tile, which Y05 rebuilt and signed off bit for bit.
 
 .. list-table::
    :header-rows: 1
@@ -117,11 +132,11 @@ cluster and SLVT in the loop's flops were not needed.
    * - clk_core, setup at SS
      - 0.888 ns, at least +10 ps
      - +58.1 ps
-     - +58.1 ps
+     - +72.9 ps
    * - hold
      - met at every corner, at least +5 ps at FF
      - +9.5 ps (FF)
-     - +6.9 ps (FF)
+     - +6.4 ps (FF)
    * - modes
      - func and shift, both signed off
      - both pass
@@ -129,11 +144,11 @@ cluster and SLVT in the loop's flops were not needed.
    * - port-register skew, clk_core
      - 5% of the period, 44.4 ps
      - 30.8 ps
-     - 8.3 ps; flat with the tiles 29.8 ps at SS, 20.4 ps at FF
+     - 7.3 ps; flat with the tiles 33.1 ps at SS, 22.3 ps at FF
    * - clock slew
      - at most 60 ps
      - 53.4 ps
-     - 26.9 ps
+     - 24.4 ps
    * - throughput
      - 400 symbols a cycle
      - 25 a tile
@@ -145,13 +160,13 @@ cluster and SLVT in the loop's flops were not needed.
    * - static drop
      - 2% of VDD, 1.0% a level
      - 0.848%
-     - own check 0.866% VSS at worst (strip), 0.837% and 0.546% at the tiles'
-       crossings, at most 1.684% with the tile's own; the command 5.95% VDD, 5.57% VSS
-       (tool row)
+     - own check 0.837% VDD at worst (the tiles' crossings), 0.664% in the strip,
+       0.655% on the band, at most 1.684% with the tile's own; the command 5.95%
+       VDD, 5.57% VSS (tool row)
    * - SLVT share
      - at most 25% of cells
      - 6.3%
-     - 10.6%
+     - 9.9%
    * - tile starting utilization
      - 58%
      - 58.7%
@@ -171,16 +186,16 @@ cluster and SLVT in the loop's flops were not needed.
    * - cells
      - tile about 20,000; top about 10,000 (ceiling 20,000)
      - 15,378 synthesized, 20,517 routed, 224 spares
-     - 12,810 synthesized, 26,716 routed, 490 spares
+     - 12,615 synthesized, 25,992 placed, 490 spares
    * - south-edge budgets (review R6)
      - 330 ps in, 375 ps out
      -
-     - all met flat; least setup at SS +179.2 ps (valids), least hold at FF +13.2 ps
-       (samples)
+     - all met flat; least setup at SS +135.6 ps (valids), least hold at FF +13.6
+       ps (samples)
    * - flat timing, all sixteen tiles
      - setup and hold met, at least +10 ps setup and +3 ps hold
      -
-     - SS setup +46.5 ps, hold +17.2 ps; FF setup +252.5 ps, hold +7.2 ps
+     - SS setup +65.2 ps, hold +20.0 ps; FF setup +298.1 ps, hold +6.8 ps
    * - scan
      - every chain shifts; no chain mixes clocks or ends on a synchronizer
      - 4 chains
@@ -192,15 +207,15 @@ cluster and SLVT in the loop's flops were not needed.
    * - DRC, LVS
      - no class of error beyond a stock block's; LVS clean
      - pass on the 36 of 56 windows drawn
-     - pass on the 201 of 1,005 windows drawn
+     - pass on the 201 of 1,005 windows drawn (run Y16)
    * - power
      - (for the drop run)
      - 19.32 mW
-     - 328.3 mW, 309.2 mW of it the sixteen tiles
+     - 327.2 mW, 309.2 mW of it the sixteen tiles
    * - spare cells
      - groups of 14 within 20 um (tile) and 30 um (strip) of every logic cell
      - 16 groups, 19.39 um
-     - 35 groups, 29.35 um in the strip
+     - 35 groups, 28.81 um in the strip
 
 .. figure:: layout_1125.png
    :width: 100%
@@ -208,7 +223,7 @@ cluster and SLVT in the loop's flops were not needed.
 
    The 1.125 GHz grade's routed block, 660 x 147 um, laid out like the
    1.0625 GHz block. ``make GRADE=1125 picture`` draws it from the routed block
-   of run H08, which C06 rebuilt bit for bit.
+   with the crossings' reset mend, run Y13.
 
 The low-power build
 ===================
@@ -228,10 +243,12 @@ build at 1.0625 GHz <../runs/power_lp.rst>`_.
 Both power targets are missed. The tile reaches 17.061 mW against 16.53 mW,
 5.05% under C06's 17.968 mW where 8% was asked. Half the tile is its 4,262 scan
 flops, whose clock gates stay enabled 99.7% of the workload, and seventeen
-attempts are recorded. The block reaches 289.6 mW against 279.6 mW, 4.7% under
-C06's 303.94 mW, with sixteen tiles at 17.061 mW and the top's own cells at
-16.63 mW (C06: 16.45 mW). Its levels check is open because the tile's run is.
-Every other check of both levels passes.
+attempts are recorded. The block with the crossings' reset mend reaches
+289.5 mW against 279.6 mW (run Y17; C07's block 289.6 mW), 4.8% under C06's
+303.94 mW, with sixteen tiles at 17.061 mW and the top's own cells at 16.48 mW
+(C06: 16.45 mW). Its levels check is open because the tile's run is. Every
+other check of both levels passes. The block column below is Y13's and Y17's,
+and the tile column C07's tile, which Y08 rebuilt and signed off bit for bit.
 
 .. list-table::
    :header-rows: 1
@@ -244,11 +261,11 @@ Every other check of both levels passes.
    * - clk_core, setup at SS
      - 0.941 ns
      - +40.5 ps
-     - +46.7 ps
+     - +49.2 ps
    * - hold
      - met at every corner
      - +13.4 ps (FF)
-     - +7.1 ps (FF)
+     - +4.2 ps (FF)
    * - modes
      - func and shift, both signed off
      - both pass
@@ -256,11 +273,11 @@ Every other check of both levels passes.
    * - port-register skew, clk_core
      - 5% of the period, 47.05 ps
      - 28.6 ps
-     - 3.5 ps at SS, 4.4 ps at FF; flat with the tiles 37.9 ps at SS, 26.7 ps at FF
+     - 8.7 ps; flat with the tiles 36.3 ps at SS, 28.1 ps at FF
    * - clock slew
      - at most 60 ps
      - 54.8 ps
-     - 29.3 ps
+     - 23.1 ps
    * - throughput
      - 400 symbols a cycle
      - 25 a tile
@@ -272,13 +289,13 @@ Every other check of both levels passes.
    * - static drop
      - 2% of VDD, 1.0% a level
      - 0.779% VDD, 0.858% VSS
-     - own check 0.568% VDD, 0.656% VSS (band), 0.748% and 0.495% at the tiles'
-       crossings, at most 1.606% with the tile's own; the command 6.68% VDD, 6.41% VSS
-       (tool row)
+     - own check 0.748% VDD at worst (the tiles' crossings), 0.650% VSS on the
+       band and in the strip, at most 1.606% with the tile's own; the command
+       6.68% VDD, 6.41% VSS (tool row)
    * - SLVT share
      - at most 25% of cells
      - 2.0%
-     - 9.1%
+     - 6.2%
    * - tile starting utilization
      - 58%
      - 57.8%
@@ -298,15 +315,15 @@ Every other check of both levels passes.
    * - cells
      - tile about 20,000; top about 10,000 (ceiling 20,000)
      - 15,423 synthesized, 19,006 routed, 224 spares
-     - 12,903 synthesized, 24,509 routed (7,327 port buffers), 490 spares
+     - 12,546 synthesized, 24,145 placed, 490 spares
    * - south-edge budgets (review R6)
      - 330 ps in, 375 ps out
      -
-     - all met flat
+     - all met flat; least hold at FF +5.2 ps (samples)
    * - flat timing, all sixteen tiles
      - setup and hold met
      -
-     - SS setup +33.1 ps, hold +13.4 ps; FF setup +307.1 ps, hold +8.9 ps
+     - SS setup +33.1 ps, hold +22.8 ps; FF setup +325.8 ps, hold +5.2 ps
    * - scan
      - every chain shifts; no chain mixes clocks or ends on a synchronizer
      - 4 chains
@@ -318,15 +335,15 @@ Every other check of both levels passes.
    * - DRC, LVS
      - no class of error beyond a stock block's; LVS clean
      - pass on all 56 windows, in 11 draws
-     - pass on the 201 of 1,005 windows drawn
+     - pass on the 201 of 1,005 windows drawn (run Y17)
    * - power
      - tile at most 16.53 mW, block at most 279.6 mW
      - 17.06 mW (open)
-     - 289.6 mW, 273.0 mW of it the sixteen tiles (open)
+     - 289.5 mW, 273.0 mW of it the sixteen tiles (open)
    * - spare cells
      - groups of 14 within 20 um (tile) and 30 um (strip) of every logic cell
      - 16 groups, 18.63 um
-     - 35 groups, 27.70 um in the strip
+     - 35 groups, 27.84 um in the strip
 
 .. figure:: layout_lp.png
    :width: 100%
@@ -334,7 +351,7 @@ Every other check of both levels passes.
 
    The low-power block, 660 x 147 um, with the same floorplan, grid and pins as
    the 1.0625 GHz block. ``make GRADE=lp picture`` draws it from the routed
-   block of run J23, which C07 rebuilt bit for bit.
+   block with the crossings' reset mend, run Y13.
 
 Power
 -----
@@ -457,7 +474,9 @@ outline is computed from the derivative's own synthesis by the specification's
 rule (its section The D = 6 derivative): 74 grid steps come nearest 4.5 to 1,
 one step fewer than the plan's estimate of 75, because the measured cell area
 (2,176 um2 to place) is 51 um2 under the estimate. Both die areas are goals of
-the derivative's configurations.
+the derivative's configurations. The block column below is the block with the
+crossings' reset mend (runs Y11, Y14 and Y15), and the tile column K11's tile,
+which C08 and Y14 rebuilt bit for bit.
 
 .. list-table::
    :header-rows: 1
@@ -474,11 +493,11 @@ the derivative's configurations.
    * - clk_core, setup at SS
      - 0.941 ns, at least +10 ps
      - +32.1 ps
-     - +59.9 ps; flat +22.7 ps
+     - +42.0 ps; flat +22.7 ps
    * - hold at FF
      - at least +5 ps, flat +3 ps
      - +10.0 ps
-     - +8.3 ps; flat +8.6 ps
+     - +6.5 ps; flat +7.8 ps
    * - latency
      - D + 2 = 8 cycles
      - checked on every valid block
@@ -490,28 +509,28 @@ the derivative's configurations.
    * - port-register skew
      - at most 47.05 ps
      - 35.3 ps
-     - 16.5 ps; flat with the tiles 40.4 ps at SS, 25.2 ps at FF
+     - 8.4 ps; flat with the tiles 40.6 ps at SS, 24.3 ps at FF
    * - clock slew
      - at most 60 ps
      - 54.9 ps
-     - 22.0 ps
+     - 22.4 ps
    * - static drop
      - 1.0% a level, 2% composed
      - 0.958% VDD, 0.909% VSS
-     - own check 0.641% at worst, at most 1.460% composed; the command 3.42%
-       VDD (tool row)
+     - own check 0.647% at worst, at most 1.460% composed; the command 3.42% VDD
+       (tool row)
    * - SLVT share
      - at most 25%
      - 2.4%
-     - 7.2%
+     - 7.9%
    * - cells
      - as D = 6 gives
      - 13,337 synthesized (3,258 flops), 17,547 placed
-     - 12,603 synthesized, 25,768 placed
+     - 12,395 synthesized, 26,518 placed
    * - power
      - (reported)
      - 15.50 mW
-     - 265.0 mW, 247.9 mW of it the sixteen tiles
+     - 265.1 mW, 247.9 mW of it the sixteen tiles
    * - scan, spares
      - 4 and 20 chains; 16 and 35 groups
      - 4 chains, 16 groups
@@ -519,8 +538,8 @@ the derivative's configurations.
    * - DRC, LVS
      - no class beyond a stock block's; LVS clean
      - no marker, all 52 windows checked (section DRC windows)
-     - no marker; 174 of 868 windows in its sign-off run's draw, 521 in the
-       recorded draws (section DRC windows)
+     - no marker; 174 of 868 windows in its sign-off run's draw (section DRC
+       windows)
 
 The tile took eleven layouts (runs/d6.rst, runs K01 to K13). The narrower tile
 changed the grid: its M5 pairs stand every 3.888 um (nine grid steps, eight
@@ -530,10 +549,10 @@ the row where the clock-tree builder lines up its buffers. The tree is priced
 on the M3 wires that the router gives its long leaves, which kept the routed
 clock slew under 60 ps, and the repair before routing leaves no unbuffered wire
 over 40 um, which keeps the scan_en nets' slew within 0.32 ns. The block clocks
-its tiles 10 ps later than balance, where the low-power build takes 20 ps, so
-that the FFE samples keep their hold into the tile pins. Every one of these is a
-setting of flow/grades/d6.tcl, empty or as before in the other settings files,
-and the seven earlier final DEFs still build bit for bit.
+its tiles 5 ps later than balance, where the low-power build takes 20 ps, so
+that the FFE samples keep their hold into the tile pins (10 ps up to the
+crossings' mend, run Y11). Every one of these is a setting of
+flow/grades/d6.tcl, empty or as before in the other settings files.
 
 Area and power beside the product (the command's figures; the product's from
 C07, the derivative's from K11 and K12):
@@ -672,18 +691,25 @@ Verification
 ============
 
 The RTL is frozen since commit 7e08b28 (the RTL freeze, with the block
-outline). No RTL file has changed since: revision 1's RTL is a patch in eco/
-and the D = 6 derivative's a patch in designs/, each applied to a copy. The
-testbench is locked from release 1.4 on, so every build is judged by the same
-tests. The command's design, testbench, coverage and mutant checks pass on both
-levels, on revision 1 and on the D = 6 copies, in C08 and in CI.
+outline). No RTL file has changed since: revision 1's RTL and the crossings'
+reset mend are patches in eco/ and the D = 6 derivative's a patch in designs/,
+each applied to a copy. The testbench is locked from release 1.4 on, and the
+tests that revision 1 and the mend add are patches too, so every build is
+judged by the same tests. The command's design, testbench, coverage and mutant
+checks pass on both levels, on revision 1 and on the D = 6 copies, in C08 and
+in CI, and on the mended copies in runs Y03 to Y14. The unit bench of the
+crossings in a reset (``make crossing-reset-sim``, in CI) passes on the mended
+sources and fails on the frozen ones, as it must
+(`Crossings that no reset disturbs <../runs/crossing_reset.rst>`_).
 
-The project's own checks pass on all four builds in C08: scan shift through
+The project's own checks pass on all four builds in C08, and on the mended
+blocks in runs Y01, Y04, Y07 and Y11: scan shift through
 every chain, the four-state reset simulation, flat timing at SS and FF with all
 sixteen tiles, the floorplan and pin checks, the SLVT share, the port-register
 skew, the spare reports, the proof of the routed tile netlist against the RTL
 (for the derivative, against the D = 6 copy), the own drop checks, the
-hand-off models against flat timing, and revision 1's mask check. For the
+hand-off models against flat timing, and, in C08, revision 1's mask check of
+the change in metal. For the
 derivative, the top's floorplan check also confirms that its south-pin file is
 what scripts/south_pins.py writes from the block's pin order, and the hand-off
 compares its pin order with the product's.
@@ -716,26 +742,16 @@ unreadable row and on a table that holds only another layout's draws, and is
 OPEN (exit 3) where windows remain unchecked. Each window's place in the grid
 is read from the shapes of the window's cut, which the command keeps.
 
-A block draw takes 26 to 35 minutes at three or four threads beside other
-work, a tile draw 5 to 18. Each block draw adds fewer new windows than the last, since the
-draws favour the same dense windows. In revision 1's block the band (the
-bottom line of windows) and the strip (the top two) were nearly all checked
-after ten draws, and the windows left lay over the tiles (lines 1 to 12), 19
-to 31 in each line. After the release run, revision 1's
-draws took seeds 5, 6, 45, 46, 85 and 86, and from then on seeds chosen by the
-windows they would add: a
-draw's cuts are made in its first three minutes, so 131 seeds from 1000 on were
-started and stopped once their cuts were placed, and the fifteen draws of
-those seeds that added most were run in full with ``make drc-draws``; the
-table records them like any other. The first ten draws added 680 windows, the
-last six 7 to 16 each. The 36 windows still unchecked lie over the tiles, in
-lines 1 to 12 and one in line 14: (1,12) (4,3) (5,2) (10,10) (13,4) (14,12)
-(15,5) (16,10) (19,3) (19,11) (20,12) (21,3) (31,4) (32,8) (33,4) (37,1)
-(39,10) (41,4) (41,10) (44,10) (48,9) (49,9) (50,5) (51,5) (51,10) (52,3)
-(53,10) (58,2) (58,7) (60,3) (60,6) (60,7) (60,8) (63,10) (66,6) (66,14),
-counted as (column, line) from the block's south-west corner.
+A block draw takes 26 to 38 minutes at three or four threads beside other
+work, a tile draw 5 to 18. Each block draw adds fewer new windows than the
+last, since the draws favour the same dense windows. The metal-only revision 1
+of releases 1.3 to 1.6 had 969 of its 1,005 windows checked in 25 draws, the
+last fifteen on seeds chosen by the windows their cuts would add, with no
+marker; its rows stay in the table under that layout's digest (2c14372f...).
+Revision 1's block laid out from its sources is another layout, and its draws
+start again from its sign-off run's own (run Y03) and those of run Y10.
 
-Coverage by level (runs/drc_draws.csv; the sign-off runs' own draws from C08):
+Coverage by level (runs/drc_draws.csv, against the layouts that are built now):
 
 .. list-table::
    :header-rows: 1
@@ -744,30 +760,34 @@ Coverage by level (runs/drc_draws.csv; the sign-off runs' own draws from C08):
    * - Level
      - Windows checked
      - Draws
-   * - mpic_top_rev1 (revision 1, the shipping block)
-     - 969 of 1,005 (96.4%)
-     - 25 draws: seeds 1 to 6, 45, 46, 85 and 86, and fifteen chosen seeds
-       from 1000 to 1092
+   * - mpic_top_rev1 (revision 1, the delivered block)
+     - 297 of 1,005 (29.6%)
+     - 2 draws of Y01's layout, seeds 0 and 1 (run Y10)
+   * - mpic_top_1125, mpic_top_lp
+     - 201 of 1,005 each
+     - the sign-off run's own draw (Y16, Y17)
+   * - mpic_top_d6
+     - 174 of 868 (20.0%)
+     - the sign-off run's own draw (Y15)
+   * - mpic_top (release 1.2)
+     - none entered
+     - C08's own draw was not kept (below), and 1.2's block was not signed off
+       again
    * - mpic_tile_d6
      - 52 of 52, all
-     - seeds 1 to 7 (run K11's layout, which C08 rebuilt bit for bit)
-   * - mpic_top_d6
-     - 521 of 868 (60.0%)
-     - 9 draws, seeds 0 to 8 (seed 0, the sign-off run's own, run again
-       after the release run)
+     - seeds 0 to 7 (run K11's layout, which Y14 rebuilt bit for bit)
    * - mpic_tile, mpic_tile_1125, mpic_tile_lp
-     - 36 of 56 each (C08)
-     - the sign-off run's own draw; the low-power tile had all 56 in C07's
-       draws, but of a table that was not kept
-   * - mpic_top, mpic_top_1125, mpic_top_lp
-     - 201 of 1,005 each (C08)
-     - the sign-off run's own draw
+     - 36 of 56 each
+     - the sign-off run's own draw (Y02, Y05, Y08); the low-power tile had
+       all 56 in C07's draws, but of a table that was not kept
 
 No draw found a marker outside the rules that stock blocks break too. C08's
 own draws of the nine levels were entered in the release clone's table, and
-were not carried into the committed table before that machine was replaced,
-so a fresh release run enters them again. The low-power tile's 56 windows
-were checked in C07 (11 draws, no marker) before the table existed.
+were not carried into the committed table before that machine was replaced.
+The low-power tile's 56 windows were checked in C07 (11 draws, no marker)
+before the table existed. The draws of the blocks before the crossings' mend
+(the metal-only revision 1's 969 windows and the D = 6 block's 521 of 868) stay
+in the table under those layouts' digests and no longer count.
 
 Estimate loop
 =============
@@ -777,23 +797,25 @@ estimate-loop pages of `the 1.0625 GHz block <estimate_loop.rst>`_, `the
 1.125 GHz block <estimate_loop_1125.rst>`_, `the low-power block
 <estimate_loop_lp.rst>`_ and `the D = 6 derivative's block
 <estimate_loop_d6.rst>`_. Each is generated from its build's flat timing by
-``make estimate-loop-doc``, and all four come from run C08. At 1.0625 GHz the
+``make estimate-loop-doc``. The 1.0625 GHz page is release 1.2's block from
+run C08 (revision 1's block has the same hubs and tiles in its RTL, and its
+flat timing is in section Revision 1), and the other three are the blocks with
+the crossings' reset mend (runs Y13 and Y11). At 1.0625 GHz the
 loop's least slack is 51.5 ps, in lane 2's hub, and the tiles keep 72.1 ps. At
-1.125 GHz it is 46.5 ps, at edge 7 of lane 0's hub, and the tiles keep
+1.125 GHz it is 66.5 ps, at edge 5 of lane 3's hub, and the tiles keep
 81.8 ps. In the low-power build the tiles bind, at 33.1 ps on edge 1 (local
-copies to slicers), and the top keeps 50.4 ps. In the derivative the tiles bind
-too, at 22.7 ps on edge 1, and the top keeps 50.2 ps (edge 5 of lane 1).
+copies to slicers), and the top keeps 41.7 ps. In the derivative the tiles bind
+too, at 22.7 ps on edge 1, and the top keeps 37.7 ps (edge 5 of lane 1).
 
 Hand-off
 ========
 
 ``make handoff`` gathers the views of both levels from the final databases into
 build/handoff/mpic_tile/, build/handoff/mpic_top/ (release 1.2's block) and
-build/handoff/mpic_top_rev1/ (revision 1), each with a MANIFEST of sizes and
-checksums. Revision 1's folder holds the block's views under the same names,
-its spare list with the used spares marked, and mpic_top.masks.rpt, the masks
-that differ from 1.2's. Its MANIFEST names the base, release 1.2 at commit
-3167a8b.
+build/handoff/mpic_top_rev1/ (revision 1, ``make handoff-revision1``), each
+with a MANIFEST of sizes and checksums. Revision 1's folder holds the block's
+views under the same names, and its MANIFEST names the register bank and the
+patches that the block is built from. Its pin-order file must equal 1.2's.
 
 ``make GRADE=1125 handoff`` gathers the 1.125 GHz grade's views into
 build/handoff/mpic_tile_1125/ and build/handoff/mpic_top_1125/ under the same
@@ -852,7 +874,7 @@ and The D = 6 derivative).
 The functional models meet flat timing within 1.2 ps on 46 arcs a corner, and
 the shift models within 0.5 ps (tile, 28 arcs) and 2.4 ps (block, 36 arcs),
 5 ps being allowed (C08, and revision 1's models alike). The 1.125 GHz grade's
-models meet flat timing within 1.1 ps (functional) and 1.4 ps (shift), the
+models meet flat timing within 1.1 ps (functional) and 1.4 ps (shift) in C08, the
 low-power build's within 1.4 and 1.6 ps, and the derivative's within 1.0 and
 1.2 ps (block) and 0.5 ps (tile, shift). The
 block's south pins are those of release 1.0 (constraints/mpic_top.south_pins.csv)
@@ -868,7 +890,7 @@ Release run
 and runs the whole sign-off (`Clean sign-off runs (C01 to C08)
 <../runs/clean_run.rst>`_ records each release run). The 1.0625 GHz tile's
 flow comes first, beside the 1.125 GHz, low-power and D = 6 tiles' flows. Its
-sign-off then runs beside the top's flow and revision 1's change on it. 1.2's
+sign-off then runs beside the flows of 1.2's block and of revision 1's. 1.2's
 block's sign-off runs beside the project's own checks (scan shift through every
 chain, the four-state reset simulation, flat timing of the block with all
 sixteen tiles, the port-register skew, the floorplan, pin-order and SLVT
@@ -879,15 +901,19 @@ sign-off runs beside its own checks and those of the other three builds, and
 the 1.125 GHz, low-power and D = 6 tiles' and blocks' sign-offs follow, one at
 a time, each block after its tile. Then come the own drop checks of the five
 blocks, the hand-off views of every build with the models checked against flat
-timing, the derivative's pin order compared with the product's and revision
-1's mask check, the estimate-loop reports of every build, and the comparison
-of the seven earlier final DEFs with C05's to C07's. Last, each sign-off run's
+timing, the derivative's pin order compared with the product's, the
+estimate-loop reports of every build, and the comparison of the four tiles'
+and 1.2's final DEFs with C05's to C07's. Last, each sign-off run's
 own DRC draw is entered in runs/drc_draws.csv and every level's DRC coverage is
 added up (section DRC windows). No part stops the others.
 build/signoff_summary.txt lists each verdict, and make ends with an error
 unless every level is signed off, every own check passes and every window is
 covered. ``make signoff RUN_NAME=C08`` names the run in the generated reports.
-On 15 cores it took 157 minutes (C08).
+On 15 cores it took 157 minutes (C08). No release run has been made of the
+crossings' reset mend yet: its levels were laid out and signed off one at a
+time (runs Y01 to Y14), and the functional views of revision 1 and the three
+other mended blocks were gathered and checked against flat timing by their
+hand-off targets.
 
 A trial of ``.ci/run`` on a clean copy of commit 4a7473b passed in 37 minutes
 on 15 cores, beside the release run C08 at a load of 30 to 44, well over the
@@ -895,8 +921,11 @@ on 15 cores, beside the release run C08 at a load of 30 to 44, well over the
 (the release's documents, no check changed), passed in 19.7 minutes on another
 machine of 15 cores, beside one DRC draw at three threads for its first five
 minutes. CI passed in 15.5 minutes on release 1.5's documents (commit
-4842537); this release adds the derivative's function checks and drops the
-low-power tile's placement.
+4842537); release 1.6 added the derivative's function checks and dropped the
+low-power tile's placement. With the crossings' reset mend CI also runs the
+crossings' unit bench and the longer apb_reset run, and a trial on a clean copy
+of commit dbef2ce passed in 24.3 minutes beside a sign-off run at eight
+threads and a DRC draw at three.
 
 Open items
 ==========
@@ -931,12 +960,15 @@ Every item stands in signoff/pending with its figure.
      - Open, ``drc-coverage-mpic_top_rev1`` and ``drc-coverage``: the draws
        recorded so far leave windows of every level unchecked but the D = 6
        tile's (section DRC windows). No draw found a marker.
+   * - Release 1.2's block
+     - It keeps the crossings' fault (design review rows Y1 and Y2), since it
+       is built from the frozen sources; revision 1's block replaces it.
    * - Straight south stubs (review R7)
-     - Open, ``south-stubs``. Every M5 stub runs on its pin's layer, but 3,649
+     - Open, ``south-stubs``. Every M5 stub runs on its pin's layer, but 3,607
        of the 14,408 stubs step a track or two aside near the band's buffer
-       rows in the 1.0625 GHz block (1,374 M3 and 2,275 M5 stubs; 1.1 had
-       3,610, 1.0 3,677), 3,660 in the 1.125 GHz block (1,449 M3, 2,211 M5),
-       3,669 in the low-power block (1,397 M3, 2,272 M5) and 3,658 in the
-       D = 6 block (1,371 M3, 2,287 M5; the finish report of the layout that
-       C08 signed off). The floor of no
+       rows in revision 1's block (1,398 M3 and 2,209 M5 stubs; 1.2's block
+       3,649, 1.1 3,610, 1.0 3,677), 3,602 in the 1.125 GHz block (1,436 M3,
+       2,166 M5), 3,643 in the low-power block (1,430 M3, 2,213 M5) and 3,651
+       in the D = 6 block (1,353 M3, 2,298 M5), by the finish reports of the
+       layouts with the crossings' mend. The floor of no
        M5 stub with a jog was never met, by 1.0 either (review row N8).

@@ -16,7 +16,8 @@ runs/revision1.rst), rows V1 to V5 from the review of the plan for release
 1.4 (the 1.125 GHz speed grade, runs/grade_1125.rst), rows W1 to W5 from
 the review of the plan for release 1.5 (the low-power build,
 runs/power_lp.rst) and rows X1 to X5 from the review of the plan for release
-1.6 (the D = 6 derivative, runs/d6.rst). Test names are runs of the top testbench unless marked
+1.6 (the D = 6 derivative, runs/d6.rst), and rows Y1 and Y2 from the faults
+of the crossings in a reset found after release 1.6 (runs/crossing_reset.rst). Test names are runs of the top testbench unless marked
 otherwise.
 
 .. list-table::
@@ -614,3 +615,26 @@ otherwise.
        and each derivative configuration includes its own limits only.
      - the lock check of all nine sign-off configurations in C08, which ran
        beside a copy of the locked files and passed
+   * - Y1
+     - A CTRL write completes at pclk W, the bus loads and req rises at W + 1,
+       and presetn falls 0.9 ns later for 10 ns. The core leaves its pcore
+       reset with req still high and copies the bus about 15 ns after W + 1,
+       while the bank reset at A + 2 = W + 4 reloads the bus with the reset
+       configuration. The 41 copy flops, bounded only by one core period, can
+       take a mix, such as leak 0 from 3 and 12, for about 13 cycles.
+     - high
+     - The bus loads only at a launch, never in a bank reset, and has no
+       reset (eco/crossing_reset_rtl.patch, in revision 1's sources).
+     - apb_reset's configuration sweep of 21 steps; make crossing-reset-sim,
+       which fails on the frozen RTL (make crossing-reset-sim-frozen)
+   * - Y2
+     - A SNAP_REQ completes at W, synchronized done is 1 at W + 2, and
+       presetn falls 209 ps later. The pcore reset clears the holding
+       registers about 2 ns after the fall, the bank copies them at W + 3 and
+       sets SNAP_VALID, and a SNAP_EST read completing at A + 2 returns 0
+       instead of the snapshot.
+     - high
+     - The holding registers load only at a capture and have no reset
+       (eco/crossing_reset_rtl.patch).
+     - apb_reset's snapshot reads at A + 2 (8 steps); make
+       crossing-reset-sim and crossing-reset-sim-frozen

@@ -474,15 +474,15 @@ has them at the same places.
 
 A metal-only change takes a spare off its tie net and wires it into the
 logic, leaving every cell where it stands. A change in the tile reaches all
-sixteen copies. Release 1.3's register bank revision 1 is such a change on
-the block (next section). Its stage also runs a trial table on a scratch copy
-(``make top-metal-trial``): an inverter pair of group s16 into the register
-bank's prdata[2] output ahead of its read-back inverter, and a spare flop's
-clock joined to the read-data clock's leaf. With M5, M6 and M7 held, the
-frozen check passes the trial (run E08): no cell added, removed, resized or
-moved, five nets rerouted. M1 cannot be held, because the check counts each
-new via onto a spare's M1 pin as an M1 change (runs/spares.rst), although
-the M1 mask itself does not change.
+sixteen copies. Releases 1.3 to 1.6 made register bank revision 1 as such a
+change on 1.2's block, from 17 spares and the masks VIA12 to M4 (run C05). Its
+stage also ran a trial table on a scratch copy (run E08): an inverter pair of
+group s16 into the register bank's prdata[2] output, and a spare flop's clock
+joined to the read-data clock's leaf, which the frozen check passed with M5,
+M6 and M7 held. M1 cannot be held, because the check counts each new via onto
+a spare's M1 pin as an M1 change (runs/spares.rst), although the M1 mask
+itself does not change. The stage and both tables stay in the repository and
+run at release 1.6's commit, 4a7473b.
 
 Register bank revision 1
 ========================
@@ -490,51 +490,18 @@ Register bank revision 1
 Revision 1 adds STATUS bit 4 ERROR and the REVISION register at 0x14 (the
 interface description, section Register map). Software tells the two
 revisions apart by reading 0x14: revision 0, releases 1.0 to 1.2, answers
-PSLVERR, and revision 1 reads 0x00000001. It is made in metal alone on
-release 1.2's routed block, from 17 of its spares, and it is handed over in
-build/handoff/mpic_top_rev1/ beside 1.2's block, with the same pins, pin
-order, outline, power grid and tiles. The MANIFEST names the base, release
-1.2 at commit 3167a8b. Figures here come from run C05.
+PSLVERR, and revision 1 reads 0x00000001. Revision 1's block is laid out from
+its sources, with the crossings' reset mend (the specification, section
+Register bank revisions), and handed over in build/handoff/mpic_top_rev1/
+beside 1.2's block. It keeps 1.2's pins, pin order, outline, power grid, feed
+points and tiles, and the frozen check of its sign-off holds it to 1.2's pins,
+pin order and outline, so it drops into 1.2's slot. Every mask changes, since
+its cells are placed anew. The revision 1 of releases 1.3 to 1.6, a change in
+metal alone on 1.2's block, lacks the mend and is no longer built.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Item
-     - Revision 1
-   * - Registers
-     - STATUS (0x0C) bit 4 ERROR, read and write-1-to-clear, reset 0;
-       REVISION (0x14), read-only, 0x00000001. No other register changes.
-   * - Spares used
-     - ten of s16 (both inverters, the buffer, both NAND2, both NOR2, the
-       AOI22, the OAI22 and spare_s16_sdf0), six of s17 (both NAND2, both
-       NOR2, the AOI22 and the OAI22) and spare_s07_nand1. They keep their
-       names; the register u_apb_regs.error is spare_s16_sdf0, whose QN is
-       ERROR. mpic_top.spares.csv marks them in its columns used and
-       function.
-   * - Masks changed
-     - V1 (VIA12), M2, V2, M3, V3 and M4 (mpic_top.masks.rpt, each layer of
-       the GDS compared with 1.2's)
-   * - Masks kept
-     - every front-end layer, V0, M1 and V4 to M7. The new VIA12 enclosures
-       lie inside their pins, so M1 does not change.
-   * - Nets
-     - 43 nets touched: 17 new nets routed whole and 19 existing nets that
-       gain a branch, all on M2 to M4, and 7 that only lose pins; no shape
-       on M5 to M7 changes
-   * - Timing
-     - worst hold at FF through the change 26.8 ps, the new scan link
-       30.3 ps in shift; setup at SS over 1.8 ns in pclk. The block's own
-       figures are 1.2's (setup +45.3 ps at SS, hold +6.9 ps at FF).
-
-The new flop joins scan chain 19, the pclk chain, after
-u_apb_regs.prdata[0]$_SDFF_PP0_, the chain's 271st flop, through
-spare_s16_buf0, and before u_cfg_cdc.snapshot_copy[195]$_SDFF_PP0_, which it
-reaches through the chain's hold buffer hold11354. Chain 19 has 498 flops in
-revision 1 against 497 and one inversion more, since every SDFHx1 drives QN
-alone: 1.2's chain 19 inverts the data shifted through it and revision 1's
-does not. The chain list of revision 1's build (scan_chains.txt, written from
-1.2's list and the change table) gives the whole order.
+The new flop u_apb_regs.error joins scan chain 19, the pclk chain, which has
+498 flops in revision 1 against 497 in 1.2. The chain list of the build
+(scan_chains.txt) gives the whole order.
 
 The 1.125 GHz grade
 ===================
@@ -555,19 +522,19 @@ neighbours' side, and the APB keeps 45% of the pclk period each way. The
 one-period bounds of the resets and crossings shrink with the period to
 888 ps. The port-register skew limit, 5% of the period, is 44.4 ps; the
 registers on the block's clk_core ports, the tiles' among them, lie within
-29.8 ps of their mean at SS and 20.4 ps at FF (make GRADE=1125 port-skew,
-C06). The command reads a clock latency of 234 ps in the tile and 452 ps at
+33.1 ps of their mean at SS and 22.3 ps at FF (make GRADE=1125 port-skew,
+run Y13). The command reads a clock latency of 234 ps in the tile and 452 ps at
 the block (C06), and the clock trees stay LVT as in the 1.0625 GHz grade.
 
-Power. The grade draws 328.3 mW, of which each tile 19.32 mW, with the
-testbench's workload run at 888 ps (C06; the 1.0625 GHz grade draws 303.9 mW
-and 17.97 mW). The block's grid is the 1.0625 GHz grade's. Inside the tile the
+Power. The grade draws 327.2 mW, of which each tile 19.32 mW, with the
+testbench's workload run at 888 ps (runs Y16 and C06; revision 1's block draws
+304.1 mW and the 1.0625 GHz tile 17.97 mW). The block's grid is the 1.0625 GHz grade's. Inside the tile the
 M5 strap pairs come every 3.024 um instead of 4.32 um, because at 4.32 um the
 tile dropped 1.05% of VSS beside its clock root buffers at this power, so the
 top's M6 straps cross 11 strap pairs a net in each tile and feed it at 132
 points a net. The tile's own drop is 0.848% (C06), and the block's own check
-reads 0.866% of VSS at worst, in the strip, and 1.684% composed with the tile's
-drop, against 1.0% and 2% (``make GRADE=1125 top-ir``).
+reads 0.837% of VDD at worst, at the tiles' crossings, and 1.684% composed with
+the tile's drop, against 1.0% and 2% (``make GRADE=1125 top-ir``, run Y16).
 
 Differences between the grades' views:
 
@@ -607,9 +574,10 @@ names, and each MANIFEST names the build (1.0625 GHz low-power build), the
 941 ps period and the register bank. As with the grades, the chip takes every
 view of a level from one build's folder.
 
-Power. The block draws 289.6 mW on the testbench's workload, each tile
-17.06 mW and the top's own cells 16.63 mW (C07), against 303.9 mW, 17.97 mW
-and 16.45 mW for the 1.0625 GHz block. That is 4.7% less at the block and 5.05%
+Power. The block draws 289.5 mW on the testbench's workload, each tile
+17.06 mW and the top's own cells 16.48 mW (runs Y17 and C07), against
+303.9 mW, 17.97 mW and 16.45 mW for release 1.2's block. That is 4.8% less at
+the block and 5.05%
 less in the tile, short of the 8% that was asked, so both power goals stand
 open. The tile's own drop is 0.858% of VSS, and the block's own check reads
 0.748% of VDD at worst, at the tiles' crossings, and 1.606% composed
@@ -620,8 +588,8 @@ tile's clock reaches its registers earlier than the 1.0625 GHz tile's (the
 command reads a latency of 220 ps against 246 ps at SS, C07), so its outputs
 leave about 28 ps sooner at FF; the top clocks the tiles 20 ps later to match.
 The registers on the block's clk_core ports, the tiles' among them, lie within
-37.9 ps of their mean at SS and 26.7 ps at FF (limit 47.05 ps; 28.4 ps and
-20.7 ps in the 1.0625 GHz block). A chip that balances its own clk_core
+36.3 ps of their mean at SS and 28.1 ps at FF (limit 47.05 ps; 30.7 ps and
+20.3 ps in revision 1's block). A chip that balances its own clk_core
 against the block's ports sees the same port arrivals in the models.
 
 Differences between the low-power build's views and the 1.0625 GHz grade's:
@@ -693,18 +661,19 @@ What differs for the chip:
      - every view is the derivative's own (LEF, Liberty at three corners in
        both modes, SDC, netlists, SPEF, GDS, spare lists, pin-order file)
 
-Power. The block draws 265.0 mW on the testbench's workload, each tile
-15.50 mW (runs K12 and K11, and C08 alike), against 303.9 mW and 17.97 mW for the product:
-12.8% less at the block and 13.8% less in the tile. The tile's own drop is
+Power. The block draws 265.1 mW on the testbench's workload, each tile
+15.50 mW (runs Y15 and K11), against 304.1 mW and 17.97 mW for revision 1's
+block and the product's tile: 12.8% less at the block and 13.8% less in the
+tile. The tile's own drop is
 0.958% of VDD, fed at its crossings with the top's M6 straps, which stand every
 5.4 um over the derivative's tiles.
 
 Clocking. The derivative's tile clocks its registers 264 ps after its clock pin
-at SS (the product's tile: 246 ps), and the top clocks the tiles 10 ps later
+at SS (the product's tile: 246 ps), and the top clocks the tiles 5 ps later
 than balance would, so that the FFE samples keep their hold into the tile pins.
 The registers on the block's clk_core ports, the tiles' among them, lie within
-40.4 ps of their mean at SS and 25.2 ps at FF (limit 47.05 ps; 28.4 ps and
-20.7 ps in the product).
+40.6 ps of their mean at SS and 24.3 ps at FF (limit 47.05 ps; 30.7 ps and
+20.3 ps in revision 1's block).
 
 Hand-off views
 ==============
@@ -713,11 +682,10 @@ The views of each level are gathered from the final runs into one folder per
 level. The tile's views serve the chip's checks of the block as a whole (LVS,
 flat timing, power). Revision 1's block has a folder of its own,
 build/handoff/mpic_top_rev1/, with the same views as build/handoff/mpic_top/
-under the same file names, its spare list marked with the spares in use, and
-mpic_top.masks.rpt, the layers on which its GDS differs from 1.2's. Its
-MANIFEST names the base, release 1.2 at commit 3167a8b. Its functional models
-meet flat timing within 1.2 ps on 46 arcs a corner and its shift models within
-2.4 ps on 36 (C05).
+under the same file names. Its MANIFEST names the register bank, revision 1
+with the crossings' reset mend, and the patches it is built from. Its
+functional models meet flat timing within 1.2 ps on 46 arcs a corner and its
+shift models within 2.4 ps on 36 (run Y01's layout).
 
 .. list-table::
    :header-rows: 1
@@ -815,19 +783,20 @@ tile's own M5 straps, a path that lies in the tile and that the tile's run judge
 from its crossings. It reads 7.03% VDD and 6.75% VSS at those nodes. The row stands on the
 pending list with a reason starting ``tool:``, and the project's own check,
 ``make top-ir`` (scripts/top_ir.tcl), stands in. It draws each tile's current at
-its 96 crossings a net and passes (see Power). Revision 1 keeps the grid, the
-cells and the tiles, and both readings are the same there
-(``make revision1-top-ir``). The 1.125 GHz block reads 5.95% VDD and 5.57% VSS
+its 96 crossings a net and passes (see Power). Revision 1 keeps the grid and
+the tiles, and the command reads the same there, while its own check
+(``make revision1-top-ir``) reads 0.799% at worst (run Y03). The 1.125 GHz block reads 5.95% VDD and 5.57% VSS
 in the command, and its own check passes (see The 1.125 GHz grade). The
 low-power block reads 6.68% VDD and 6.41% VSS, and its own check passes too.
 The D = 6 block, whose tiles draw their current at 176 crossings a net, reads
-3.42% VDD and 3.07% VSS in the command (C08), and its own check reads 0.641% at
-worst and 1.460% composed with the tile's own drop.
+3.42% VDD and 3.07% VSS in the command (run Y15), and its own check reads
+0.647% at worst and 1.460% composed with the tile's own drop.
 
 Every block pin shares its x and layer with its tile pin, and every M5 stub runs
-on its pin's layer, but 3,649 of the 14,408 south stubs step a track or two aside
-near the band's buffer rows (1,374 M3 and 2,275 M5 stubs; 3,660 in the
-1.125 GHz block, 3,669 in the low-power block and 3,658 in the D = 6 block).
+on its pin's layer, but 3,607 of the 14,408 south stubs step a track or two aside
+near the band's buffer rows in revision 1's block (1,398 M3 and 2,209 M5 stubs;
+3,602 in the 1.125 GHz block, 3,643 in the low-power block and 3,651 in the
+D = 6 block).
 The pins and the neighbours' stubs are unchanged by it.
 
 The M8 pitch of the top's drop run is an assumption of the flow (see Power).

@@ -2,6 +2,57 @@
 Tartan-MPIC release notes
 ==========================
 
+After release 1.6
+=================
+
+:Commits: 4f11396 (the mend, its tests and revision 1's new layout), 27d104b
+          (the D = 6 block's tile clock aim) and bcc3569 (slew repair off the
+          scan_en tree in the block's ECO stage)
+:Runs: Y01 to Y17, each level laid out and signed off on its own
+       (runs/crossing_reset.rst); no release run has been made yet
+
+The crossings between the register bank and the core no longer change a bus in
+a reset. A short presetn pulse could make the bank reset reload the
+configuration bus while the core copied it, or the pcore reset clear the
+snapshot holding registers while the bank copied them, so the core could use a
+mix of old and reset values for about 13 cycles and a snapshot could read 0
+(design review rows Y1 and Y2). eco/crossing_reset_rtl.patch lets neither reset
+load a bus, and eco/crossing_reset_bench.patch and a unit bench of the
+crossings (make crossing-reset-sim, in CI) test it. Both fail on the unmended
+RTL.
+
+Revision 1's block, the 1.125 GHz, low-power and D = 6 blocks carry the mend.
+Revision 1's block is now laid out from its sources instead of by the change in
+metal of releases 1.3 to 1.6, and keeps 1.2's pins, pin order and outline
+(frozen check). The tiles and release 1.2's block are unchanged, bit for bit,
+and release 1.2's block keeps the fault. The verdicts and figures are in the
+README and the builds page.
+
+What changed
+~~~~~~~~~~~~
+
+- eco/crossing_reset_rtl.patch and eco/crossing_reset_bench.patch, applied after
+  revision 1's patches to the copy of the sources that every block with
+  revision 1 is built from.
+- tests/crossings/ and flow/crossings.mk, the unit bench and its two targets.
+- Revision 1's block is built by the block's own rules under its own name
+  (make revision1-layout, revision1-own-checks, revision1-top-ir,
+  handoff-revision1, revision1-picture). The metal-only stage and its checks
+  stay in the tree and run at 4a7473b; CI no longer validates the trial
+  table's configuration.
+- The block's ECO stage also repairs nets off the scan_en tree that are over a
+  slew limit; the 1.125 GHz and low-power blocks had one and two such nets.
+- The D = 6 block clocks its tiles 5 ps later than balanced instead of 10 ps,
+  which keeps the port-register skew within the limit.
+- release-defs holds the tiles and 1.2's block to C05's to C07's DEFs.
+
+Interface changes
+~~~~~~~~~~~~~~~~~
+
+A bank reset leaves the configuration bus as it was, and a pcore reset leaves
+the holding registers as they were (the interface document, section Where
+requests meet). Pins, registers and timing at the ports are unchanged.
+
 Release 1.6
 ===========
 

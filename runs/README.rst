@@ -12,7 +12,9 @@ Rows H01 to H08, G18 to G20 and I11 are the 1.125 GHz grade's (clk_core at
 rows are routed levels judged by the command's power check with its slack,
 and their WNS and hold are the command's), and rows K01 to K16 the D = 6
 derivative's (its tile's cell area is the command's, and its block's counts
-the sixteen 3,884 um2 tiles); n/r marks a figure that was not
+the sixteen 3,884 um2 tiles), and rows Y01 to Y17 those of the crossings'
+reset mend (flow rows give the flow's slack, sign-off rows the command's, and
+tile rows the command's cell area); n/r marks a figure that was not
 read for that run.
 
 .. list-table::
@@ -1439,3 +1441,153 @@ read for that run.
      - n/r
      - n/r
      - d6.rst
+   * - Y01
+     - top
+     - revision 1's block laid out from revision 1's sources with the crossings' reset mend, by the block's own rules (make revision1-layout), and its own checks: all pass (flat SS +24.3/+22.6 ps, FF hold +8.5 ps, port skew 30.7 ps at SS, 28.32 um to the spares)
+     - +24.3
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 77,050
+     - crossing_reset.rst
+   * - Y02
+     - tile
+     - the 1.0625 GHz tile, C08's bit for bit, signed off again for the blocks' levels check: SIGNOFF PASS
+     - +34.2
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 2,987
+     - crossing_reset.rst
+   * - Y03
+     - top
+     - revision 1's block, whole sign-off with --record: every check passes but the drop (7.03% VDD, tool row), the frozen check holds pins, pin order and outline to 1.2's; 304.1 mW; own drop check 0.799% at worst, 1.778% composed
+     - +37.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 77,114
+     - crossing_reset.rst
+   * - Y04
+     - top
+     - the 1.125 GHz block laid out again from the mended sources, and its own checks: all pass (flat SS +65.5 ps, FF hold +6.8 ps, port skew 33.1 ps at SS against 44.4 ps)
+     - +65.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 77,099
+     - crossing_reset.rst
+   * - Y05
+     - tile
+     - the 1.125 GHz tile, C06's bit for bit, signed off again: SIGNOFF PASS
+     - +58.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,013
+     - crossing_reset.rst
+   * - Y06
+     - top
+     - Y04's block, whole sign-off with --record: FAIL on electrical, 8 pins over the slew limit at SS (0.357 ns against 0.32 ns), all behind an INVx1 that timing repair hung off the scan_en tree; the drop open (tool row)
+     - +72.6
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 77,162
+     - crossing_reset.rst
+   * - Y07
+     - top
+     - the low-power block laid out again from the mended sources, and its own checks: all pass (flat SS +33.1 ps, FF hold +4.4 ps, port skew 36.9 ps at SS)
+     - +41.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 76,925
+     - crossing_reset.rst
+   * - Y08
+     - tile
+     - the low-power tile, C07's bit for bit, signed off again: OPEN on its power goal alone, 17.061 mW
+     - +40.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 2,908
+     - crossing_reset.rst
+   * - Y09
+     - top
+     - the D = 6 block laid out again from the mended sources: its own port-skew check FAIL, 48.6 ps at SS against 47.05 ps, with 10 of the 16 tile pins behind a delay buffer; every other own check passes
+     - +31.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - n/r
+     - crossing_reset.rst
+   * - Y10
+     - top
+     - DRC draws of Y01's revision 1 block at -j 3 beside the sign-off runs (make drc-draws), entered in runs/drc_draws.csv
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - n/r
+     - crossing_reset.rst
+   * - Y11
+     - top
+     - the D = 6 block with its tiles clocked 5 ps later than balanced instead of 10 ps: no delay buffer at the tile pins, port skew 40.6 ps at SS and 24.3 ps at FF, every own check passes; the tile's DEF unchanged
+     - +34.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 65,502
+     - crossing_reset.rst
+   * - Y12
+     - top
+     - Y07's block, whole sign-off with --record: FAIL on electrical, 8 pins over the slew limit at SS (0.351 ns) behind inverters off the scan_en tree; open on the drop, the power goal (289.46 mW) and levels
+     - +49.1
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 76,989
+     - crossing_reset.rst
+   * - Y13
+     - top
+     - the ECO stage repairs nets off the scan_en tree that are over a slew limit: one net in the 1.125 GHz block and two in the low-power block repaired, none left; 1.2's, revision 1's and the D = 6 blocks' final DEFs unchanged; the own checks of the three builds pass again
+     - +65.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 77,099
+     - crossing_reset.rst
+   * - Y14
+     - tile
+     - the D = 6 tile, K11's bit for bit, signed off again: SIGNOFF PASS
+     - +32.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,547
+     - crossing_reset.rst
+   * - Y15
+     - top
+     - Y11's D = 6 block, whole sign-off with --record: every check passes but the drop (3.42% VDD, tool row); 265.1 mW; own drop check 0.647% at worst, 1.460% composed
+     - +42.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 65,565
+     - crossing_reset.rst

@@ -40,3 +40,12 @@ mpic_top_d6,093e77e061138ffe,drc-4a7473b,7,"0,0 0,13 1,0 1,5 1,9 2,0 2,3 2,12 3,
 mpic_top_rev1,2c14372f0cca5e47,drc-4a7473b,1005,"1,8 2,0 2,4 2,10 2,14 3,0 3,13 3,14 4,0 4,6 5,0 5,7 5,14 6,0 6,13 6,14 7,0 7,13 7,14 8,13 8,14 9,0 9,13 9,14 10,13 10,14 11,0 11,14 12,3 12,13 12,14 13,0 13,13 14,0 14,6 14,10 15,14 17,7 18,8 18,14 19,0 19,8 19,10 19,12 19,13 19,14 20,0 20,4 20,5 20,14 21,0 21,10 21,13 21,14 22,0 22,2 22,4 22,12 22,13 22,14 23,0 23,8 23,13 23,14 24,1 24,4 24,13 24,14 25,0 25,9 25,13 25,14 26,0 26,7 26,13 26,14 27,0 27,11 27,13 27,14 28,8 28,10 28,13 28,14 29,4 29,11 29,14 30,13 30,14 31,0 31,1 31,14 32,0 32,3 32,14 33,6 33,11 33,12 33,13 33,14 34,0 34,2 34,14 35,0 35,6 35,13 35,14 36,0 36,9 36,11 36,13 36,14 37,4 37,14 38,0 38,13 38,14 39,0 39,1 39,13 39,14 40,0 40,7 40,8 40,10 40,14 41,0 41,8 41,13 41,14 42,13 42,14 43,0 43,2 43,13 43,14 44,7 44,12 44,13 44,14 45,0 45,3 45,13 45,14 46,0 46,4 47,0 48,3 48,13 48,14 49,14 50,0 51,0 51,3 52,0 52,1 52,10 52,13 52,14 53,0 54,5 54,13 54,14 55,0 55,6 55,7 55,9 55,13 55,14 56,3 56,7 56,13 56,14 57,0 57,8 57,13 57,14 58,11 58,13 58,14 59,0 59,2 59,7 59,8 59,12 59,13 59,14 60,0 60,13 60,14 61,3 61,13 61,14 63,13 64,0 64,4 64,7 64,14 65,0 65,5 66,7",clean,26.2,0
 mpic_top_rev1,2c14372f0cca5e47,drc-4a7473b,1038,"0,0 0,9 0,10 0,11 1,0 1,6 1,7 2,0 2,13 4,0 4,1 4,14 5,0 5,13 5,14 6,0 6,1 6,5 6,6 6,11 6,13 6,14 7,0 7,8 7,13 7,14 8,2 8,13 8,14 9,0 9,2 9,7 9,13 9,14 10,0 10,5 10,13 10,14 11,0 11,10 11,14 12,13 13,0 13,7 13,10 13,14 14,0 14,4 14,8 14,14 15,0 16,8 17,0 17,5 17,14 18,5 18,12 18,13 19,0 19,4 19,13 20,3 20,14 21,10 21,12 21,13 21,14 22,0 22,13 22,14 23,0 23,13 23,14 24,0 24,7 24,12 24,13 24,14 25,13 25,14 26,11 26,13 26,14 27,0 27,5 27,13 27,14 28,0 28,14 29,9 29,14 30,0 30,4 30,14 31,9 31,13 31,14 32,0 32,5 32,12 32,14 33,13 33,14 34,0 34,5 34,11 34,13 34,14 35,0 35,2 35,13 35,14 36,2 36,8 36,10 36,11 36,13 36,14 37,0 37,4 37,14 38,0 38,7 38,13 38,14 39,0 39,8 39,13 39,14 40,0 40,1 40,3 40,13 40,14 41,2 41,13 41,14 42,6 42,13 42,14 43,0 43,4 43,13 43,14 44,13 44,14 46,0 46,8 46,13 46,14 47,0 47,13 48,0 48,2 48,12 48,14 49,3 49,13 49,14 50,7 51,0 52,0 52,1 52,8 52,13 52,14 53,0 53,3 53,6 54,13 55,3 55,5 55,11 55,13 55,14 56,1 56,13 56,14 57,0 57,13 57,14 58,13 58,14 59,0 59,13 59,14 60,4 60,13 60,14 61,14 62,14 63,0 63,5 63,7 63,12 63,13 64,3 64,6 64,7 65,0 65,2",clean,26.9,0
 mpic_top_d6,093e77e061138ffe,drc-4a7473b,8,"0,0 1,0 1,10 2,11 2,13 3,12 4,0 4,1 4,8 4,12 4,13 5,0 5,12 5,13 6,0 6,12 6,13 7,1 7,6 7,12 7,13 8,0 8,12 8,13 9,0 9,12 9,13 10,0 10,13 11,12 11,13 12,11 12,12 13,0 13,3 13,13 14,0 14,13 15,2 15,13 16,0 16,13 17,0 17,5 17,9 17,12 18,0 18,6 18,13 19,4 19,9 19,13 20,0 20,11 20,12 20,13 21,0 21,12 21,13 22,0 22,1 22,13 23,0 23,8 23,13 24,0 24,4 24,12 24,13 25,5 25,12 25,13 26,0 26,7 26,12 26,13 27,12 28,12 28,13 29,0 29,12 29,13 30,12 30,13 31,0 31,11 31,13 32,0 32,6 32,12 32,13 33,0 33,12 33,13 34,4 34,12 34,13 35,0 35,12 35,13 36,0 36,12 36,13 37,0 37,10 37,11 37,12 37,13 38,12 38,13 39,11 39,12 39,13 40,13 41,0 41,3 41,11 41,12 42,0 42,3 42,8 42,12 42,13 43,0 43,7 43,12 44,0 44,13 45,0 46,2 46,7 47,0 47,11 48,0 48,9 48,12 49,0 49,12 49,13 50,7 50,11 50,13 51,0 51,12 51,13 52,0 52,3 52,10 52,12 52,13 53,0 53,12 53,13 54,5 54,12 54,13 55,0 55,1 55,8 55,9 55,12 55,13 56,3 56,12 56,13 57,12 57,13 58,0 59,2 59,6 59,13 60,0 60,8 60,13",clean,28.6,0
+mpic_top_rev1,e4613724d02ba5ad,Y10,1,"0,7 0,10 1,0 2,0 2,13 3,0 3,3 3,5 3,8 4,1 4,13 5,0 5,10 5,13 5,14 6,4 6,7 6,12 6,13 6,14 7,0 7,13 7,14 8,1 8,14 9,0 9,10 9,12 9,13 9,14 10,7 10,9 10,14 11,12 11,13 11,14 12,13 12,14 13,0 13,13 15,0 15,3 15,11 15,14 16,12 16,14 17,0 17,9 17,10 17,13 18,0 18,7 18,9 19,0 19,13 20,0 20,14 21,0 21,13 21,14 22,0 22,2 22,13 22,14 23,13 23,14 24,3 24,6 24,9 24,13 24,14 25,7 25,12 25,13 25,14 26,0 26,2 26,12 26,13 26,14 27,0 27,13 27,14 28,5 28,9 28,13 28,14 29,0 29,5 29,10 29,12 30,0 30,14 31,0 31,2 31,14 32,0 32,13 32,14 33,12 33,13 33,14 34,0 34,4 34,11 34,13 34,14 35,11 35,14 36,0 36,13 36,14 37,10 37,14 38,0 38,13 38,14 39,0 39,3 39,8 39,13 39,14 40,0 40,1 40,10 40,13 40,14 41,2 41,6 41,13 41,14 42,13 42,14 43,0 43,13 43,14 44,13 44,14 45,6 45,8 46,13 46,14 47,0 47,2 47,14 48,14 49,0 49,5 49,10 50,10 51,0 51,9 51,12 51,13 52,0 52,13 52,14 53,4 53,14 54,0 54,3 54,6 54,8 54,14 55,0 55,1 55,10 55,13 55,14 56,0 56,13 56,14 57,0 57,5 57,9 57,11 57,13 57,14 58,0 58,13 58,14 59,2 59,12 59,13 59,14 60,0 60,13 60,14 61,0 61,7 61,8 61,14 62,2 62,9 63,12 63,13 64,0 64,5 64,13 65,0 65,8",clean,37.5,0
+mpic_tile,7540815e813c9a96,Y02,0,"0,2 0,6 0,8 0,9 0,11 0,12 1,0 1,1 1,2 1,3 1,4 1,5 1,7 1,8 1,9 1,13 2,0 2,1 2,2 2,3 2,4 2,5 2,6 2,7 2,9 2,11 2,13 3,0 3,1 3,2 3,4 3,6 3,8 3,9 3,11 3,12",clean,0.0,0
+mpic_tile_1125,1e5f0655735702d6,Y05,0,"0,0 0,2 0,3 0,6 0,8 0,9 0,11 1,0 1,1 1,2 1,3 1,4 1,5 1,7 1,8 1,9 1,13 2,0 2,1 2,2 2,3 2,4 2,5 2,6 2,7 2,9 2,11 2,13 3,0 3,1 3,2 3,4 3,6 3,8 3,9 3,11",clean,0.0,0
+mpic_tile_lp,0a34cc1e342c060c,Y08,0,"0,2 0,5 0,6 0,9 0,11 0,12 1,0 1,1 1,2 1,3 1,4 1,5 1,7 1,8 1,9 1,11 1,13 2,0 2,1 2,2 2,3 2,4 2,5 2,6 2,9 2,11 2,13 3,0 3,1 3,2 3,4 3,6 3,8 3,9 3,11 3,12",clean,0.0,0
+mpic_tile_d6,92e53b814ff5af67,Y14,0,"0,1 0,2 0,3 0,5 0,6 0,8 0,9 0,11 1,0 1,1 1,2 1,3 1,4 1,5 1,6 1,7 1,8 1,9 2,0 2,1 2,2 2,3 2,4 2,5 2,6 2,7 2,9 2,11 3,0 3,1 3,2 3,4 3,6 3,8 3,9 3,11",clean,0.0,0
+mpic_top_d6,b805a370523f0bed,Y15,0,"0,7 0,12 0,13 1,0 2,0 2,2 3,0 3,12 4,0 4,11 4,12 4,13 5,0 5,4 5,12 6,0 6,2 6,12 6,13 7,0 7,9 7,12 7,13 8,12 8,13 9,3 9,12 9,13 10,0 10,12 10,13 11,0 11,1 12,1 12,13 13,0 13,12 14,0 14,2 14,7 14,10 14,12 15,5 15,12 16,0 17,0 17,2 17,12 17,13 18,0 18,11 18,12 18,13 19,10 19,13 20,0 20,7 20,12 20,13 21,12 21,13 22,0 22,4 22,11 22,12 22,13 23,7 23,12 23,13 24,0 24,4 24,5 24,12 24,13 25,0 25,12 25,13 26,0 26,12 26,13 27,0 27,13 28,0 28,5 28,13 29,12 29,13 30,0 30,12 30,13 31,13 32,3 32,13 33,13 34,1 34,12 35,0 35,2 35,10 35,12 35,13 36,12 36,13 37,0 37,11 37,12 37,13 38,12 38,13 39,0 39,12 39,13 40,12 40,13 41,0 41,13 42,2 42,9 43,0 44,13 45,0 45,9 45,13 47,5 47,7 47,12 47,13 48,0 48,3 48,12 48,13 49,0 49,4 49,5 49,12 49,13 50,0 50,12 50,13 51,12 51,13 52,1 52,4 52,12 52,13 53,0 53,12 53,13 54,0 54,7 54,9 54,12 54,13 55,0 55,3 55,12 55,13 56,0 56,12 56,13 57,6 57,10 57,12 57,13 58,0 58,8 58,12 58,13 59,13 60,0 60,8 60,13 61,0 61,7",clean,0.0,0
+mpic_top_rev1,e4613724d02ba5ad,Y10,0,"0,7 0,13 1,0 1,14 2,0 2,2 2,14 3,0 4,2 4,11 4,12 4,13 4,14 5,0 5,4 5,14 6,0 6,2 6,14 7,0 7,9 7,12 7,13 7,14 8,12 8,13 8,14 9,0 9,3 9,13 9,14 10,0 10,13 10,14 11,0 11,1 11,14 12,1 12,13 12,14 13,0 13,14 14,0 14,2 14,7 14,10 14,14 15,5 15,12 16,14 17,0 17,2 17,14 18,0 18,11 18,12 18,13 19,10 19,13 20,0 20,7 20,14 21,13 21,14 22,0 22,4 22,13 22,14 23,7 23,13 23,14 24,0 24,4 24,5 24,13 24,14 25,0 25,13 25,14 26,0 26,13 26,14 27,0 27,13 27,14 28,0 28,5 28,13 28,14 29,13 29,14 30,0 30,12 30,13 31,7 31,13 31,14 32,0 32,3 32,13 32,14 33,13 33,14 34,1 34,13 34,14 35,0 35,2 35,10 35,13 35,14 36,0 36,13 36,14 37,0 37,14 38,0 38,12 38,13 38,14 39,0 39,13 39,14 40,13 40,14 41,13 41,14 42,2 42,9 42,13 42,14 43,0 43,13 43,14 44,5 44,13 45,9 45,13 45,14 46,14 47,5 47,7 47,13 48,0 48,3 48,13 49,0 49,4 49,5 50,0 50,12 50,14 51,13 51,14 52,1 52,4 52,13 53,0 53,13 53,14 54,7 54,9 54,13 54,14 55,0 55,3 55,13 55,14 56,0 56,13 56,14 57,6 57,10 57,13 57,14 58,8 58,13 58,14 59,13 59,14 60,0 60,8 60,13 60,14 61,0 61,7 61,13 61,14 62,7 62,13 63,0 63,5 63,9 63,13 64,0 64,3 64,4 64,13 65,0 66,0 66,5",clean,43.1,0
+mpic_top_1125,1fa455fa06a29c77,Y16,0,"0,7 0,13 1,0 1,14 2,0 2,2 2,14 3,0 4,2 4,6 4,11 4,12 4,13 4,14 5,0 5,4 5,14 6,0 6,2 6,14 7,0 7,9 7,12 7,13 7,14 8,12 8,13 8,14 9,3 9,13 9,14 10,0 10,3 10,13 10,14 11,0 11,1 11,14 12,1 12,13 12,14 13,0 13,14 14,2 14,7 14,10 14,14 15,5 15,12 17,0 17,2 17,14 18,0 18,11 18,12 18,13 19,10 19,13 20,0 20,7 20,14 21,13 21,14 22,0 22,4 22,13 22,14 23,7 23,13 23,14 24,0 24,4 24,5 24,13 24,14 25,0 25,13 25,14 26,0 26,13 26,14 27,0 27,13 27,14 28,0 28,5 28,13 28,14 29,13 29,14 30,0 30,12 30,13 31,7 31,13 31,14 32,0 32,3 32,13 32,14 33,13 33,14 34,1 34,13 34,14 35,0 35,2 35,10 35,13 35,14 36,0 36,12 36,13 36,14 37,0 37,6 37,14 38,0 38,12 38,13 38,14 39,0 39,13 39,14 40,13 40,14 41,13 41,14 42,2 42,9 42,13 42,14 43,0 43,13 43,14 44,5 44,13 45,9 45,13 45,14 46,14 47,5 47,7 47,13 48,0 48,3 48,13 49,0 49,4 49,5 50,0 50,12 50,14 51,13 51,14 52,1 52,4 52,13 53,0 53,13 53,14 54,7 54,9 54,13 54,14 55,0 55,3 55,13 55,14 56,0 56,13 56,14 57,6 57,10 57,13 57,14 58,8 58,13 58,14 59,13 59,14 60,8 60,13 60,14 61,0 61,7 61,13 61,14 62,7 62,13 63,0 63,5 63,9 63,13 64,0 64,3 64,4 64,13 65,0 66,0 66,5",clean,0.0,0
+mpic_top_lp,c083d9f98c7ceab4,Y17,0,"0,7 0,13 1,0 1,14 2,0 2,2 2,14 3,0 4,2 4,11 4,12 4,13 4,14 5,0 5,4 5,14 6,0 6,2 6,14 7,0 7,9 7,12 7,13 7,14 8,12 8,13 8,14 9,0 9,3 9,13 9,14 10,0 10,13 10,14 11,0 11,1 11,14 12,1 12,13 12,14 13,0 13,14 14,0 14,2 14,7 14,10 14,13 14,14 15,5 15,12 16,14 17,0 17,2 17,14 18,0 18,11 18,12 18,13 19,10 19,13 20,0 20,7 21,13 21,14 22,0 22,4 22,13 22,14 23,7 23,13 23,14 24,0 24,4 24,5 24,13 24,14 25,0 25,13 25,14 26,0 26,13 26,14 27,0 27,13 27,14 28,0 28,5 28,13 28,14 29,13 29,14 30,0 30,12 30,13 31,7 31,13 31,14 32,0 32,3 32,13 32,14 33,13 33,14 34,1 34,13 34,14 35,0 35,2 35,10 35,13 35,14 36,0 36,12 36,13 36,14 37,0 37,14 38,0 38,12 38,13 38,14 39,0 39,13 39,14 40,13 40,14 41,13 41,14 42,2 42,9 42,13 42,14 43,0 43,13 43,14 44,5 44,13 45,9 45,13 45,14 46,14 47,5 47,7 47,13 48,0 48,3 48,13 49,0 49,4 49,5 50,0 50,12 50,14 51,13 51,14 52,1 52,4 52,13 53,0 53,13 53,14 54,7 54,9 54,13 54,14 55,0 55,3 55,13 55,14 56,0 56,13 56,14 57,6 57,10 57,13 57,14 58,8 58,13 58,14 59,13 59,14 60,8 60,13 60,14 61,0 61,7 61,13 61,14 62,7 62,13 63,0 63,5 63,9 63,13 64,0 64,3 64,4 64,13 65,0 66,0 66,5",clean,0.0,0

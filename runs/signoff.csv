@@ -72,61 +72,61 @@ mpic_top,timed_endpoints,33118
 mpic_top,wire_length_um,294825
 mpic_top_1125,bench_cycles,3141
 mpic_top_1125,bench_symbols_per_cycle,400
-mpic_top_1125,cell_area_um2,3512.6
+mpic_top_1125,cell_area_um2,3394.01
 mpic_top_1125,core_area_um2,97133.1
 mpic_top_1125,die_area_um2,97133.1
 mpic_top_1125,excepted_endpoints,1672
 mpic_top_1125,exceptions,26
-mpic_top_1125,hold_slack_ns,0.006873
+mpic_top_1125,hold_slack_ns,0.00641
 mpic_top_1125,max_delays_ns,10.888
 mpic_top_1125,period_ns,0.888
-mpic_top_1125,power_mw,328.337
-mpic_top_1125,setup_slack_ns,0.058121
-mpic_top_1125,synth_cells,12810
+mpic_top_1125,power_mw,327.218
+mpic_top_1125,setup_slack_ns,0.072896
+mpic_top_1125,synth_cells,12615
 mpic_top_1125,timed_endpoints,33122
-mpic_top_1125,wire_length_um,300286
+mpic_top_1125,wire_length_um,298807
 mpic_top_d6,bench_cycles,3133
 mpic_top_d6,bench_symbols_per_cycle,400
-mpic_top_d6,cell_area_um2,3366.49
+mpic_top_d6,cell_area_um2,3419.56
 mpic_top_d6,core_area_um2,83737.3
 mpic_top_d6,die_area_um2,83737.3
 mpic_top_d6,excepted_endpoints,1672
 mpic_top_d6,exceptions,26
-mpic_top_d6,hold_slack_ns,0.008305
+mpic_top_d6,hold_slack_ns,0.006507
 mpic_top_d6,max_delays_ns,10.941
 mpic_top_d6,period_ns,0.941
-mpic_top_d6,power_mw,264.961
-mpic_top_d6,setup_slack_ns,0.059858
-mpic_top_d6,synth_cells,12603
+mpic_top_d6,power_mw,265.141
+mpic_top_d6,setup_slack_ns,0.041957
+mpic_top_d6,synth_cells,12395
 mpic_top_d6,timed_endpoints,33122
-mpic_top_d6,wire_length_um,286901
+mpic_top_d6,wire_length_um,285822
 mpic_top_lp,bench_cycles,3141
 mpic_top_lp,bench_symbols_per_cycle,400
-mpic_top_lp,cell_area_um2,3285.36
+mpic_top_lp,cell_area_um2,3220.27
 mpic_top_lp,core_area_um2,97133.1
 mpic_top_lp,die_area_um2,97133.1
 mpic_top_lp,excepted_endpoints,1672
 mpic_top_lp,exceptions,26
-mpic_top_lp,hold_slack_ns,0.007099
+mpic_top_lp,hold_slack_ns,0.004248
 mpic_top_lp,max_delays_ns,10.941
 mpic_top_lp,period_ns,0.941
-mpic_top_lp,power_mw,289.601
-mpic_top_lp,setup_slack_ns,0.046694
-mpic_top_lp,synth_cells,12903
+mpic_top_lp,power_mw,289.457
+mpic_top_lp,setup_slack_ns,0.049181
+mpic_top_lp,synth_cells,12546
 mpic_top_lp,timed_endpoints,33122
-mpic_top_lp,wire_length_um,296758
+mpic_top_lp,wire_length_um,295259
 mpic_top_rev1,bench_cycles,3141
 mpic_top_rev1,bench_symbols_per_cycle,400
-mpic_top_rev1,cell_area_um2,3259.97
+mpic_top_rev1,cell_area_um2,3345.48
 mpic_top_rev1,core_area_um2,97133.1
 mpic_top_rev1,die_area_um2,97133.1
 mpic_top_rev1,excepted_endpoints,1672
 mpic_top_rev1,exceptions,26
-mpic_top_rev1,hold_slack_ns,0.006854
+mpic_top_rev1,hold_slack_ns,0.008248
 mpic_top_rev1,max_delays_ns,10.941
 mpic_top_rev1,period_ns,0.941
-mpic_top_rev1,power_mw,303.937
-mpic_top_rev1,setup_slack_ns,0.045294
-mpic_top_rev1,synth_cells,12686
+mpic_top_rev1,power_mw,304.136
+mpic_top_rev1,setup_slack_ns,0.037061
+mpic_top_rev1,synth_cells,12833
 mpic_top_rev1,timed_endpoints,33122
-mpic_top_rev1,wire_length_um,295089
+mpic_top_rev1,wire_length_um,298005

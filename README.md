@@ -12,47 +12,47 @@ re-slices, and hands the corrected sample and its decision to the MLSE. An APB3
 register bank in its own clock domain sets gain, leak, nominal levels and
 freeze and reads back a snapshot of the estimates.
 
-<img src="doc/layout.png" width="640" alt="Routed 1.0625 GHz block, run C04">
+<img src="doc/layout_rev1.png" width="640" alt="Routed 1.0625 GHz block with register bank revision 1, run Y01">
 
-*Release 1.2's routed block from run C04 (which C05 to C08 rebuilt bit for
-bit), 660 x 147 um, drawn by `make picture` (scripts/layout_picture.tcl):
-sixteen tiles in a row, the I/O band along the south edge, the hubs and the
-register bank in the north strip, and the vertical M7 supply pairs.*
+*Revision 1's routed block from run Y01, 660 x 147 um, drawn by
+`make revision1-picture` (scripts/layout_picture.tcl): sixteen tiles in a
+row, the I/O band along the south edge, the hubs and the register bank in the
+north strip, and the vertical M7 supply pairs.*
 
 ## Targets and results
 
-Release 1.6 is commit 4a7473b. Every figure in the tables below comes from run
-C08 ([record](runs/clean_run.rst)), one `make signoff` of that commit from a
-clean checkout with an empty build folder, beside a copy of the locked limits
-and testbench so that the command's lock check runs. C08 rebuilt the 1.0625 GHz
-tile, release 1.2's block and revision 1 bit for bit as C05, the 1.125 GHz
-grade as C06 and the low-power build as C07 (`make release-defs`), so their
-figures are also those runs'. Targets are the specification's. Slack is the
-command's, with extracted wires, 5% OCV and the specified uncertainty. The
-block column is release 1.2's block, and revision 1 differs only in the figures
-listed under [Revision 1](doc/builds.rst#revision-1).
+The block column is revision 1's block, the product's delivered block, laid
+out anew from revision 1's sources with the crossings' reset mend at commit
+4f11396. Its figures come from sign-off run Y03 of that commit, with the
+tile's run Y02 beside it, and from the own checks of its layout, run Y01
+([record](runs/crossing_reset.rst)). The tile column comes from run C08
+([record](runs/clean_run.rst)), one `make signoff` of release 1.6 (commit
+4a7473b) from a clean checkout beside a copy of the locked limits and
+testbench, and Y02 rebuilt and signed off the same tile bit for bit. Targets
+are the specification's. Slack is the command's, with extracted wires, 5% OCV
+and the specified uncertainty.
 
 | Target | Specification | Tile | Block |
 |---|---|---|---|
-| clk_core, setup at SS | 0.941 ns | +34.2 ps | +45.3 ps |
-| hold | met at every corner | +11.4 ps (FF) | +6.9 ps (FF) |
+| clk_core, setup at SS | 0.941 ns | +34.2 ps | +37.1 ps |
+| hold | met at every corner | +11.4 ps (FF) | +8.2 ps (FF) |
 | modes | func and shift, both signed off | both pass | both pass |
-| port-register skew, clk_core | 5% of the period, 47.05 ps | 25.6 ps | 7.2 ps at SS, 4.6 ps at FF; flat with the tiles 28.4 ps at SS, 20.7 ps at FF |
-| clock slew | at most 60 ps | 53.0 ps | 24.2 ps |
+| port-register skew, clk_core | 5% of the period, 47.05 ps | 25.6 ps | 12.4 ps; flat with the tiles 30.7 ps at SS, 20.3 ps at FF |
+| clock slew | at most 60 ps | 53.0 ps | 21.8 ps |
 | throughput | 400 symbols a cycle | 25 a tile | 400 (bench) |
 | latency | D + 2 = 12 cycles at D = 10 | checked on every valid block | checked on every valid block |
-| static drop | 2% of VDD, 1.0% a level | 0.991% VDD, 0.920% VSS | own check 0.562% VDD, 0.634% VSS (band), 0.788% and 0.521% at the tiles' crossings, at most 1.778% with a tile's own drop; the command 7.03% VDD, 6.75% VSS (tool row) |
-| SLVT share | at most 25% of cells | 2.0% | 5.9% |
+| static drop | 2% of VDD, 1.0% a level | 0.991% VDD, 0.920% VSS | own check 0.799% VSS at worst (strip), 0.565% VDD and 0.641% VSS on the band, 0.788% and 0.521% at the tiles' crossings, at most 1.778% with a tile's own drop; the command 7.03% VDD, 6.75% VSS (tool row) |
+| SLVT share | at most 25% of cells | 2.0% | 5.6% |
 | outline | about 4.5 to 1; tile starting utilization 58%; channels at most 10 um, no rows | 34.992 x 131.76 um, starting utilization 58.6% | 660.096 x 147.15 um, 4.486 to 1; 15 channels of 6.048 um |
 | routing layers | tile M1 to M5, top M1 to M7 | M2 to M5 | M2 to M7 |
-| cells | tile about 20,000; top about 10,000 (ceiling 20,000) | 15,423 synthesized, 20,163 routed, 224 spares | 12,629 synthesized, 23,946 routed (7,327 port buffers), 490 spares |
-| south-edge budgets (review R6) | 330 ps in, 375 ps out | | all met flat; least hold at FF samples +13.1 ps, results +8.0 ps |
-| flat timing, all sixteen tiles | setup and hold met | | SS setup +37.5 ps, hold +16.8 ps; FF setup +298.5 ps, hold +7.1 ps |
+| cells | tile about 20,000; top about 10,000 (ceiling 20,000) | 15,423 synthesized, 20,163 routed, 224 spares | 12,833 synthesized, 24,912 routed, 490 spares |
+| south-edge budgets (review R6) | 330 ps in, 375 ps out | | all met flat; least hold at FF samples +12.4 ps, results +10.6 ps |
+| flat timing, all sixteen tiles | setup and hold met | | SS setup +24.3 ps, hold +22.6 ps; FF setup +309.9 ps, hold +8.5 ps |
 | scan | every chain shifts; no chain mixes clocks or ends on a synchronizer | 4 chains | 20 chains |
 | reset | no control output unknown after each reset | pass | pass |
-| DRC, LVS | no class of error beyond a stock block's; LVS clean | no marker in the 36 of 56 windows that its run draws; LVS pass | no marker in the 201 of 1,005 windows that its run draws (revision 1: 969 in its recorded draws); LVS pass |
-| power | (for the drop run) | 17.97 mW | 303.9 mW, 287.5 mW of it the sixteen tiles |
-| spare cells | groups of 14 within 20 um (tile) and 30 um (strip) of every logic cell | 16 groups, 18.25 um | 35 groups, 27.54 um in the strip |
+| DRC, LVS | no class of error beyond a stock block's; LVS clean | no marker in the 36 of 56 windows that its run draws; LVS pass | no marker in the windows drawn so far (section DRC windows of the builds page); LVS pass |
+| power | (for the drop run) | 17.97 mW | 304.1 mW, 287.5 mW of it the sixteen tiles |
+| spare cells | groups of 14 within 20 um (tile) and 30 um (strip) of every logic cell | 16 groups, 18.25 um | 35 groups, 28.32 um in the strip |
 
 ## Builds
 
@@ -60,17 +60,22 @@ listed under [Revision 1](doc/builds.rst#revision-1).
 its power targets.** Each block's run is open on the command's static drop,
 which lumps each tile's current at one node (a `tool:` row; the own drop check
 stands in and passes), and every other check of the 1.0625 GHz, 1.125 GHz and
-D = 6 blocks passes. The D = 6 derivative's tile is signed off. Every own check
-of the four builds passes in C08.
+D = 6 blocks passes. The D = 6 derivative's tile is signed off. Revision 1's,
+the 1.125 GHz, the low-power and the D = 6 blocks carry the crossings' reset
+mend and were laid out and signed off again one level at a time (runs Y01 to
+Y17, [record](runs/crossing_reset.rst)); no release run of these commits has
+been made. Release 1.2's block and the tiles are C08's, bit for bit, and every
+own check of the four builds passes. Release 1.2's block keeps the crossings'
+fault that the mend removes.
 [Tartan-MPIC builds](doc/builds.rst) describes each build in full, with its
 targets, and gives every figure of the open items.
 
-| Build | Tile, block | Verdict (C08) | Period | D | Outline, tile and block (um) | Power, tile and block | Latency | Setup at SS, tile and block | Hold at FF, tile and block |
+| Build | Tile, block | Verdict | Period | D | Outline, tile and block (um) | Power, tile and block | Latency | Setup at SS, tile and block | Hold at FF, tile and block |
 |---|---|---|---|---|---|---|---|---|---|
-| 1.0625 GHz product | mpic_tile; mpic_top (release 1.2) and mpic_top_rev1 (revision 1) | tile SIGNOFF PASS, blocks SIGNOFF OPEN (drop) | 0.941 ns | 10 | 34.992 x 131.76, 660.096 x 147.15 | 17.97 mW, 303.9 mW | 12 cycles (bench) | +34.2 ps, +45.3 ps | +11.4 ps, +6.9 ps |
-| 1.125 GHz grade | mpic_tile_1125, mpic_top_1125 | tile SIGNOFF PASS, block SIGNOFF OPEN (drop) | 0.888 ns | 10 | as the product | 19.32 mW, 328.3 mW | 12 cycles (bench) | +58.1 ps, +58.1 ps | +9.5 ps, +6.9 ps |
-| Low power | mpic_tile_lp, mpic_top_lp | both SIGNOFF OPEN (power goals; block also drop and levels) | 0.941 ns | 10 | as the product | 17.06 mW against 16.53 mW, 289.6 mW against 279.6 mW | 12 cycles (bench) | +40.5 ps, +46.7 ps | +13.4 ps, +7.1 ps |
-| D = 6 derivative | mpic_tile_d6, mpic_top_d6 | tile SIGNOFF PASS, block SIGNOFF OPEN (drop) | 0.941 ns | 6 | 31.968 x 121.5, 611.712 x 136.89 | 15.50 mW, 265.0 mW | 8 cycles (bench) | +32.1 ps, +59.9 ps | +10.0 ps, +8.3 ps |
+| 1.0625 GHz product | mpic_tile; mpic_top_rev1 (revision 1, delivered) and mpic_top (release 1.2) | tile SIGNOFF PASS (C08, Y02), blocks SIGNOFF OPEN (drop; Y03, C08) | 0.941 ns | 10 | 34.992 x 131.76, 660.096 x 147.15 | 17.97 mW; revision 1 304.1 mW (1.2: 303.9 mW) | 12 cycles (bench) | +34.2 ps; revision 1 +37.1 ps (1.2: +45.3 ps) | +11.4 ps; revision 1 +8.2 ps (1.2: +6.9 ps) |
+| 1.125 GHz grade | mpic_tile_1125, mpic_top_1125 | tile SIGNOFF PASS (C08, Y05), block SIGNOFF OPEN (drop; Y16) | 0.888 ns | 10 | as the product | 19.32 mW, 327.2 mW | 12 cycles (bench) | +58.1 ps, +72.9 ps | +9.5 ps, +6.4 ps |
+| Low power | mpic_tile_lp, mpic_top_lp | both SIGNOFF OPEN (power goals; block also drop and levels; C08, Y08, Y17) | 0.941 ns | 10 | as the product | 17.06 mW against 16.53 mW, 289.5 mW against 279.6 mW | 12 cycles (bench) | +40.5 ps, +49.2 ps | +13.4 ps, +4.2 ps |
+| D = 6 derivative | mpic_tile_d6, mpic_top_d6 | tile SIGNOFF PASS (C08, Y14), block SIGNOFF OPEN (drop; Y15) | 0.941 ns | 6 | 31.968 x 121.5, 611.712 x 136.89 | 15.50 mW, 265.1 mW | 8 cycles (bench) | +32.1 ps, +42.0 ps | +10.0 ps, +6.5 ps |
 
 What is open, each item with its reason and figures in signoff/pending:
 
@@ -79,25 +84,31 @@ What is open, each item with its reason and figures in signoff/pending:
   the 1.0625 GHz blocks, 3.42% in the D = 6 block). The own drop check
   (`make top-ir`) stands in and passes on each.
 - The power goals of the low-power tile (17.061 mW against 16.53 mW) and
-  block (289.6 mW against 279.6 mW), and with them the block's levels check.
-- South stubs that step a track aside (review R7), 3,649 of the 14,408 in the
-  1.0625 GHz block.
+  block (289.5 mW against 279.6 mW), and with them the block's levels check.
+- South stubs that step a track aside (review R7), 3,607 of the 14,408 in
+  revision 1's block (3,649 in 1.2's).
+- Release 1.2's block, built from the frozen sources, keeps the crossings'
+  fault (design review rows Y1 and Y2). It stays buildable for the record, and
+  revision 1's block replaces it in the chip.
 - DRC coverage: a sign-off run checks a draw of 10 um windows, and the draws
-  recorded in runs/drc_draws.csv cover revision 1's block at 969 of its 1,005
-  windows (96.4%), the D = 6 tile in full and the D = 6 block at 521 of 868
-  (60.0%); every other level has its sign-off run's draw alone, 36 of a tile's
-  56 windows and 201 of a block's 1,005 (C08). No draw has found a marker.
+  recorded in runs/drc_draws.csv cover revision 1's new layout at 297 of its
+  1,005 windows (29.6%) and the D = 6 tile in full; every other level has its
+  sign-off run's draw alone, 36 of a tile's 56 windows, 201 of a block's 1,005
+  and 174 of the D = 6 block's 868, and 1.2's block has none entered. No draw
+  has found a marker.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's function checks
 (design, testbench, coverage and mutants) on both levels, on revision 1's
-patched copy and on the D = 6 copies of tile and block, the tile's flow through
+patched copy and on the D = 6 copies of tile and block, the unit bench of the
+crossings in a reset on revision 1's sources and on the frozen ones (where it
+must fail), the tile's flow through
 placement with the equivalence check of its netlist, the early sign-off of both
 levels, and the floorplan and SLVT checks on the placed tile. For the 1.125 GHz
 grade it checks that the generated constraints are current and takes the
 grade's tile through placement with its early sign-off. CI validates the nine
-sign-off configurations and that of the top-metal trial. The low-power tile, which has the product tile's RTL and stage
+sign-off configurations. The low-power tile, which has the product tile's RTL and stage
 scripts, and every block's layout are covered by `make signoff` alone.
 
 `make signoff` rebuilds every build from a clean checkout to GDS and views,
@@ -120,8 +131,8 @@ each one runs. `build/` holds every result and is never committed.
 
 | Folders | Contents |
 |---|---|
-| rtl/, eco/ | SystemVerilog, one module per file; revision 1's RTL and bench patches, change table and trial table |
-| tb/, tests/ | testbenches of tile and top, the reference model and pending list; scan shift and four-state reset benches |
+| rtl/, eco/ | SystemVerilog, one module per file; revision 1's and the crossings' reset mend's RTL and bench patches; the metal-only change table and trial table of releases 1.3 to 1.6 |
+| tb/, tests/ | testbenches of tile and top, the reference model and pending list; scan shift, four-state reset and crossing reset benches |
 | constraints/, flow/ | SDC by level and mode; floorplan, power grid, placement, clock tree, routing, ECO, finish and view scripts per level, each build's settings (flow/grades/), the hand-off, DRC-draw and report rules |
 | tools/ | tool settings, synthesis script, hooks, versions |
 | signoff/, designs/ | sign-off configurations, locked limits, pending list; design descriptions for the sign-off command |
