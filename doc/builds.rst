@@ -742,7 +742,7 @@ unreadable row and on a table that holds only another layout's draws, and is
 OPEN (exit 3) where windows remain unchecked. Each window's place in the grid
 is read from the shapes of the window's cut, which the command keeps.
 
-A block draw takes 26 to 38 minutes at three or four threads beside other
+A block draw takes 26 to 47 minutes at three or four threads beside other
 work, a tile draw 5 to 18. Each block draw adds fewer new windows than the
 last, since the draws favour the same dense windows. The metal-only revision 1
 of releases 1.3 to 1.6 had 969 of its 1,005 windows checked in 25 draws, the
@@ -761,8 +761,8 @@ Coverage by level (runs/drc_draws.csv, against the layouts that are built now):
      - Windows checked
      - Draws
    * - mpic_top_rev1 (revision 1, the delivered block)
-     - 297 of 1,005 (29.6%)
-     - 2 draws of Y01's layout, seeds 0 and 1 (run Y10)
+     - 372 of 1,005 (37.0%)
+     - 3 draws of Y01's layout, seeds 0 to 2 (run Y10)
    * - mpic_top_1125, mpic_top_lp
      - 201 of 1,005 each
      - the sign-off run's own draw (Y16, Y17)

@@ -205,7 +205,8 @@ DRC. Each block run's own draw was entered in runs/drc_draws.csv but Y03's:
 revision 1's block was rebuilt bit for bit after Y03 to test the new ECO
 stage, which rewrote its GDS with a new date, and the table takes a draw only
 of the file that it read. Y10 therefore drew seed 0 again beside the later
-runs. No draw found a marker.
+runs, and seeds 1 and 2, which bring revision 1's new layout to 372 of its
+1,005 windows. No draw found a marker.
 
 Not run: a whole ``make signoff`` from a clean checkout of these commits, so no
 release run records the new layouts together. A trial of CI on a clean copy

@@ -49,3 +49,4 @@ mpic_top_d6,b805a370523f0bed,Y15,0,"0,7 0,12 0,13 1,0 2,0 2,2 3,0 3,12 4,0 4,11 
 mpic_top_rev1,e4613724d02ba5ad,Y10,0,"0,7 0,13 1,0 1,14 2,0 2,2 2,14 3,0 4,2 4,11 4,12 4,13 4,14 5,0 5,4 5,14 6,0 6,2 6,14 7,0 7,9 7,12 7,13 7,14 8,12 8,13 8,14 9,0 9,3 9,13 9,14 10,0 10,13 10,14 11,0 11,1 11,14 12,1 12,13 12,14 13,0 13,14 14,0 14,2 14,7 14,10 14,14 15,5 15,12 16,14 17,0 17,2 17,14 18,0 18,11 18,12 18,13 19,10 19,13 20,0 20,7 20,14 21,13 21,14 22,0 22,4 22,13 22,14 23,7 23,13 23,14 24,0 24,4 24,5 24,13 24,14 25,0 25,13 25,14 26,0 26,13 26,14 27,0 27,13 27,14 28,0 28,5 28,13 28,14 29,13 29,14 30,0 30,12 30,13 31,7 31,13 31,14 32,0 32,3 32,13 32,14 33,13 33,14 34,1 34,13 34,14 35,0 35,2 35,10 35,13 35,14 36,0 36,13 36,14 37,0 37,14 38,0 38,12 38,13 38,14 39,0 39,13 39,14 40,13 40,14 41,13 41,14 42,2 42,9 42,13 42,14 43,0 43,13 43,14 44,5 44,13 45,9 45,13 45,14 46,14 47,5 47,7 47,13 48,0 48,3 48,13 49,0 49,4 49,5 50,0 50,12 50,14 51,13 51,14 52,1 52,4 52,13 53,0 53,13 53,14 54,7 54,9 54,13 54,14 55,0 55,3 55,13 55,14 56,0 56,13 56,14 57,6 57,10 57,13 57,14 58,8 58,13 58,14 59,13 59,14 60,0 60,8 60,13 60,14 61,0 61,7 61,13 61,14 62,7 62,13 63,0 63,5 63,9 63,13 64,0 64,3 64,4 64,13 65,0 66,0 66,5",clean,43.1,0
 mpic_top_1125,1fa455fa06a29c77,Y16,0,"0,7 0,13 1,0 1,14 2,0 2,2 2,14 3,0 4,2 4,6 4,11 4,12 4,13 4,14 5,0 5,4 5,14 6,0 6,2 6,14 7,0 7,9 7,12 7,13 7,14 8,12 8,13 8,14 9,3 9,13 9,14 10,0 10,3 10,13 10,14 11,0 11,1 11,14 12,1 12,13 12,14 13,0 13,14 14,2 14,7 14,10 14,14 15,5 15,12 17,0 17,2 17,14 18,0 18,11 18,12 18,13 19,10 19,13 20,0 20,7 20,14 21,13 21,14 22,0 22,4 22,13 22,14 23,7 23,13 23,14 24,0 24,4 24,5 24,13 24,14 25,0 25,13 25,14 26,0 26,13 26,14 27,0 27,13 27,14 28,0 28,5 28,13 28,14 29,13 29,14 30,0 30,12 30,13 31,7 31,13 31,14 32,0 32,3 32,13 32,14 33,13 33,14 34,1 34,13 34,14 35,0 35,2 35,10 35,13 35,14 36,0 36,12 36,13 36,14 37,0 37,6 37,14 38,0 38,12 38,13 38,14 39,0 39,13 39,14 40,13 40,14 41,13 41,14 42,2 42,9 42,13 42,14 43,0 43,13 43,14 44,5 44,13 45,9 45,13 45,14 46,14 47,5 47,7 47,13 48,0 48,3 48,13 49,0 49,4 49,5 50,0 50,12 50,14 51,13 51,14 52,1 52,4 52,13 53,0 53,13 53,14 54,7 54,9 54,13 54,14 55,0 55,3 55,13 55,14 56,0 56,13 56,14 57,6 57,10 57,13 57,14 58,8 58,13 58,14 59,13 59,14 60,8 60,13 60,14 61,0 61,7 61,13 61,14 62,7 62,13 63,0 63,5 63,9 63,13 64,0 64,3 64,4 64,13 65,0 66,0 66,5",clean,0.0,0
 mpic_top_lp,c083d9f98c7ceab4,Y17,0,"0,7 0,13 1,0 1,14 2,0 2,2 2,14 3,0 4,2 4,11 4,12 4,13 4,14 5,0 5,4 5,14 6,0 6,2 6,14 7,0 7,9 7,12 7,13 7,14 8,12 8,13 8,14 9,0 9,3 9,13 9,14 10,0 10,13 10,14 11,0 11,1 11,14 12,1 12,13 12,14 13,0 13,14 14,0 14,2 14,7 14,10 14,13 14,14 15,5 15,12 16,14 17,0 17,2 17,14 18,0 18,11 18,12 18,13 19,10 19,13 20,0 20,7 21,13 21,14 22,0 22,4 22,13 22,14 23,7 23,13 23,14 24,0 24,4 24,5 24,13 24,14 25,0 25,13 25,14 26,0 26,13 26,14 27,0 27,13 27,14 28,0 28,5 28,13 28,14 29,13 29,14 30,0 30,12 30,13 31,7 31,13 31,14 32,0 32,3 32,13 32,14 33,13 33,14 34,1 34,13 34,14 35,0 35,2 35,10 35,13 35,14 36,0 36,12 36,13 36,14 37,0 37,14 38,0 38,12 38,13 38,14 39,0 39,13 39,14 40,13 40,14 41,13 41,14 42,2 42,9 42,13 42,14 43,0 43,13 43,14 44,5 44,13 45,9 45,13 45,14 46,14 47,5 47,7 47,13 48,0 48,3 48,13 49,0 49,4 49,5 50,0 50,12 50,14 51,13 51,14 52,1 52,4 52,13 53,0 53,13 53,14 54,7 54,9 54,13 54,14 55,0 55,3 55,13 55,14 56,0 56,13 56,14 57,6 57,10 57,13 57,14 58,8 58,13 58,14 59,13 59,14 60,8 60,13 60,14 61,0 61,7 61,13 61,14 62,7 62,13 63,0 63,5 63,9 63,13 64,0 64,3 64,4 64,13 65,0 66,0 66,5",clean,0.0,0
+mpic_top_rev1,e4613724d02ba5ad,Y10,2,"0,8 1,0 2,0 2,6 2,14 3,0 3,10 3,13 4,0 4,4 4,5 4,13 4,14 5,0 5,6 5,9 5,12 5,13 5,14 6,0 6,5 6,10 6,13 6,14 7,13 7,14 8,4 8,13 8,14 9,0 9,1 9,13 9,14 10,0 10,13 10,14 11,5 11,14 12,0 12,13 12,14 13,7 13,13 13,14 14,0 14,5 14,6 15,0 15,6 15,9 16,0 16,7 17,0 17,9 18,3 18,13 18,14 19,0 19,9 20,13 21,13 21,14 22,0 22,13 22,14 23,0 23,4 23,9 23,13 23,14 24,3 24,13 24,14 25,0 25,5 25,12 25,13 25,14 26,0 26,13 26,14 27,0 27,13 27,14 28,2 28,13 28,14 29,7 30,0 30,6 30,13 30,14 31,0 31,8 31,14 32,2 32,7 32,13 32,14 33,7 33,13 33,14 34,0 34,13 34,14 35,0 35,14 36,5 36,11 36,13 36,14 38,0 38,12 38,14 39,5 39,11 39,13 39,14 40,0 40,6 40,7 40,11 40,12 40,13 40,14 41,0 41,12 41,14 42,0 42,5 42,6 42,13 42,14 43,0 43,5 43,13 43,14 44,0 44,5 44,13 44,14 45,7 45,9 45,13 45,14 46,0 46,14 47,0 47,12 48,0 49,0 49,4 49,14 50,0 50,14 51,0 51,3 51,4 51,13 52,0 52,11 53,0 53,5 53,11 53,14 54,12 54,13 55,3 55,13 55,14 56,2 56,9 56,12 56,13 56,14 57,0 57,9 57,13 57,14 58,14 59,0 59,14 60,0 60,4 60,13 60,14 61,0 61,13 61,14 62,8 63,0 63,3 63,5 63,8 64,0 64,7 64,12 64,13 65,0 65,1 66,8",clean,46.7,0

@@ -91,8 +91,8 @@ What is open, each item with its reason and figures in signoff/pending:
   fault (design review rows Y1 and Y2). It stays buildable for the record, and
   revision 1's block replaces it in the chip.
 - DRC coverage: a sign-off run checks a draw of 10 um windows, and the draws
-  recorded in runs/drc_draws.csv cover revision 1's new layout at 297 of its
-  1,005 windows (29.6%) and the D = 6 tile in full; every other level has its
+  recorded in runs/drc_draws.csv cover revision 1's new layout at 372 of its
+  1,005 windows (37.0%) and the D = 6 tile in full; every other level has its
   sign-off run's draw alone, 36 of a tile's 56 windows, 201 of a block's 1,005
   and 174 of the D = 6 block's 868, and 1.2's block has none entered. No draw
   has found a marker.
