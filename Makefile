@@ -322,7 +322,7 @@ signoff:
 	@$(call signoff_part,1.125 GHz hand-off views,$(MAKE) GRADE=1125 handoff,$(BUILD)/logs/handoff_1125.log)
 	@$(call signoff_part,low-power hand-off views,$(MAKE) GRADE=lp handoff,$(BUILD)/logs/handoff_lp.log)
 	@$(call signoff_part,D = 6 hand-off views,$(MAKE) GRADE=d6 handoff,$(BUILD)/logs/handoff_d6.log)
-	@$(call signoff_part,estimate-loop report,$(MAKE) estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop.log)
+	@$(call signoff_part,revision 1 estimate-loop report,$(MAKE) estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop.log)
 	@$(call signoff_part,1.125 GHz estimate-loop report,$(MAKE) GRADE=1125 estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop_1125.log)
 	@$(call signoff_part,low-power estimate-loop report,$(MAKE) GRADE=lp estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop_lp.log)
 	@$(call signoff_part,D = 6 estimate-loop report,$(MAKE) GRADE=d6 estimate-loop-doc RUN_NAME="$(or $(RUN_NAME),signoff-$$(git rev-parse --short HEAD))",$(BUILD)/logs/estimate_loop_d6.log)

@@ -36,8 +36,8 @@ $(REV1_DESIGN): $(call shared_signature,revision1-source,$(REV1_PATCHES) \
 # and under the name of its configuration. Release 1.2's block, built from rtl/, stays beside it.
 REV1_MAKE = $(MAKE) --no-print-directory TOP_NAME=mpic_top_rev1 TOP_SOURCES=revision1 CHECKS_DIR=$(BUILD)/checks_rev1
 
-.PHONY: revision1-layout revision1-final revision1-views revision1-own-checks revision1-top-ir handoff-revision1 \
-  revision1-picture
+.PHONY: revision1-layout revision1-final revision1-views revision1-own-checks revision1-flat-timing \
+  revision1-top-ir handoff-revision1 revision1-picture
 revision1-layout:
 	$(REV1_MAKE) top-final top-views power-sources-top
 
@@ -52,6 +52,10 @@ revision1-own-checks:
 	$(REV1_MAKE) -k scan-sim-top reset-sim crossing-reset-sim flat-timing port-skew floorplan-top spare-report-top \
 	  RESET_RTL=$(REV1_SRC)/rtl
 	CHECK_DB=$(REV1_DIR)/final.odb CHECK_LEFS=$(TILE_DIR)/views/$(TILE).lef $(ROUTER_RUN) scripts/slvt_share.tcl
+
+# Flat timing alone, which the product's estimate-loop page reads (flow/report.mk)
+revision1-flat-timing:
+	$(REV1_MAKE) flat-timing
 
 revision1-top-ir:
 	$(REV1_MAKE) top-ir
