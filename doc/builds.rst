@@ -793,19 +793,21 @@ Estimate loop
 =============
 
 The estimate loop's worst paths, lane by lane and edge by edge, are on the
-estimate-loop pages of `the 1.0625 GHz block <estimate_loop.rst>`_, `the
+estimate-loop pages of `the 1.0625 GHz product <estimate_loop.rst>`_, `the
 1.125 GHz block <estimate_loop_1125.rst>`_, `the low-power block
 <estimate_loop_lp.rst>`_ and `the D = 6 derivative's block
-<estimate_loop_d6.rst>`_. Each is generated from its build's flat timing by
-``make estimate-loop-doc``. The 1.0625 GHz page is release 1.2's block from
-run C08 (revision 1's block has the same hubs and tiles in its RTL, and its
-flat timing is in section Revision 1), and the other three are the blocks with
-the crossings' reset mend (runs Y13 and Y11). At 1.0625 GHz the
-loop's least slack is 51.5 ps, in lane 2's hub, and the tiles keep 72.1 ps. At
-1.125 GHz it is 66.5 ps, at edge 5 of lane 3's hub, and the tiles keep
-81.8 ps. In the low-power build the tiles bind, at 33.1 ps on edge 1 (local
-copies to slicers), and the top keeps 41.7 ps. In the derivative the tiles bind
-too, at 22.7 ps on edge 1, and the top keeps 37.7 ps (edge 5 of lane 1).
+<estimate_loop_d6.rst>`_, each from the flat timing at SS of the block that its
+build delivers: revision 1's block (mpic_top_rev1) for the product, and the
+grades' own blocks, all with the crossings' reset mend. ``make
+estimate-loop-doc`` (``make GRADE=... estimate-loop-doc`` for the others) writes
+a page from the report that the block's flat timing last left, and ``make
+signoff`` writes all four. Release 1.2's block, kept for the record, has no
+page. At 1.0625 GHz the loop's least slack is 30.5 ps, at edge 7 of lane 3's
+hub, and the tiles keep 72.1 ps (run Y01). At 1.125 GHz it is 66.5 ps, at edge
+5 of lane 3's hub, and the tiles keep 81.8 ps (Y13). In the low-power build the
+tiles bind, at 33.1 ps on edge 1 (local copies to slicers), and the top keeps
+41.7 ps (Y13). In the derivative the tiles bind too, at 22.7 ps on edge 1, and
+the top keeps 37.7 ps (edge 5 of lane 1, Y11).
 
 Hand-off
 ========
@@ -902,7 +904,7 @@ the 1.125 GHz, low-power and D = 6 tiles' and blocks' sign-offs follow, one at
 a time, each block after its tile. Then come the own drop checks of the five
 blocks, the hand-off views of every build with the models checked against flat
 timing, the derivative's pin order compared with the product's, the
-estimate-loop reports of every build, and the comparison of the four tiles'
+estimate-loop pages of every build (the product's from revision 1's block), and the comparison of the four tiles'
 and 1.2's final DEFs with C05's to C07's. Last, each sign-off run's
 own DRC draw is entered in runs/drc_draws.csv and every level's DRC coverage is
 added up (section DRC windows). No part stops the others.

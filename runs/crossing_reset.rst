@@ -201,6 +201,15 @@ checked against flat timing (within 1.4 ps functional and 2.4 ps shift), and
 its estimate-loop page were run. ``make release-defs`` passes: the four tiles
 and 1.2's block are C05's to C07's DEFs.
 
+The product's estimate-loop page, doc/estimate_loop.rst, is written from
+revision 1's block, the one the product delivers: ``make estimate-loop-doc``
+reads the SS report of Y01's flat timing of mpic_top_rev1 (its DEF is the same
+after Y13). The loop's least slack is 30.5 ps, at edge 7 (estimates to hub
+outputs) of lane 3's hub, 834.4 ps of data over 32.8 um of wire in 21 cells
+(4 SLVT, 17 LVT); the other lanes keep 33.4 to 45.4 ps and the tiles 72.1 ps
+at edge 1. Release 1.2's block, whose layout the page showed before (C08), kept
+51.5 ps at edge 7 of lane 2; it has no page now.
+
 DRC. Each block run's own draw was entered in runs/drc_draws.csv but Y03's:
 revision 1's block was rebuilt bit for bit after Y03 to test the new ECO
 stage, which rewrote its GDS with a new date, and the table takes a draw only

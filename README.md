@@ -48,6 +48,7 @@ and the specified uncertainty.
 | cells | tile about 20,000; top about 10,000 (ceiling 20,000) | 15,423 synthesized, 20,163 routed, 224 spares | 12,833 synthesized, 24,912 routed, 490 spares |
 | south-edge budgets (review R6) | 330 ps in, 375 ps out | | all met flat; least hold at FF samples +12.4 ps, results +10.6 ps |
 | flat timing, all sixteen tiles | setup and hold met | | SS setup +24.3 ps, hold +22.6 ps; FF setup +309.9 ps, hold +8.5 ps |
+| estimate loop at SS (hand-off report) | worst paths of each lane, with slack and wire length | | least 30.5 ps, edge 7 of lane 3's hub; the tiles' edges 72.1 ps ([page](doc/estimate_loop.rst), from Y01's flat timing) |
 | scan | every chain shifts; no chain mixes clocks or ends on a synchronizer | 4 chains | 20 chains |
 | reset | no control output unknown after each reset | pass | pass |
 | DRC, LVS | no class of error beyond a stock block's; LVS clean | no marker in the 36 of 56 windows that its run draws; LVS pass | no marker in the windows drawn so far (section DRC windows of the builds page); LVS pass |
