@@ -12,7 +12,7 @@ Rows H01 to H08, G18 to G20 and I11 are the 1.125 GHz grade's (clk_core at
 rows are routed levels judged by the command's power check with its slack,
 and their WNS and hold are the command's), and rows K01 to K16 the D = 6
 derivative's (its tile's cell area is the command's, and its block's counts
-the sixteen 3,884 um2 tiles), and rows Y01 to Y17 those of the crossings'
+the sixteen 3,884 um2 tiles), and rows Y01 to Y17 and Z01 those of the crossings'
 reset mend (flow rows give the flow's slack, sign-off rows the command's, and
 tile rows the command's cell area); n/r marks a figure that was not
 read for that run.
@@ -1590,4 +1590,34 @@ read for that run.
      - 0
      - 0
      - 65,565
+     - crossing_reset.rst
+   * - Y16
+     - top
+     - Y13's 1.125 GHz block, whole sign-off with --record: every check passes but the drop (5.95% VDD, 5.57% VSS, tool row); 327.2 mW; own drop check 0.837% at worst
+     - +72.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 77,163
+     - crossing_reset.rst
+   * - Y17
+     - top
+     - Y13's low-power block, whole sign-off with --record: open on the drop (6.68% VDD, 6.41% VSS, tool row), the power goal (289.46 mW against 279.6 mW) and levels; every other check passes; own drop check 0.748% at worst
+     - +49.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 76,989
+     - crossing_reset.rst
+   * - Z01
+     - top
+     - the command's drop check alone (--only ir) on Y01's revision 1 block again, with version 1.6d: 7.034% VDD, 6.745% VSS at tile centre nodes, unchanged (tool row)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
      - crossing_reset.rst

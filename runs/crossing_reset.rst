@@ -1,5 +1,5 @@
-Crossings that no reset disturbs (Y01 to Y17)
-==============================================
+Crossings that no reset disturbs (Y01 to Y17, Z01)
+===================================================
 
 Two faults were found in the crossings between the register bank and the core
 after release 1.6, both with a short presetn pulse (design review rows Y1 and
@@ -95,6 +95,11 @@ their own settings. Every tile is unchanged: the four tiles' final DEFs are
 those of C05 to C08 (K11's for the derivative), and the four tile runs only
 give the blocks' levels check a run beside them. Each block run recorded its
 figures in runs/signoff.csv (--record).
+
+Every block run is open on the command's static drop under its tool: row, and
+the own drop check passes on each. The command's drop check alone (--only ir,
+version 1.6d) on revision 1's block again read 7.034% of VDD and 6.745% of VSS
+at the tiles' centre nodes, as in Y03 (Z01).
 
 The blocks before (the release runs C05 to C08, on the unmended sources) and
 after (the runs named), by the command's figures; flat skew is the own check's
