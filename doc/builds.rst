@@ -1,9 +1,10 @@
-.. figures: C08, Y01 to Y17
+.. figures: C08, C09, Y01 to Y17
    Every figure is from run C08, one make signoff of release 1.6 (commit 4a7473b)
    from a clean checkout, unless it names another run. The blocks with the
    crossings' reset mend (revision 1, 1.125 GHz, low power, D = 6) take their
    figures from runs Y01 to Y17 at commits 4f11396 to bcc3569, each named where
-   it is given.
+   it is given, and run C09, one make signoff of commit c7ed0a9 from a clean
+   checkout, rebuilt every level bit for bit with the same figures.
 
 ==================
 Tartan-MPIC builds
@@ -889,7 +890,7 @@ Release run
 ===========
 
 ``make signoff`` rebuilds every build from a clean checkout to GDS and views
-and runs the whole sign-off (`Clean sign-off runs (C01 to C08)
+and runs the whole sign-off (`Clean sign-off runs (C01 to C09)
 <../runs/clean_run.rst>`_ records each release run). The 1.0625 GHz tile's
 flow comes first, beside the 1.125 GHz, low-power and D = 6 tiles' flows. Its
 sign-off then runs beside the flows of 1.2's block and of revision 1's. 1.2's
@@ -904,18 +905,20 @@ the 1.125 GHz, low-power and D = 6 tiles' and blocks' sign-offs follow, one at
 a time, each block after its tile. Then come the own drop checks of the five
 blocks, the hand-off views of every build with the models checked against flat
 timing, the derivative's pin order compared with the product's, the
-estimate-loop pages of every build (the product's from revision 1's block), and the comparison of the four tiles'
-and 1.2's final DEFs with C05's to C07's. Last, each sign-off run's
+estimate-loop pages of every build (the product's from revision 1's block),
+and the comparison of the four tiles' and 1.2's final DEFs with C05's to
+C07's. Last, each sign-off run's
 own DRC draw is entered in runs/drc_draws.csv and every level's DRC coverage is
 added up (section DRC windows). No part stops the others.
 build/signoff_summary.txt lists each verdict, and make ends with an error
 unless every level is signed off, every own check passes and every window is
-covered. ``make signoff RUN_NAME=C08`` names the run in the generated reports.
-On 15 cores it took 157 minutes (C08). No release run has been made of the
-crossings' reset mend yet: its levels were laid out and signed off one at a
-time (runs Y01 to Y14), and the functional views of revision 1 and the three
-other mended blocks were gathered and checked against flat timing by their
-hand-off targets.
+covered. ``make signoff RUN_NAME=C09`` names the run in the generated reports.
+On 15 cores it took 159 minutes (C09, commit c7ed0a9, the first release run of
+the crossings' reset mend) and 157 minutes (C08).
+
+The newest trial of ``.ci/run``, on a clean copy of commit c7ed0a9, passed in 24.8 minutes
+(1490 s) on 15 cores beside the release run C09, over the 20 minutes that CI
+aims at.
 
 A trial of ``.ci/run`` on a clean copy of commit 4a7473b passed in 37 minutes
 on 15 cores, beside the release run C08 at a load of 30 to 44, well over the

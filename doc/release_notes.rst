@@ -6,10 +6,13 @@ After release 1.6
 =================
 
 :Commits: 4f11396 (the mend, its tests and revision 1's new layout), 27d104b
-          (the D = 6 block's tile clock aim) and bcc3569 (slew repair off the
-          scan_en tree in the block's ECO stage)
+          (the D = 6 block's tile clock aim), bcc3569 (slew repair off the
+          scan_en tree in the block's ECO stage) and 5d0675f (the product's
+          estimate-loop page from revision 1's block)
 :Runs: Y01 to Y17, each level laid out and signed off on its own
-       (runs/crossing_reset.rst); no release run has been made yet
+       (runs/crossing_reset.rst), and C09, one make signoff of commit c7ed0a9
+       from a clean checkout, which rebuilt every level bit for bit with the
+       same verdicts (runs/clean_run.rst)
 
 The crossings between the register bank and the core no longer change a bus in
 a reset. A short presetn pulse could make the bank reset reload the
@@ -45,6 +48,9 @@ What changed
 - The D = 6 block clocks its tiles 5 ps later than balanced instead of 10 ps,
   which keeps the port-register skew within the limit.
 - release-defs holds the tiles and 1.2's block to C05's to C07's DEFs.
+- The 1.0625 GHz estimate-loop page is that of revision 1's block, the one
+  the product delivers, and make signoff writes it from that block's flat
+  timing. Release 1.2's block has no page.
 
 Interface changes
 ~~~~~~~~~~~~~~~~~

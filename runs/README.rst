@@ -1611,6 +1611,16 @@ read for that run.
      - 0
      - 76,989
      - crossing_reset.rst
+   * - C09
+     - both
+     - make signoff of commit c7ed0a9 (the crossings' reset mend) from a clean checkout beside the locked files: all four builds; mpic_tile, mpic_tile_1125 and mpic_tile_d6 PASS, 1.2's block, revision 1, the 1.125 GHz and the D = 6 blocks OPEN (the drop alone, tool: rows), the low-power tile and block OPEN as in Y08 and Y17, every own check PASS, every final DEF as in Y01 to Y17 and release-defs PASS; the row gives revision 1's block
+     - +37.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 77,114
+     - clean_run.rst
    * - Z01
      - top
      - the command's drop check alone (--only ir) on Y01's revision 1 block again, with version 1.6d: 7.034% VDD, 6.745% VSS at tile centre nodes, unchanged (tool row)

@@ -1,11 +1,55 @@
-Clean sign-off runs (C01 to C08)
+Clean sign-off runs (C01 to C09)
 ================================
 
 Each is one ``make signoff RUN_NAME=...`` in a fresh clone of the repository,
 with an empty build folder, on 15 cores. C02 and C03 ran alone; C01 shared
 the machine with a trial of CI for its last half hour, C04 for its first 21
-minutes, C05 for its first 28, C06 for its first 14, C07 for its first 20 and C08 for its first 37. The Makefile's summary,
+minutes, C05 for its first 28, C06 for its first 14, C07 for its first 20, C08 for its first 37 and C09 for its first 25. The Makefile's summary,
 build/signoff_summary.txt, is copied to runs/excerpts/ for each.
+
+C09: the crossings' reset mend
+------------------------------
+
+Commit c7ed0a9, after release 1.6, started 06:35 UTC, finished 09:14 UTC
+(159 minutes). It is the first run of one checkout that lays out and signs
+off every build with the crossings' reset mend together (revision 1's, the
+1.125 GHz, low-power and D = 6 blocks), which runs Y01 to Y17 had done one
+level at a time. The clone lay beside a copy of the locked files (limits files
+and the three testbench files), and the lock check passed on all nine
+configurations. A trial of CI shared the machine for its first 25 minutes, and
+DRC draws of revision 1's block at three threads ran beside it from 06:52.
+The summary is runs/excerpts/C09_summary.txt::
+
+  mpic_tile sign-off       SIGNOFF PASS mpic_tile: 28 passed; ...
+  mpic_top sign-off        SIGNOFF OPEN mpic_top (not signed off): 29 passed; open: ir; ...
+  mpic_top_rev1 sign-off   SIGNOFF OPEN mpic_top_rev1 (not signed off): 30 passed; open: ir; ...
+  mpic_tile_1125 sign-off  SIGNOFF PASS mpic_tile_1125: 28 passed; ...
+  mpic_top_1125 sign-off   SIGNOFF OPEN mpic_top_1125 (not signed off): 29 passed; open: ir; ...
+  mpic_tile_lp sign-off    SIGNOFF OPEN mpic_tile_lp (not signed off): 27 passed; open: goals; ...
+  mpic_top_lp sign-off     SIGNOFF OPEN mpic_top_lp (not signed off): 27 passed; open: ir, levels, goals; ...
+  mpic_tile_d6 sign-off    SIGNOFF PASS mpic_tile_d6: 28 passed; ...
+  mpic_top_d6 sign-off     SIGNOFF OPEN mpic_top_d6 (not signed off): 29 passed; open: ir; ...
+  DRC coverage             FAIL (exit 2, see build/logs/drc_coverage.log), 0 min
+
+Every other part passed: the layouts, the own checks of the five builds, the
+own drop checks of the five blocks, the hand-off views with the models
+against flat timing, the four estimate-loop pages and release-defs. The
+Makefile ends with "not signed off", since six configurations are open and
+the DRC draws do not cover every window.
+
+Every final DEF equals the one that the runs of one level left in the
+working build folder, so the verdicts and figures are those of Y02 to Y17
+and C08: revision 1's block setup +37.1 ps, hold +8.2 ps at FF, 304.14 mW,
+drop 7.034% VDD (tool row) and its record check of 17 figures passes
+(runs/excerpts/C09_rev1_signoff.txt); the 1.125 GHz block +72.9 ps and
++6.4 ps; the low-power block +49.2 ps and +4.2 ps with 289.46 mW; the D = 6
+block +42.0 ps and +6.5 ps. release-defs found the tiles and 1.2's block equal
+to C05's to C07's DEFs. The estimate-loop pages in doc/ are those that C09
+wrote, the product's from revision 1's block.
+
+The DRC step entered one new draw, seed 0 of release 1.2's block (201 of its
+1,005 windows, clean); the other layouts' seed 0 was in the table already from
+their runs of one level. No draw found a marker.
 
 C08: release 1.6
 ----------------

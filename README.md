@@ -22,14 +22,12 @@ north strip, and the vertical M7 supply pairs.*
 ## Targets and results
 
 The block column is revision 1's block, the product's delivered block, laid
-out anew from revision 1's sources with the crossings' reset mend at commit
-4f11396. Its figures come from sign-off run Y03 of that commit, with the
-tile's run Y02 beside it, and from the own checks of its layout, run Y01
-([record](runs/crossing_reset.rst)). The tile column comes from run C08
-([record](runs/clean_run.rst)), one `make signoff` of release 1.6 (commit
-4a7473b) from a clean checkout beside a copy of the locked limits and
-testbench, and Y02 rebuilt and signed off the same tile bit for bit. Targets
-are the specification's. Slack is the command's, with extracted wires, 5% OCV
+out anew from revision 1's sources with the crossings' reset mend. Both
+columns come from run C09 ([record](runs/clean_run.rst)), one `make signoff`
+of commit c7ed0a9 from a clean checkout beside a copy of the locked limits
+and testbench. Its layouts are bit for bit those of runs Y01 to Y17
+([record](runs/crossing_reset.rst)), which laid out and signed off each level
+on its own, and its figures equal theirs. Targets are the specification's. Slack is the command's, with extracted wires, 5% OCV
 and the specified uncertainty.
 
 | Target | Specification | Tile | Block |
@@ -48,7 +46,7 @@ and the specified uncertainty.
 | cells | tile about 20,000; top about 10,000 (ceiling 20,000) | 15,423 synthesized, 20,163 routed, 224 spares | 12,833 synthesized, 24,912 routed, 490 spares |
 | south-edge budgets (review R6) | 330 ps in, 375 ps out | | all met flat; least hold at FF samples +12.4 ps, results +10.6 ps |
 | flat timing, all sixteen tiles | setup and hold met | | SS setup +24.3 ps, hold +22.6 ps; FF setup +309.9 ps, hold +8.5 ps |
-| estimate loop at SS (hand-off report) | worst paths of each lane, with slack and wire length | | least 30.5 ps, edge 7 of lane 3's hub; the tiles' edges 72.1 ps ([page](doc/estimate_loop.rst), from Y01's flat timing) |
+| estimate loop at SS (hand-off report) | worst paths of each lane, with slack and wire length | | least 30.5 ps, edge 7 of lane 3's hub; the tiles' edges 72.1 ps ([page](doc/estimate_loop.rst)) |
 | scan | every chain shifts; no chain mixes clocks or ends on a synchronizer | 4 chains | 20 chains |
 | reset | no control output unknown after each reset | pass | pass |
 | DRC, LVS | no class of error beyond a stock block's; LVS clean | no marker in the 36 of 56 windows that its run draws; LVS pass | no marker in the windows drawn so far (section DRC windows of the builds page); LVS pass |
@@ -63,20 +61,20 @@ which lumps each tile's current at one node (a `tool:` row; the own drop check
 stands in and passes), and every other check of the 1.0625 GHz, 1.125 GHz and
 D = 6 blocks passes. The D = 6 derivative's tile is signed off. Revision 1's,
 the 1.125 GHz, the low-power and the D = 6 blocks carry the crossings' reset
-mend and were laid out and signed off again one level at a time (runs Y01 to
-Y17, [record](runs/crossing_reset.rst)); no release run of these commits has
-been made. Release 1.2's block and the tiles are C08's, bit for bit, and every
-own check of the four builds passes. Release 1.2's block keeps the crossings'
-fault that the mend removes.
+mend. Run C09 built every level of the four builds from one clean checkout
+of commit c7ed0a9 and ran the command and the own checks on each. Release
+1.2's block and the tiles are C08's, bit for bit, and every own check of the
+four builds passes. Release 1.2's block keeps the crossings' fault that the
+mend removes.
 [Tartan-MPIC builds](doc/builds.rst) describes each build in full, with its
 targets, and gives every figure of the open items.
 
 | Build | Tile, block | Verdict | Period | D | Outline, tile and block (um) | Power, tile and block | Latency | Setup at SS, tile and block | Hold at FF, tile and block |
 |---|---|---|---|---|---|---|---|---|---|
-| 1.0625 GHz product | mpic_tile; mpic_top_rev1 (revision 1, delivered) and mpic_top (release 1.2) | tile SIGNOFF PASS (C08, Y02), blocks SIGNOFF OPEN (drop; Y03, C08) | 0.941 ns | 10 | 34.992 x 131.76, 660.096 x 147.15 | 17.97 mW; revision 1 304.1 mW (1.2: 303.9 mW) | 12 cycles (bench) | +34.2 ps; revision 1 +37.1 ps (1.2: +45.3 ps) | +11.4 ps; revision 1 +8.2 ps (1.2: +6.9 ps) |
-| 1.125 GHz grade | mpic_tile_1125, mpic_top_1125 | tile SIGNOFF PASS (C08, Y05), block SIGNOFF OPEN (drop; Y16) | 0.888 ns | 10 | as the product | 19.32 mW, 327.2 mW | 12 cycles (bench) | +58.1 ps, +72.9 ps | +9.5 ps, +6.4 ps |
-| Low power | mpic_tile_lp, mpic_top_lp | both SIGNOFF OPEN (power goals; block also drop and levels; C08, Y08, Y17) | 0.941 ns | 10 | as the product | 17.06 mW against 16.53 mW, 289.5 mW against 279.6 mW | 12 cycles (bench) | +40.5 ps, +49.2 ps | +13.4 ps, +4.2 ps |
-| D = 6 derivative | mpic_tile_d6, mpic_top_d6 | tile SIGNOFF PASS (C08, Y14), block SIGNOFF OPEN (drop; Y15) | 0.941 ns | 6 | 31.968 x 121.5, 611.712 x 136.89 | 15.50 mW, 265.1 mW | 8 cycles (bench) | +32.1 ps, +42.0 ps | +10.0 ps, +6.5 ps |
+| 1.0625 GHz product | mpic_tile; mpic_top_rev1 (revision 1, delivered) and mpic_top (release 1.2) | tile SIGNOFF PASS, blocks SIGNOFF OPEN (drop; C09) | 0.941 ns | 10 | 34.992 x 131.76, 660.096 x 147.15 | 17.97 mW; revision 1 304.1 mW (1.2: 303.9 mW) | 12 cycles (bench) | +34.2 ps; revision 1 +37.1 ps (1.2: +45.3 ps) | +11.4 ps; revision 1 +8.2 ps (1.2: +6.9 ps) |
+| 1.125 GHz grade | mpic_tile_1125, mpic_top_1125 | tile SIGNOFF PASS, block SIGNOFF OPEN (drop; C09) | 0.888 ns | 10 | as the product | 19.32 mW, 327.2 mW | 12 cycles (bench) | +58.1 ps, +72.9 ps | +9.5 ps, +6.4 ps |
+| Low power | mpic_tile_lp, mpic_top_lp | both SIGNOFF OPEN (power goals; block also drop and levels; C09) | 0.941 ns | 10 | as the product | 17.06 mW against 16.53 mW, 289.5 mW against 279.6 mW | 12 cycles (bench) | +40.5 ps, +49.2 ps | +13.4 ps, +4.2 ps |
+| D = 6 derivative | mpic_tile_d6, mpic_top_d6 | tile SIGNOFF PASS, block SIGNOFF OPEN (drop; C09) | 0.941 ns | 6 | 31.968 x 121.5, 611.712 x 136.89 | 15.50 mW, 265.1 mW | 8 cycles (bench) | +32.1 ps, +42.0 ps | +10.0 ps, +6.5 ps |
 
 What is open, each item with its reason and figures in signoff/pending:
 
@@ -114,7 +112,7 @@ scripts, and every block's layout are covered by `make signoff` alone.
 
 `make signoff` rebuilds every build from a clean checkout to GDS and views,
 runs the sign-off command and the own checks on each, and lists every verdict
-in `build/signoff_summary.txt` (157 minutes on 15 cores in C08). It ends with
+in `build/signoff_summary.txt` (159 minutes on 15 cores in C09). It ends with
 an error unless every level is signed off, every own check passes and the DRC
 draws cover every window. The product is the default build, and
 `make GRADE=1125 ...`, `make GRADE=lp ...` or `make GRADE=d6 ...` builds
