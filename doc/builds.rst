@@ -762,25 +762,27 @@ Coverage by level (runs/drc_draws.csv, against the layouts that are built now):
      - Windows checked
      - Draws
    * - mpic_top_rev1 (revision 1, the delivered block)
-     - 372 of 1,005 (37.0%)
-     - 3 draws of Y01's layout, seeds 0 to 2 (run Y10)
-   * - mpic_top_1125, mpic_top_lp
-     - 201 of 1,005 each
-     - the sign-off run's own draw (Y16, Y17)
+     - 750 of 1,005 (74.6%)
+     - 13 draws of Y01's layout, seeds 0 to 2 (run Y10), 3 to 9 and 40 to 42
+       (run Z02)
+   * - mpic_top_1125
+     - 300 of 1,005
+     - the sign-off run's own draw (Y16) and seed 1 (Z03)
+   * - mpic_top_lp
+     - 201 of 1,005
+     - the sign-off run's own draw (Y17)
    * - mpic_top_d6
      - 174 of 868 (20.0%)
      - the sign-off run's own draw (Y15)
    * - mpic_top (release 1.2)
-     - none entered
-     - C08's own draw was not kept (below), and 1.2's block was not signed off
-       again
+     - 201 of 1,005
+     - C09's own draw
    * - mpic_tile_d6
      - 52 of 52, all
      - seeds 0 to 7 (run K11's layout, which Y14 rebuilt bit for bit)
    * - mpic_tile, mpic_tile_1125, mpic_tile_lp
-     - 36 of 56 each
-     - the sign-off run's own draw (Y02, Y05, Y08); the low-power tile had
-       all 56 in C07's draws, but of a table that was not kept
+     - 56 of 56, all
+     - the sign-off run's own draw (Y02, Y05, Y08) and 10 to 15 more (Z03)
 
 No draw found a marker outside the rules that stock blocks break too. C08's
 own draws of the nine levels were entered in the release clone's table, and

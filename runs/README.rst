@@ -12,7 +12,7 @@ Rows H01 to H08, G18 to G20 and I11 are the 1.125 GHz grade's (clk_core at
 rows are routed levels judged by the command's power check with its slack,
 and their WNS and hold are the command's), and rows K01 to K16 the D = 6
 derivative's (its tile's cell area is the command's, and its block's counts
-the sixteen 3,884 um2 tiles), and rows Y01 to Y17 and Z01 those of the crossings'
+the sixteen 3,884 um2 tiles), and rows Y01 to Y17 and Z01 to Z03 those of the crossings'
 reset mend (flow rows give the flow's slack, sign-off rows the command's, and
 tile rows the command's cell area); n/r marks a figure that was not
 read for that run.
@@ -1610,6 +1610,26 @@ read for that run.
      - 0
      - 0
      - 76,989
+     - crossing_reset.rst
+   * - Z02
+     - top
+     - DRC draws of revision 1's block (Y01's layout) at -j 3 beside C09 and later, seeds 3 to 9 and 40 to 42: all clean, 750 of 1,005 windows in 13 draws with seeds 0 to 2
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - n/r
+     - crossing_reset.rst
+   * - Z03
+     - both
+     - DRC draws at -j 3: the three product tiles to full coverage (56 of 56 each, 10 to 15 draws) and seed 1 of the 1.125 GHz block (300 of 1,005 with seed 0), all clean
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - n/r
      - crossing_reset.rst
    * - C09
      - both

@@ -49,7 +49,7 @@ and the specified uncertainty.
 | estimate loop at SS (hand-off report) | worst paths of each lane, with slack and wire length | | least 30.5 ps, edge 7 of lane 3's hub; the tiles' edges 72.1 ps ([page](doc/estimate_loop.rst)) |
 | scan | every chain shifts; no chain mixes clocks or ends on a synchronizer | 4 chains | 20 chains |
 | reset | no control output unknown after each reset | pass | pass |
-| DRC, LVS | no class of error beyond a stock block's; LVS clean | no marker in the 36 of 56 windows that its run draws; LVS pass | no marker in the windows drawn so far (section DRC windows of the builds page); LVS pass |
+| DRC, LVS | no class of error beyond a stock block's; LVS clean | no marker in any of its 56 windows (16 draws); LVS pass | no marker in the windows drawn so far (section DRC windows of the builds page); LVS pass |
 | power | (for the drop run) | 17.97 mW | 304.1 mW, 287.5 mW of it the sixteen tiles |
 | spare cells | groups of 14 within 20 um (tile) and 30 um (strip) of every logic cell | 16 groups, 18.25 um | 35 groups, 28.32 um in the strip |
 
@@ -89,12 +89,11 @@ What is open, each item with its reason and figures in signoff/pending:
 - Release 1.2's block, built from the frozen sources, keeps the crossings'
   fault (design review rows Y1 and Y2). It stays buildable for the record, and
   revision 1's block replaces it in the chip.
-- DRC coverage: a sign-off run checks a draw of 10 um windows, and the draws
-  recorded in runs/drc_draws.csv cover revision 1's new layout at 372 of its
-  1,005 windows (37.0%) and the D = 6 tile in full; every other level has its
-  sign-off run's draw alone, 36 of a tile's 56 windows, 201 of a block's 1,005
-  and 174 of the D = 6 block's 868, and 1.2's block has none entered. No draw
-  has found a marker.
+- DRC coverage of the blocks: a sign-off run checks a draw of 10 um windows,
+  and the draws recorded in runs/drc_draws.csv cover revision 1's block at 750
+  of its 1,005 windows (74.6%, 13 draws), the 1.125 GHz block at 300, the
+  low-power block and 1.2's block at 201 and the D = 6 block at 174 of 868.
+  Every tile is covered in full. No draw has found a marker.
 
 ## Building and testing
 
